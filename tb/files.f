@@ -1,0 +1,3 @@
+model/amc_reference.sv
+tb/amc_bench_pkg.sv
+tb/wragby_amc_tb.sv

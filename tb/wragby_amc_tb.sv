@@ -1,0 +1,1180 @@
+// Self-checking top-level testbench of the conveyor.
+module wragby_amc_tb;
+
+  import amc_pkg::*;
+  import amc_reference::*;
+  import amc_bench_pkg::*;
+
+  // TIMING RULES
+  localparam int RESET_CYCLES = 10;
+  localparam int RESET_MINIMUM = 8;
+  localparam int RESET_ACT = 3;              // reset cycles in which ready and valid may still be high
+  localparam int INIT_LOW = 128;             // ready low in cycles 0 to 127 after rst_n rises
+  localparam int INIT_LIMIT = 160;           // and high by this cycle
+  localparam int WINDOW_CYCLES = 4000;
+  localparam int FILL_CYCLES = 300;
+  localparam int INGRESS_GOAL = 3960;
+  localparam int EGRESS_GOAL = 1980;
+  localparam int WATCHDOG_CYCLES = 120000;
+
+  // DESIGN
+  logic clk;
+  logic rst_n;
+  logic [PORTS_IN-1:0] ingress_valid;
+  logic [INGRESS_BITS-1:0] ingress_data [PORTS_IN];
+  logic [PORTS_IN-1:0] ingress_ready;
+  logic [PORTS_OUT-1:0] egress_valid;
+  logic [FLIT_BITS-1:0] egress_data [PORTS_OUT];
+  logic [HEADER_BITS-1:0] egress_header [PORTS_OUT];
+  logic [PORTS_OUT-1:0] egress_ready;
+  logic scan_en;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  wragby_amc dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ingress0_valid  (ingress_valid[0]),
+    .ingress0_data   (ingress_data[0]),
+    .ingress0_ready  (ingress_ready[0]),
+    .ingress1_valid  (ingress_valid[1]),
+    .ingress1_data   (ingress_data[1]),
+    .ingress1_ready  (ingress_ready[1]),
+    .ingress2_valid  (ingress_valid[2]),
+    .ingress2_data   (ingress_data[2]),
+    .ingress2_ready  (ingress_ready[2]),
+    .ingress3_valid  (ingress_valid[3]),
+    .ingress3_data   (ingress_data[3]),
+    .ingress3_ready  (ingress_ready[3]),
+    .egress0_valid   (egress_valid[0]),
+    .egress0_data    (egress_data[0]),
+    .egress0_header  (egress_header[0]),
+    .egress0_ready   (egress_ready[0]),
+    .egress1_valid   (egress_valid[1]),
+    .egress1_data    (egress_data[1]),
+    .egress1_header  (egress_header[1]),
+    .egress1_ready   (egress_ready[1]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // BENCH STATE
+  amc_conveyor_model model;
+  amc_port_driver driver [PORTS_IN];
+  amc_egress_monitor monitor [PORTS_OUT];
+  amc_random random;
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int period_ps;
+  int cycle;
+  int next_serial;
+  event sampled;
+
+  logic [PORTS_IN-1:0] ready_before;
+  logic [PORTS_OUT-1:0] valid_before;
+
+  // reset tracking
+  bit reset_request;
+  bit reset_acted;
+  int reset_low_cycles;
+  int reset_first_low;
+  int cycles_since_release;
+  int ready_rise_cycle;
+  int port_rise_cycle [PORTS_IN];
+
+  // controls set by the tests
+  bit egress_stall [PORTS_OUT];
+  int egress_ready_percent [PORTS_OUT];
+  bit every_cycle_check [PORTS_IN];
+  bit latency_check;
+  bit window_open;
+  int offer_percent;
+  bit scramble_idle;
+
+  // counters
+  int window_messages;
+  int window_flits;
+  int latency_packets;
+  int poisoned_packets;
+  int slice_packets [SLICES];
+  int total_flits;
+  int accepted_messages;
+  int held_cycles;
+  int short_packets;
+
+  bit destination_used [int];
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    ingress_valid = '0;
+    foreach (ingress_data[port]) ingress_data[port] = '0;
+    egress_ready = '1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    next_serial = 1;
+    reset_request = 1'b1;
+    reset_acted = 1'b0;
+    reset_low_cycles = 0;
+    reset_first_low = 0;
+    cycles_since_release = -1;
+    ready_rise_cycle = -1;
+    latency_check = 1'b0;
+    window_open = 1'b0;
+    offer_percent = 100;
+    scramble_idle = 1'b0;
+    window_messages = 0;
+    window_flits = 0;
+    latency_packets = 0;
+    poisoned_packets = 0;
+    total_flits = 0;
+    accepted_messages = 0;
+    held_cycles = 0;
+    short_packets = 0;
+    foreach (egress_stall[port]) begin
+      egress_stall[port] = 1'b0;
+      egress_ready_percent[port] = 100;
+    end
+    foreach (every_cycle_check[port]) every_cycle_check[port] = 1'b0;
+    foreach (port_rise_cycle[port]) port_rise_cycle[port] = -1;
+    foreach (slice_packets[slice]) slice_packets[slice] = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    model = new();
+    random = new(seed);
+    foreach (driver[port]) driver[port] = new(port);
+    foreach (monitor[port]) monitor[port] = new(port);
+    run_test();
+  end
+
+  // CLOCK
+  initial begin
+    #1ps;
+    forever begin
+      #((period_ps / 2) * 1ps) clk = 1'b1;
+      #((period_ps - period_ps / 2) * 1ps) clk = 1'b0;
+    end
+  end
+
+  // CYCLE LOOP
+  // Inputs change at the falling edge; outputs are sampled a quarter period later,
+  // which is what the next rising edge sees, also in a netlist without delays. Ready and
+  // egress valid are also read before the inputs change, to show that they do not follow
+  // this cycle's valid, data or egress ready.
+  initial begin
+    forever begin
+      @(negedge clk);
+      ready_before = ingress_ready;
+      valid_before = egress_valid;
+      drive();
+      #((period_ps / 4) * 1ps);
+      sample();
+      model.tick(cycle, egress_ready === '1);
+      cycle++;
+      -> sampled;
+    end
+  end
+
+  task automatic drive();
+    rst_n = !reset_request;
+    foreach (driver[port]) begin
+      ingress_valid[port] = driver[port].offering(cycle) && (offer_percent >= 100 || random.chance(offer_percent));
+      ingress_data[port] = driver[port].data();
+      if (!ingress_valid[port] && scramble_idle) begin
+        for (int word = 0; word < INGRESS_BITS / 32 + 1; word++) ingress_data[port][32*word +: 32] = random.next();
+      end
+    end
+    foreach (egress_ready[port]) begin
+      egress_ready[port] = !egress_stall[port] && (egress_ready_percent[port] >= 100 || random.chance(egress_ready_percent[port]));
+    end
+  endtask
+
+  function automatic bit in_reset_window();
+    return rst_n === 1'b0 && reset_low_cycles > RESET_ACT;
+  endfunction
+
+  // cycles_since_release is 1 in the first cycle with rst_n high
+  function automatic bit in_init_window();
+    return rst_n === 1'b1 && cycles_since_release >= 1 && cycles_since_release <= INIT_LOW;
+  endfunction
+
+  task automatic sample();
+    amc_packet packet;
+    item_t item;
+
+    // RESET TRACKING
+    if (rst_n === 1'b0) begin
+      reset_low_cycles++;
+      if (reset_low_cycles == 1) reset_first_low = cycle;
+      cycles_since_release = -1;
+      if (reset_low_cycles == RESET_ACT + 1) begin
+        model.reset(reset_first_low, cycle);
+        foreach (monitor[port]) monitor[port].restart();
+        reset_acted = 1'b1;
+        ready_rise_cycle = -1;
+        foreach (port_rise_cycle[port]) port_rise_cycle[port] = -1;
+      end
+    end else begin
+      if (reset_low_cycles > 0) cycles_since_release = 0;
+      reset_low_cycles = 0;
+      if (cycles_since_release >= 0) cycles_since_release++;
+    end
+
+    // NO READY OR VALID IN RESET AND INITIALISATION
+    if (reset_acted && (in_reset_window() || in_init_window())) begin
+      foreach (ingress_ready[port]) begin
+        assert (ingress_ready[port] === 1'b0)
+        else model.error($sformatf("ingress %0d ready is %b during %s", port, ingress_ready[port],
+                                   in_reset_window() ? "reset" : "initialisation"));
+      end
+      foreach (egress_valid[port]) begin
+        assert (egress_valid[port] === 1'b0)
+        else model.error($sformatf("egress %0d valid is %b during %s", port, egress_valid[port],
+                                   in_reset_window() ? "reset" : "initialisation"));
+      end
+    end
+    if (reset_acted && rst_n === 1'b1) begin
+      foreach (port_rise_cycle[port]) begin
+        if (port_rise_cycle[port] < 0 && ingress_ready[port] === 1'b1) port_rise_cycle[port] = cycle;
+      end
+      if (ready_rise_cycle < 0 && ingress_ready === '1) ready_rise_cycle = cycle;
+      if (cycles_since_release == INIT_LIMIT + 1) begin
+        foreach (port_rise_cycle[port]) begin
+          assert (port_rise_cycle[port] >= 0)
+          else model.error($sformatf("ingress %0d ready still low in cycle %0d after reset", port, INIT_LIMIT));
+        end
+      end
+    end
+    if (reset_acted && rst_n === 1'b1 && !in_init_window()) begin
+      foreach (ingress_ready[port]) begin
+        if (ingress_ready[port] !== 1'b0 && ingress_ready[port] !== 1'b1) model.error($sformatf("ingress %0d ready is unknown", port));
+      end
+    end
+
+    // NO PATH FROM THIS CYCLE'S INPUTS
+    if (reset_acted) begin
+      assert (ingress_ready === ready_before)
+      else model.error($sformatf("ingress ready changed from %b to %b with this cycle's valid and data", ready_before, ingress_ready));
+      assert (egress_valid === valid_before)
+      else model.error($sformatf("egress valid changed from %b to %b with this cycle's ready", valid_before, egress_valid));
+    end
+
+    // INGRESS
+    foreach (driver[port]) begin
+      if (ingress_valid[port] && every_cycle_check[port]) begin
+        assert (ingress_ready[port] === 1'b1)
+        else model.error($sformatf("ingress %0d not ready during back-to-back appends", port));
+      end
+      if (ingress_valid[port] && ingress_ready[port] !== 1'b1 && rst_n === 1'b1 && !in_init_window()) held_cycles++;
+      if (ingress_valid[port] && ingress_ready[port] === 1'b1) begin
+        item = driver[port].take(cycle);
+        if (item.kind == KIND_MESSAGE) begin
+          model.accept_message(port, item.destination, item.payload, item.serial, cycle);
+          accepted_messages++;
+          if (window_open) window_messages++;
+        end else if (item.kind == KIND_CONFIG && port == 0) begin
+          model.accept_config(item.payload[255:252], item.destination, item.payload[ADDRESS_BITS-1:0], cycle);
+        end else begin
+          model.accept_dropped(item.serial);
+        end
+      end
+    end
+
+    // EGRESS
+    // In the first cycles of a reset the outputs are neither judged nor taken.
+    if (reset_acted && (rst_n === 1'b1 || in_reset_window())) begin
+      foreach (monitor[port]) begin
+        packet = monitor[port].sample(cycle, egress_valid[port], egress_ready[port], egress_data[port], egress_header[port]);
+        if (monitor[port].fault != "") begin
+          assert (0) else model.error($sformatf("egress %0d: %s", port, monitor[port].fault));
+        end
+        if (egress_valid[port] === 1'b1 && egress_ready[port]) begin
+          total_flits++;
+          if (window_open) window_flits++;
+        end
+        if (packet != null) begin
+          model.check_packet(packet);
+          if (packet.destination >= 0) slice_packets[packet.destination % SLICES]++;
+          if (packet.header[55] === 1'b1) poisoned_packets++;
+          if (packet.count < CHUNK_MESSAGES) short_packets++;
+          if (latency_check && packet.latency >= 0) begin
+            latency_packets++;
+            assert (packet.latency <= SEAL_TO_EGRESS_LIMIT)
+            else model.error($sformatf("packet for 0x%03h: first flit valid %0d cycles after its sealing message was accepted (cycle %0d), limit %0d",
+                                       packet.destination, packet.latency, packet.seal_accept_cycle, SEAL_TO_EGRESS_LIMIT));
+          end
+        end
+      end
+    end
+
+    // WATCHDOG
+    if (cycle >= WATCHDOG_CYCLES) begin
+      model.error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+  endtask
+
+  // STIMULUS
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  function automatic int destination_of(int slice, int local_index);
+    return (local_index % 1024) * SLICES + slice;
+  endfunction
+
+  function automatic int local_of(int half, int word, int macro);
+    return half * 512 + word * 4 + macro;
+  endfunction
+
+  // A destination with no chunk open since the last drain
+  function automatic int fresh_destination(int slice, int macro = -1);
+    int destination;
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      destination = destination_of(slice, random.below(1024));
+      if (macro >= 0) destination = (destination & ~32'hc) | (macro << 2);
+      if (!destination_used.exists(destination)) begin
+        destination_used[destination] = 1'b1;
+        return destination;
+      end
+    end
+    model.error("no unused destination left");
+    return destination;
+  endfunction
+
+  function automatic int send(int port, int destination, int earliest = 0);
+    item_t item;
+    item.kind = KIND_MESSAGE;
+    item.destination = destination;
+    item.serial = next_serial++;
+    item.payload = make_payload(item.serial);
+    item.earliest = earliest;
+    driver[port].items.push_back(item);
+    return item.serial;
+  endfunction
+
+  function automatic void send_run(int port, int destination, int length = CHUNK_MESSAGES);
+    int serial;
+    for (int index = 0; index < length; index++) serial = send(port, destination);
+  endfunction
+
+  function automatic logic [ADDRESS_BITS-1:0] random_address();
+    logic [63:0] value = {random.next(), random.next()};
+    return value[ADDRESS_BITS-1:0];
+  endfunction
+
+  function automatic logic [PAYLOAD_BITS-1:0] config_payload(logic [3:0] register, logic [ADDRESS_BITS-1:0] value);
+    logic [PAYLOAD_BITS-1:0] payload;
+    for (int word = 0; word < PAYLOAD_BITS / 32; word++) payload[32*word +: 32] = random.next();
+    payload[255:252] = register;
+    payload[ADDRESS_BITS-1:0] = value;
+    return payload;
+  endfunction
+
+  function automatic void send_config(logic [3:0] register, int destination, logic [ADDRESS_BITS-1:0] value, int port = 0);
+    item_t item;
+    item.kind = KIND_CONFIG;
+    item.destination = destination;
+    item.serial = next_serial++;
+    item.payload = config_payload(register, value);
+    item.earliest = 0;
+    driver[port].items.push_back(item);
+  endfunction
+
+  function automatic void send_kind(int port, logic [KIND_BITS-1:0] kind, int destination);
+    item_t item;
+    item.kind = kind;
+    item.destination = destination;
+    item.serial = next_serial++;
+    item.payload = make_payload(item.serial);
+    item.earliest = 0;
+    driver[port].items.push_back(item);
+  endfunction
+
+  function automatic bit drivers_empty();
+    foreach (driver[port]) begin
+      if (driver[port].items.size() > 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_accepted(int limit, string what);
+    int waited = 0;
+    while (!drivers_empty() && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!drivers_empty()) model.error($sformatf("%s: ingress items still waiting after %0d cycles", what, limit));
+  endtask
+
+  // Waits until every accepted message has come out and egress is quiet.
+  task automatic wait_idle(int limit, string what);
+    int waited = 0;
+    while (waited < limit && !(drivers_empty() && model.pending_messages() == 0
+                               && !monitor[0].busy() && !monitor[1].busy())) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!drivers_empty()) model.error($sformatf("%s: ingress items still waiting after %0d cycles", what, limit));
+    if (model.pending_messages() != 0) begin
+      model.error($sformatf("%s: %0d messages not out after %0d cycles", what, model.pending_messages(), limit));
+      model.report_pending(8);
+    end
+    wait_cycles(4);
+  endtask
+
+  // After the flush one full chunk on port 0 leaves, so port 0 is clear for the next write.
+  task automatic drain(string what);
+    send_config(REG_FLUSH, 0, '0);
+    wait_idle(FLUSH_DEADLINE + 1000, what);
+    destination_used.delete();
+    send_run(0, fresh_destination(random.below(SLICES)));
+    wait_idle(400, what);
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_request = 1'b1;
+    wait_cycles(length);
+    reset_request = 1'b0;
+  endtask
+
+  task automatic wait_ready(string what);
+    int waited = 0;
+    while (ready_rise_cycle < 0 && waited < INIT_LIMIT + 8) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (ready_rise_cycle < 0) model.error($sformatf("%s: ingress ready not all high after reset", what));
+  endtask
+
+  task automatic start(int length = RESET_CYCLES);
+    apply_reset(length);
+    wait_ready("start");
+  endtask
+
+  task automatic set_config(logic [3:0] register, logic [ADDRESS_BITS-1:0] value);
+    int waited = 0;
+    send_config(register, 0, value);
+    while (driver[0].items.size() > 0 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (driver[0].items.size() > 0) model.error("configuration write not taken on ingress 0 after 1000 cycles");
+    wait_cycles(TABLE_DELAY + 6);
+  endtask
+
+  task automatic wait_taken(int serial, string what);
+    int waited = 0;
+    while (!model.messages.exists(serial) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!model.messages.exists(serial)) model.error($sformatf("%s: message %0d not taken after %0d cycles", what, serial, waited));
+  endtask
+
+  task automatic expect_accepted_by(int serial, int allowance, string reason);
+    wait_taken(serial, reason);
+    if (model.messages.exists(serial)) model.expect_by(serial, model.messages[serial].accept_cycle + allowance, reason);
+  endtask
+
+  task automatic wait_delivered(int serials [$], int limit, string what);
+    int waited = 0;
+    bit done = 1'b0;
+    while (!done && waited < limit) begin
+      done = 1'b1;
+      foreach (serials[index]) done &= model.messages.exists(serials[index]) && model.messages[serials[index]].delivered;
+      wait_cycles(1);
+      waited++;
+    end
+    if (!done) model.error($sformatf("%s: messages not out after %0d cycles", what, limit));
+  endtask
+
+  // WORKLOAD PATTERN
+  // Run r of port p goes to slice (p + r) mod 4, so the four messages of a cycle reach four
+  // slices, and each destination gets one full chunk from one port.
+  function automatic void queue_workload(int runs, int first_run = 0);
+    int slice;
+    int local_index;
+    for (int run = first_run; run < first_run + runs; run++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        slice = (port + run) % SLICES;
+        local_index = (port * 256 + run) % 1024;
+        send_run(port, destination_of(slice, local_index));
+      end
+    end
+  endfunction
+
+  // Two busy slices: ports 0 and 1 feed one slice and ports 2 and 3 the other, swapping
+  // every run, with the two destinations of a slice in different state macros.
+  function automatic void queue_skewed(int runs);
+    int slice;
+    int local_index;
+    for (int run = 0; run < runs; run++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        slice = (port / 2 + run) % 2;
+        local_index = ((((port / 2) * 128 + run) % 256) << 2) | (port % 2);
+        send_run(port, destination_of(slice, local_index));
+      end
+    end
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int messages_per_kcycle;
+    int flits_per_kcycle;
+    realtime window_start;
+
+    start();
+    queue_workload((FILL_CYCLES + WINDOW_CYCLES + 200) / CHUNK_MESSAGES);
+    wait_cycles(FILL_CYCLES);
+    window_messages = 0;
+    window_flits = 0;
+    window_open = 1'b1;
+    window_start = $realtime;
+    wait_cycles(WINDOW_CYCLES);
+    window_open = 1'b0;
+    $display("FIGURE workload_window_start_ns %0d", int'(window_start / 1ns));
+    $display("FIGURE workload_window_end_ns %0d", int'($realtime / 1ns));
+    messages_per_kcycle = window_messages * 1000 / WINDOW_CYCLES;
+    flits_per_kcycle = window_flits * 1000 / WINDOW_CYCLES;
+    $display("FIGURE ingress_messages_per_kcycle %0d", messages_per_kcycle);
+    $display("FIGURE egress_flits_per_kcycle %0d", flits_per_kcycle);
+    assert (messages_per_kcycle >= INGRESS_GOAL)
+    else model.error($sformatf("ingress took %0d messages per kcycle, goal %0d", messages_per_kcycle, INGRESS_GOAL));
+    assert (flits_per_kcycle >= EGRESS_GOAL)
+    else model.error($sformatf("egress sent %0d flits per kcycle, goal %0d", flits_per_kcycle, EGRESS_GOAL));
+    wait_idle(4000, "workload");
+  endtask
+
+  task automatic test_latency();
+    int destination;
+    int serial;
+
+    start();
+    latency_check = 1'b1;
+
+    // one port, four messages back to back
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        destination = fresh_destination(slice);
+        send_run(port, destination);
+        wait_idle(200, "latency");
+      end
+    end
+
+    // four ports in one cycle
+    for (int slice = 0; slice < SLICES; slice++) begin
+      destination = fresh_destination(slice);
+      for (int port = 0; port < PORTS_IN; port++) serial = send(port, destination);
+      wait_idle(200, "latency");
+    end
+
+    // spaced messages, then the sealing one alone
+    for (int slice = 0; slice < SLICES; slice++) begin
+      destination = fresh_destination(slice);
+      for (int index = 0; index < CHUNK_MESSAGES; index++) begin
+        serial = send(slice, destination, cycle + 6 * index);
+      end
+      wait_idle(300, "latency");
+    end
+
+    latency_check = 1'b0;
+    $display("latency: worst %0d cycles from sealing message to first flit over %0d packets", model.worst_latency, latency_packets);
+    assert (latency_packets == SLICES * PORTS_IN + 2 * SLICES)
+    else model.error($sformatf("latency measured on %0d packets only", latency_packets));
+    drain("latency");
+  endtask
+
+  task automatic test_backtoback();
+    int destination;
+    int other;
+    int serial;
+    int pairs [3][2] = '{'{0, 1}, '{2, 3}, '{1, 3}};
+
+    start();
+
+    // one port to one destination every cycle
+    for (int port = 0; port < PORTS_IN; port++) begin
+      destination = fresh_destination(random.below(SLICES));
+      every_cycle_check[port] = 1'b1;
+      send_run(port, destination, 64);
+      wait_accepted(100, "back-to-back one port");
+      every_cycle_check[port] = 1'b0;
+      wait_idle(300, "back-to-back one port");
+    end
+
+    // two ports to one destination in the same cycles
+    foreach (pairs[pair]) begin
+      destination = fresh_destination(random.below(SLICES));
+      every_cycle_check[pairs[pair][0]] = 1'b1;
+      every_cycle_check[pairs[pair][1]] = 1'b1;
+      send_run(pairs[pair][0], destination, 32);
+      send_run(pairs[pair][1], destination, 32);
+      wait_accepted(100, "back-to-back two ports");
+      every_cycle_check[pairs[pair][0]] = 1'b0;
+      every_cycle_check[pairs[pair][1]] = 1'b0;
+      wait_idle(300, "back-to-back two ports");
+    end
+
+    // repeats to one destination at distances 0 to 5, with other destinations of the same
+    // state macro in between, so every forwarding stage sees the repeat; such a stream may
+    // be held now and then for the sweep, so acceptance is not checked every cycle here
+    for (int distance = 0; distance <= 5; distance++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        int slice = random.below(SLICES);
+        int macro = random.below(4);
+        int fillers [5];
+        destination = fresh_destination(slice, macro);
+        foreach (fillers[index]) begin
+          fillers[index] = fresh_destination(slice, macro);
+          if (variant == 1 && index == 0) fillers[index] = destination ^ (1 << 11);
+        end
+        for (int repeat_index = 0; repeat_index < 10; repeat_index++) begin
+          serial = send(0, destination);
+          if (distance == 0) begin
+            serial = send(1, destination);
+            serial = send(0, fillers[repeat_index % 5]);
+            serial = send(1, fillers[repeat_index % 5]);
+          end
+          for (int gap = 1; gap < distance; gap++) serial = send(0, fillers[(repeat_index + gap) % 5]);
+        end
+        wait_accepted(200, $sformatf("distance %0d", distance));
+        drain($sformatf("distance %0d", distance));
+      end
+
+      // the same distance with no other message between the repeats
+      destination = fresh_destination(random.below(SLICES));
+      for (int repeat_index = 0; repeat_index < 10; repeat_index++) begin
+        void'(send(repeat_index % 2, destination, cycle + 2 + repeat_index * (distance > 0 ? distance : 1)));
+      end
+      wait_accepted(200, $sformatf("distance %0d without fillers", distance));
+      drain($sformatf("distance %0d without fillers", distance));
+    end
+  endtask
+
+  task automatic test_interleave();
+    int slice;
+    int d;
+    int e;
+    int f;
+    int serial;
+    int choices [6];
+
+    start();
+
+    // D and E in one state macro from two ports: other word, same word other half, other macro
+    for (int variant = 0; variant < 3; variant++) begin
+      slice = random.below(SLICES);
+      d = fresh_destination(slice, 1);
+      case (variant)
+        0: e = (d & ~32'h7f0) | (((((d >> 4) & 32'h7f) + 1) & 32'h7f) << 4);
+        1: e = d ^ (1 << 11);
+        default: e = d ^ 32'h4;
+      endcase
+      destination_used[e] = 1'b1;
+      for (int index = 0; index < 22; index++) begin
+        serial = send(0, d);
+        serial = send(1, e);
+      end
+      drain("interleave two ports");
+    end
+
+    // D, E, D from one port
+    for (int variant = 0; variant < 2; variant++) begin
+      slice = random.below(SLICES);
+      d = fresh_destination(slice, 2);
+      e = variant == 0 ? d ^ (1 << 11) : fresh_destination(slice, 2);
+      destination_used[e] = 1'b1;
+      for (int index = 0; index < 18; index++) begin
+        serial = send(2, d);
+        serial = send(2, e);
+      end
+      serial = send(2, d);
+      drain("interleave one port");
+    end
+
+    // three destinations of one macro from three ports
+    slice = random.below(SLICES);
+    d = fresh_destination(slice, 3);
+    e = fresh_destination(slice, 3);
+    f = d ^ (1 << 11);
+    destination_used[f] = 1'b1;
+    for (int index = 0; index < 20; index++) begin
+      serial = send(0, d);
+      serial = send(1, e);
+      serial = send(3, f);
+    end
+    drain("interleave three ports");
+
+    // random mix of six destinations in two macros of one slice, with valid withdrawn and
+    // data changed between transfers as the sender may
+    offer_percent = 80;
+    scramble_idle = 1'b1;
+    slice = random.below(SLICES);
+    for (int index = 0; index < 6; index++) choices[index] = fresh_destination(slice, index / 3);
+    choices[2] = choices[0] ^ (1 << 11);
+    for (int index = 0; index < 500; index++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        if (random.chance(70)) serial = send(port, choices[random.below(6)], cycle + index);
+      end
+    end
+    wait_accepted(2000, "interleave random mix");
+    offer_percent = 100;
+    scramble_idle = 1'b0;
+    drain("interleave random mix");
+  endtask
+
+  task automatic test_scattered();
+    int order [$];
+    int position = 0;
+    int first;
+    int serial;
+    int destination;
+
+    start();
+    for (int index = 0; index < 4096; index++) order.push_back(index);
+    for (int index = 4095; index > 0; index--) begin
+      int other = random.below(index + 1);
+      int kept = order[index];
+      order[index] = order[other];
+      order[other] = kept;
+    end
+    scramble_idle = 1'b1;
+
+    // four slices a cycle
+    for (int index = 0; index < 250; index++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        destination = destination_of((port + index) % SLICES, order[position++] / SLICES);
+        while (destination_used.exists(destination)) destination = destination_of((port + index) % SLICES, order[position++] / SLICES);
+        destination_used[destination] = 1'b1;
+        serial = send(port, destination);
+      end
+    end
+
+    // random slices
+    for (int index = 0; index < 350; index++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        destination = order[position++];
+        while (destination_used.exists(destination)) destination = order[position++];
+        destination_used[destination] = 1'b1;
+        serial = send(port, destination);
+      end
+    end
+
+    first = cycle;
+    wait_accepted(6000, "scattered");
+    scramble_idle = 1'b0;
+    $display("scattered: %0d first messages accepted in %0d cycles", accepted_messages, cycle - first);
+    drain("scattered");
+  endtask
+
+  task automatic test_exhaust();
+    int destinations [$];
+    int serial;
+
+    start();
+    set_config(REG_TIMEOUT, 0);
+
+    // 500 destinations of slice 0, lanes in different state macros
+    for (int index = 0; index < 250; index++) begin
+      destinations.push_back(destination_of(0, local_of(index % 2, index / 2, 0 + (index % 2))));
+      destinations.push_back(destination_of(0, local_of(index % 2, index / 2, 2 + (index % 2))));
+    end
+
+    for (int round = 0; round < 5; round++) begin
+      for (int index = 0; index < destinations.size(); index += 2) begin
+        serial = send(0, destinations[index]);
+        serial = send(1, destinations[index + 1]);
+      end
+    end
+    wait_accepted(20000, "exhaust");
+    drain("exhaust");
+
+    // exhaustion again while a slow egress keeps the reader waiting for credits
+    egress_ready_percent[0] = 25;
+    egress_ready_percent[1] = 25;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < destinations.size(); index += 2) begin
+        serial = send(0, destinations[index]);
+        serial = send(1, destinations[index + 1]);
+      end
+    end
+    wait_accepted(30000, "exhaust with slow egress");
+    egress_ready_percent[0] = 100;
+    egress_ready_percent[1] = 100;
+    drain("exhaust with slow egress");
+  endtask
+
+  task automatic test_sweep();
+    int stream [4] = '{12'h000, 12'h010, 12'h020, 12'h030};
+    int timed [4] = '{12'h104, 12'h040, 12'h840, 12'h0c0};
+    int serials [$];
+    int flushed [$];
+    int timeout_ticks = 4;
+
+    start();
+    set_config(REG_TIMEOUT, ADDRESS_BITS'(timeout_ticks));
+
+    // stream on port 1 keeps state macro 0 of slice 0 busy
+    for (int index = 0; index < 16 * 300; index++) void'(send(1, stream[index % 4]));
+    wait_cycles(40);
+    foreach (timed[index]) serials.push_back(send(0, timed[index]));
+    foreach (serials[index]) begin
+      expect_accepted_by(serials[index], TICK_CYCLES * timeout_ticks + SEAL_BOUND,
+                         "timeout while the stream holds the macro's read port");
+    end
+    wait_delivered(serials, TICK_CYCLES * timeout_ticks + SEAL_BOUND + 100, "timeout during the stream");
+
+    // flush during the stream; only the flush can seal the last three
+    for (int index = 0; index < 16 * 300; index++) void'(send(1, stream[index % 4]));
+    set_config(REG_TIMEOUT, 0);
+    flushed.push_back(send(0, 12'h080));
+    flushed.push_back(send(0, 12'h144));
+    flushed.push_back(send(0, 12'h8c0));
+    send_config(REG_FLUSH, 0, '0);
+    wait_delivered(flushed, FLUSH_DEADLINE + 200, "flush during the stream");
+    wait_accepted(12000, "sweep");
+    drain("sweep");
+  endtask
+
+  task automatic test_seals();
+    int serials [$];
+    int serial;
+    int destination;
+    int first_packets;
+
+    start();
+
+    // TIMEOUT of 2 ticks on chunks of one to three messages
+    set_config(REG_TIMEOUT, 2);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int length = 1; length < CHUNK_MESSAGES; length++) begin
+        destination = fresh_destination(slice);
+        for (int index = 0; index < length; index++) serials.push_back(send((slice + index) % PORTS_IN, destination));
+      end
+    end
+    foreach (serials[index]) expect_accepted_by(serials[index], TICK_CYCLES * 2 + SEAL_BOUND, "timeout of 2 ticks");
+    wait_idle(TICK_CYCLES * 2 + SEAL_BOUND + 100, "timeout");
+    serials.delete();
+
+    // many single messages spread over time, so that some chunk is visited by the sweep
+    // just as its age reaches the timeout and the lower bound is tested at its edge
+    for (int index = 0; index < 160; index++) begin
+      serials.push_back(send(index % PORTS_IN, fresh_destination(index % SLICES), cycle + 3 * index));
+    end
+    foreach (serials[index]) expect_accepted_by(serials[index], TICK_CYCLES * 2 + SEAL_BOUND, "timeout of 2 ticks");
+    wait_idle(TICK_CYCLES * 2 + SEAL_BOUND + 600, "timeout edge");
+    serials.delete();
+    destination_used.delete();
+
+    // timeout off, then on again for chunks already open; ports 1 to 3 keep port 0 clear
+    set_config(REG_TIMEOUT, 0);
+    for (int slice = 0; slice < SLICES; slice++) serials.push_back(send(1 + slice % 3, fresh_destination(slice)));
+    wait_cycles(1500);
+    send_config(REG_TIMEOUT, 0, 1);
+    wait_accepted(100, "timeout on again");
+    foreach (serials[index]) model.expect_by(serials[index], driver[0].last_accept_cycle + TICK_CYCLES + SEAL_BOUND, "timeout of 1 tick written");
+    wait_idle(TICK_CYCLES + SEAL_BOUND + 100, "timeout on again");
+    serials.delete();
+    destination_used.delete();
+
+    // PRESSURE of 256 or more seals every open chunk
+    set_config(REG_TIMEOUT, 0);
+    set_config(REG_PRESSURE, 300);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      destination = fresh_destination(slice);
+      serials.push_back(send(0, destination));
+      serials.push_back(send(0, destination));
+      serials.push_back(send(1, fresh_destination(slice)));
+      serials.push_back(send(2, fresh_destination(slice)));
+    end
+    foreach (serials[index]) expect_accepted_by(serials[index], SEAL_BOUND, "pressure above the pool size");
+    wait_idle(SEAL_BOUND + 100, "pressure");
+    serials.delete();
+
+    // PRESSURE below 16 is taken as 16: 250 open chunks leave 6 free, so the slice is under
+    // pressure and must seal; with 5 it would not be. The exact level is not checked.
+    set_config(REG_PRESSURE, 5);
+    first_packets = slice_packets[1];
+    for (int index = 0; index < 125; index++) begin
+      void'(send(1, destination_of(1, local_of(0, index, index % 2))));
+      void'(send(2, destination_of(1, local_of(1, index, 2 + index % 2))));
+    end
+    wait_accepted(2000, "pressure level");
+    wait_cycles(SEAL_BOUND);
+    assert (slice_packets[1] > first_packets)
+    else model.error("PRESSURE written as 5: no chunk of slice 1 sealed with 6 of 256 chunks free");
+    drain("pressure level");
+    set_config(REG_PRESSURE, PRESSURE_RESET);
+
+    // FLUSH right after a message on port 0 while the other ports are busy
+    for (int run = 0; run < 100; run++) begin
+      for (int port = 1; port < PORTS_IN; port++) send_run(port, fresh_destination(random.below(SLICES)));
+    end
+    for (int index = 0; index < 4; index++) begin
+      serial = send(0, fresh_destination(index), cycle + 60 * index);
+      send_config(REG_FLUSH, 0, '0);
+    end
+    wait_accepted(2000, "flush while busy");
+    drain("flush while busy");
+
+    // flush with nothing open, then the timeout seals nothing
+    send_config(REG_FLUSH, 0, '0);
+    wait_cycles(600);
+    drain("seals");
+  endtask
+
+  task automatic test_stall();
+    int first;
+    int first_flits;
+
+    start();
+
+    // both ports stalled for 1,000 cycles under the workload
+    queue_workload(2000 / CHUNK_MESSAGES);
+    wait_cycles(200);
+    egress_stall[0] = 1'b1;
+    egress_stall[1] = 1'b1;
+    wait_cycles(1000);
+    egress_stall[0] = 1'b0;
+    egress_stall[1] = 1'b0;
+    wait_idle(6000, "both ports stalled");
+
+    // one port stalled while the other flows
+    queue_workload(1600 / CHUNK_MESSAGES, 1000);
+    wait_cycles(100);
+    egress_stall[0] = 1'b1;
+    wait_cycles(1000);
+    egress_stall[0] = 1'b0;
+    wait_idle(6000, "one port stalled");
+
+    // random ready on both ports
+    egress_ready_percent[0] = 50;
+    egress_ready_percent[1] = 70;
+    queue_workload(800 / CHUNK_MESSAGES, 3000);
+    wait_idle(8000, "random ready");
+    egress_ready_percent[0] = 100;
+    egress_ready_percent[1] = 100;
+
+    // two busy slices
+    queue_skewed(1400 / CHUNK_MESSAGES);
+    wait_cycles(200);
+    first = cycle;
+    first_flits = total_flits;
+    wait_cycles(1000);
+    $display("skewed: two busy slices sent %0d flits per kcycle", (total_flits - first_flits) * 1000 / (cycle - first));
+    wait_idle(4000, "two busy slices");
+  endtask
+
+  // INJECT changes only while the block holds no message, with port 0 clear.
+  task automatic test_errors();
+    int first_poisoned;
+    int expected;
+
+    start();
+    set_config(REG_TIMEOUT, 2);
+    for (int double_error = 1; double_error >= 0; double_error--) begin
+      for (int slot = 0; slot < CHUNK_MESSAGES; slot++) begin
+        first_poisoned = poisoned_packets;
+        set_config(REG_INJECT, ADDRESS_BITS'({slot[1:0], double_error[0], 1'b1}));
+        for (int slice = 0; slice < SLICES; slice++) begin
+          send_run(slice, fresh_destination(slice));
+          send_run((slice + 1) % PORTS_IN, fresh_destination(slice));
+          send_run((slice + 2) % PORTS_IN, fresh_destination(slice), 3);
+          send_run((slice + 3) % PORTS_IN, fresh_destination(slice), 2);
+          send_run((slice + 1) % PORTS_IN, fresh_destination(slice), 1);
+        end
+        wait_idle(TICK_CYCLES * 2 + SEAL_BOUND + 100, "error injection");
+        set_config(REG_INJECT, 0);
+        expected = double_error ? SLICES * (2 + (slot < 3) + (slot < 2) + (slot < 1)) : 0;
+        assert (poisoned_packets - first_poisoned == expected)
+        else model.error($sformatf("%0s error in slot %0d marked %0d packets, %0d expected",
+                                   double_error ? "double" : "single", slot, poisoned_packets - first_poisoned, expected));
+        destination_used.delete();
+      end
+    end
+  endtask
+
+  task automatic test_config();
+    int entries [$];
+    logic [ADDRESS_BITS-1:0] value;
+    int destination;
+    int serial;
+
+    start();
+
+    // ADDRESS entries in both table halves, then traffic to them
+    for (int index = 0; index < 160; index++) begin
+      destination = fresh_destination(index % SLICES);
+      entries.push_back(destination);
+      value = random_address();
+      send_config(REG_ADDRESS, destination, value);
+    end
+    wait_accepted(400, "address writes");
+    wait_cycles(TABLE_DELAY + 6);
+    foreach (entries[index]) send_run(random.below(PORTS_IN), entries[index]);
+    wait_idle(2000, "address table");
+
+    // rewrites while a chunk is open
+    for (int index = 0; index < 32; index++) begin
+      send_run(index % PORTS_IN, entries[index], 2);
+      send_config(REG_ADDRESS, entries[index], random_address());
+      send_run(index % PORTS_IN, entries[index], 2);
+    end
+    wait_idle(2000, "address rewrites");
+    for (int index = 0; index < 32; index++) send_run(index % PORTS_IN, entries[index]);
+    wait_idle(2000, "address after rewrites");
+
+    // unknown kinds on every port, alone and between messages to one destination
+    for (int kind = 2; kind < 16; kind++) begin
+      for (int port = 0; port < PORTS_IN; port++) send_kind(port, kind[3:0], random.below(4096));
+    end
+    wait_accepted(200, "unknown kinds");
+    for (int port = 0; port < PORTS_IN; port++) begin
+      destination = fresh_destination(port);
+      for (int index = 0; index < 8; index++) begin
+        void'(send(port, destination));
+        send_kind(port, 4'(2 + random.below(14)), destination);
+        if (port != 0) send_config(REG_ADDRESS, destination, random_address(), port);
+      end
+    end
+    wait_idle(400, "dropped words between messages");
+
+    // two writes to one entry: the later one stands
+    send_config(REG_ADDRESS, entries[50], random_address());
+    send_config(REG_ADDRESS, entries[50], random_address());
+    set_config(REG_TIMEOUT, TIMEOUT_RESET);
+    send_run(1, entries[50]);
+    wait_idle(400, "two writes to one entry");
+
+    // with chunks open and no timeout, unknown registers on port 0 and every configuration
+    // write on ports 1 to 3 must change nothing: a seal, an error bit or a new address shows it
+    set_config(REG_TIMEOUT, 0);
+    for (int slice = 0; slice < SLICES; slice++) void'(send(slice, fresh_destination(slice)));
+    wait_accepted(100, "open chunks");
+    for (int number = 5; number < 16; number++) begin
+      send_config(number[3:0], entries[40 + number % 2], random_address());
+    end
+    send_config(REG_FLUSH, 0, '0, 1);
+    send_config(REG_TIMEOUT, 0, 1, 2);
+    send_config(REG_PRESSURE, 0, 300, 3);
+    send_config(REG_INJECT, 0, 4'b0011, 1);
+    send_config(REG_ADDRESS, entries[40], random_address(), 2);
+    send_config(REG_ADDRESS, entries[41], random_address(), 3);
+    wait_accepted(100, "configuration on ports 1 to 3");
+    wait_cycles(SEAL_BOUND + TICK_CYCLES);
+    send_run(0, entries[40]);
+    send_run(1, entries[41]);
+    wait_cycles(200);
+    drain("configuration on ports 1 to 3");
+
+    // TIMEOUT above 2048 is taken as 2048 ticks
+    set_config(REG_TIMEOUT, 4095);
+    serial = send(2, fresh_destination(2));
+    expect_accepted_by(serial, TICK_CYCLES * int'(TIMEOUT_MAX) + SEAL_BOUND, "timeout of 4095 taken as 2048 ticks");
+    wait_idle(TICK_CYCLES * int'(TIMEOUT_MAX) + SEAL_BOUND + 100, "timeout clamp");
+    set_config(REG_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  task automatic check_first_access(int serials [PORTS_IN], string what);
+    foreach (serials[port]) begin
+      assert (model.messages.exists(serials[port]) && model.messages[serials[port]].accept_cycle == port_rise_cycle[port])
+      else model.error($sformatf("%s: ingress %0d did not take its waiting message in its first ready cycle %0d",
+                                 what, port, port_rise_cycle[port]));
+    end
+  endtask
+
+  task automatic test_reset();
+    int serial;
+    int destination;
+    int first_serials [PORTS_IN];
+
+    // reset at its minimum length from the start, every port offering a message from the
+    // cycle the reset has acted on, through initialisation
+    reset_request = 1'b1;
+    wait_cycles(RESET_ACT + 1);
+    foreach (first_serials[port]) first_serials[port] = send(port, fresh_destination(port));
+    wait_cycles(RESET_MINIMUM - RESET_ACT - 1);
+    reset_request = 1'b0;
+    wait_ready("first reset");
+    check_first_access(first_serials, "first reset");
+    drain("first cycle after initialisation");
+
+    // reset in mid-traffic, valid held through it
+    queue_workload(600 / CHUNK_MESSAGES);
+    wait_cycles(300);
+    reset_request = 1'b1;
+    wait_cycles(RESET_ACT + 1);
+    foreach (driver[port]) driver[port].clear();
+    foreach (first_serials[port]) first_serials[port] = send(port, fresh_destination(port));
+    wait_cycles(RESET_MINIMUM - RESET_ACT - 1);
+    reset_request = 1'b0;
+    wait_ready("reset in mid-traffic");
+    check_first_access(first_serials, "reset in mid-traffic");
+    queue_workload(200 / CHUNK_MESSAGES, 700);
+    wait_idle(2000, "after reset in mid-traffic");
+    drain("after reset in mid-traffic");
+
+    // reset in each cycle from a sealing message to the packet's last flit, then the same
+    // destination again: a packet cut short or state left behind shows as a wrong chunk
+    for (int offset = 0; offset <= SEAL_TO_EGRESS_LIMIT + 4; offset++) begin
+      destination = fresh_destination(offset % SLICES);
+      send_run(offset % PORTS_IN, destination, 3);
+      serial = send(offset % PORTS_IN, destination);
+      void'(send((offset + 1) % PORTS_IN, fresh_destination((offset + 1) % SLICES)));
+      wait_taken(serial, "sealing message before a reset");
+      wait_cycles(offset);
+      if (offset % 3 == 2) egress_stall[offset % PORTS_OUT] = 1'b1;
+      apply_reset(RESET_MINIMUM);
+      egress_stall[0] = 1'b0;
+      egress_stall[1] = 1'b0;
+      wait_ready($sformatf("reset %0d cycles after a sealing message", offset));
+      send_run(offset % PORTS_IN, destination, 4);
+      send_run((offset + 2) % PORTS_IN, destination, 1);
+      wait_cycles(100);
+      drain($sformatf("reset %0d cycles after a sealing message", offset));
+    end
+  endtask
+
+  // VERDICT
+  task automatic finish_run();
+    if (model.errors == 0) begin
+      $display("test %s: %0d messages, %0d packets (%0d short), %0d cycles, %0d port cycles held", test_name,
+               accepted_messages, model.packets, short_packets, cycle, held_cycles);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, model.errors);
+    end
+    $finish;
+  endtask
+
+  task automatic run_test();
+    $display("test %s, seed %0d, clock period %0d ps", test_name, seed, period_ps);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "backtoback": test_backtoback();
+      "interleave": test_interleave();
+      "scattered": test_scattered();
+      "exhaust": test_exhaust();
+      "sweep": test_sweep();
+      "seals": test_seals();
+      "stall": test_stall();
+      "errors": test_errors();
+      "config": test_config();
+      "reset": test_reset();
+      default: model.error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(64);
+    if (model.pending_messages() != 0) model.report_pending(8);
+    if (model.packets == 0) model.error("no packet came out");
+    finish_run();
+  endtask
+
+endmodule
