@@ -1,0 +1,54 @@
+include = "signoff/wragby_amc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/wragby_amc/wragby_amc.v"
+def = "build/flow/wragby_amc/wragby_amc_final.def"
+gds = "build/flow/wragby_amc/results/asap7/wragby_amc/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wragby_amc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wragby_amc/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "amc_slice"
+lef = "build/flow/amc_slice/results/asap7/amc_slice/base/amc_slice.lef"
+gds = "build/flow/amc_slice/results/asap7/amc_slice/base/6_final.gds"
+lib = { slow = "build/flow/amc_slice/results/asap7/amc_slice/base/amc_slice_slow.lib", fast = "build/flow/amc_slice/results/asap7/amc_slice/base/amc_slice_fast.lib", typical = "build/flow/amc_slice/results/asap7/amc_slice/base/amc_slice_typical.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["rtl/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into chains after global placement"
