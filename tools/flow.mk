@@ -1,0 +1,161 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 4
+LAYPNR ?= /usr/local/bin/laypnr
+GATESYN ?= gatesyn
+OPENROAD ?= openroad
+FLOW_DESIGNS := $(filter-out common,$(notdir $(wildcard flow/*)))
+
+include $(wildcard flow/*/design.mk)
+
+.PHONY: FORCE
+FORCE:
+
+# One set of targets for each level (synth-amc_slice, floorplan-wragby_amc and so on). Each step
+# depends on a stamp that holds the hash of its inputs' content; scripts/stamp.sh rewrites it only
+# when the hash changes. The flow's own make is then called with its unconditional do- targets, and
+# with -o on the synthesis results, which it would otherwise make again by date.
+define flow_level
+$(1)_SYNTH = build/synth/$(1)
+$(1)_WORK = build/flow/$(1)
+$(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
+$(1)_STAMPS = build/flow/$(1)/stamps
+$(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(wildcard flow/$(1)/*.tcl) $$(wildcard flow/common/*.tcl) tools/flow.mk
+$(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$$(abspath build/flow/$(1)) \
+  OPENROAD_EXE=$$(LAYPNR) \
+  NUM_CORES=$$(FLOW_THREADS) \
+  DONT_USE_CELLS='$$($(1)_DONT_USE)' \
+  -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
+  -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) abstract-$(1) def-$(1) picture-$(1) timing-$(1)
+
+# SYNTHESIS
+$$($(1)_STAMPS)/synth: FORCE
+	@scripts/stamp.sh $$@ -t '$$($(1)_MACROS)' tools/synth.tcl tools/flow.mk flow/$(1)/design.mk $$($(1)_SDC) \
+	  $$($(1)_LIBERTY) $$($(1)_RTL)
+
+$$($(1)_SYNTH)/$(1).v: $$($(1)_STAMPS)/synth
+	mkdir -p $$($(1)_SYNTH)
+	DESIGN_NAME=$(1) SYNTH_DIR=$$($(1)_SYNTH) SYNTH_SDC=$$($(1)_SDC) SYNTH_MACROS='$$($(1)_MACROS)' \
+	  SYNTH_LIBERTY='$$($(1)_LIBERTY)' \
+	  SYNTH_SOURCES='$$($(1)_RTL)' NUM_CORES=$$(FLOW_THREADS) FLOW_HOME=$$(FLOW_HOME) \
+	  /usr/bin/time -v $$(GATESYN) tools/synth.tcl > $$($(1)_SYNTH)/synth.log 2>&1 \
+	  || { tail -30 $$($(1)_SYNTH)/synth.log; exit 1; }
+	awk '/ cells$$$$/ { total = $$$$1 } \
+	  /^ +[0-9]+ +[0-9.]+ +[A-Za-z]/ && $$$$3 != "cells" { if ($$$$3 ~ /^(BUF|TIE)/) buffers += $$$$1; \
+	    else if ($$$$3 ~ /^(fake|SDF|DFF|ICG)/) other += $$$$1; else logic += $$$$1 } \
+	  END { printf "cells %d\nlogic_cells_without_buffers %d\nbuffers_and_ties %d\nregisters_macros_gates %d\n", \
+	    total, logic, buffers, other }' $$($(1)_SYNTH)/cell_usage.rpt > $$($(1)_SYNTH)/cell_count.txt
+	cat $$($(1)_SYNTH)/cell_count.txt
+
+synth-$(1): $$($(1)_SYNTH)/$(1).v
+
+# FLOORPLAN
+$$($(1)_STAMPS)/floorplan: $$($(1)_SYNTH)/$(1).v FORCE
+	@scripts/stamp.sh $$@ -t '$$($(1)_DONT_USE)' $$< $$($(1)_SDC) $$($(1)_HOOKS)
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_SYNTH)/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth do-floorplan
+
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$$($(1)_STAMPS)/place: $$($(1)_STAMPS)/floorplan FORCE
+	@scripts/stamp.sh $$@ $$<
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place $$($(1)_RESULTS)/2_floorplan.odb
+	$$($(1)_FLOW) do-place
+
+$$($(1)_WORK)/$(1)_placed_timing.rpt: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
+	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.log $$@
+
+timing-$(1): $$($(1)_WORK)/$(1)_placed_timing.rpt
+
+place-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_WORK)/$(1)_placed.def $$($(1)_WORK)/$(1)_placed_timing.rpt
+
+# CLOCK TREE
+$$($(1)_STAMPS)/cts: $$($(1)_STAMPS)/place FORCE
+	@scripts/stamp.sh $$@ $$<
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) do-cts
+
+$$($(1)_WORK)/$(1)_cts_timing.rpt: $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/report_timing.tcl) RUN_LOG_NAME_STEM=4_timing \
+	  REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	mv $$@.log $$@
+
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/$(1)_cts_timing.rpt
+
+# ROUTING
+$$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
+	@scripts/stamp.sh $$@ $$<
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/route $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_FLOW) do-route
+
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+
+# ABSTRACT
+# One session for each corner: with several corners loaded the fast view takes the slow
+# clock-to-output.
+abstract-$(1): $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_FLOW) do-finish
+	for corner in slow fast; do \
+	  $$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract_$$$$corner \
+	    CORNERS=$$$$corner || exit 1; \
+	done
+
+# DEF AND PICTURE
+# The placed database goes to the sign-off checks and to pictures as DEF, which other tools read.
+$$($(1)_WORK)/$(1)_placed.def: $$($(1)_RESULTS)/3_place.odb
+	DEF_SOURCE=$$< DEF_OUTPUT=$$@ $$(LAYPNR) -exit flow/common/write_def.tcl > $$($(1)_WORK)/write_def.log 2>&1 \
+	  || { tail -20 $$($(1)_WORK)/write_def.log; exit 1; }
+
+def-$(1): $$($(1)_WORK)/$(1)_placed.def
+
+$$($(1)_WORK)/$(1)_placed.png: $$($(1)_WORK)/$(1)_placed.def
+	FLOW_HOME=$$(FLOW_HOME) DESIGN_DEF=$$< IMAGE=$$@ MACROS='$$($(1)_MACROS)' QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -exit flow/common/picture.tcl > $$($(1)_WORK)/picture.log 2>&1 \
+	  || { tail -20 $$($(1)_WORK)/picture.log; exit 1; }
+
+picture-$(1): $$($(1)_WORK)/$(1)_placed.png
+
+# FLOORPLAN CHECK
+$(1)_CHECK = CHECK_LEFS='$$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $$(foreach macro,$$($(1)_MACROS),$$(FLOW_HOME)/platforms/asap7/lef/$$(macro).lef)' \
+  CHECK_CONFIG=flow/$(1)/config.mk $$($(1)_TARGETS) $$(OPENROAD) -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-$(1) check-floorplan-selftest-$(1)
+check-floorplan-$(1): $$($(1)_WORK)/$(1)_placed.def
+	CHECK_DEF=$$< $$($(1)_CHECK) > $$($(1)_WORK)/check_floorplan.log 2>&1; status=$$$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)' $$($(1)_WORK)/check_floorplan.log; exit $$$$status
+
+# The check must fail on a layout with one signal pin moved to the opposite edge and on one with a
+# macro turned so that its pins face the core edge.
+check-floorplan-selftest-$(1): $$($(1)_WORK)/$(1)_placed.def
+	scripts/spoil_def.sh pin $$< $$($(1)_WORK)/selftest_pin.def
+	scripts/spoil_def.sh macro $$< $$($(1)_WORK)/selftest_macro.def
+	for case in pin macro; do \
+	  if CHECK_DEF=$$($(1)_WORK)/selftest_$$$$case.def $$($(1)_CHECK) > $$($(1)_WORK)/selftest_$$$$case.log 2>&1; then \
+	    echo "selftest: the check passed the spoiled $$$$case case"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL (pins|macros)' $$($(1)_WORK)/selftest_$$$$case.log || \
+	    { echo "selftest: the $$$$case case failed for another reason"; tail -5 $$($(1)_WORK)/selftest_$$$$case.log; exit 1; }; \
+	done
+	@echo "selftest: the check failed on both spoiled layouts, as it must"
+endef
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(foreach level,$(FLOW_DESIGNS),$(if $($(level)_TARGETS),check-floorplan-selftest-$(level)))
+
+$(foreach level,$(FLOW_DESIGNS),$(eval $(call flow_level,$(level))))
