@@ -1,0 +1,48 @@
+# CLOCK
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are characterized at the typical corner only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# INGRESS
+set ingress_inputs [get_ports {ingress*_valid ingress*_data[*]}]
+set ingress_outputs [get_ports ingress*_ready]
+set_input_delay {*}$outside -max 410 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 450 $ingress_outputs
+set_output_delay {*}$outside -min 0 $ingress_outputs
+
+# EGRESS
+set egress_inputs [get_ports egress*_ready]
+set egress_outputs [get_ports {egress*_valid egress*_data[*] egress*_header[*]}]
+set_input_delay {*}$outside -max 360 $egress_inputs
+set_input_delay {*}$outside -min 0 $egress_inputs
+set_output_delay {*}$outside -max 320 $egress_outputs
+set_output_delay {*}$outside -min 0 $egress_outputs
+
+# RESET AND SCAN
+set control_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set control_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 410 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 450 $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs

@@ -1,0 +1,58 @@
+export DESIGN_NAME = amc_slice
+export PLATFORM = asap7
+
+REPOSITORY = $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DESIGN_DIR = $(REPOSITORY)/flow/amc_slice
+FLOW_COMMON_DIR = $(REPOSITORY)/flow/common
+include $(FLOW_DESIGN_DIR)/design.mk
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(REPOSITORY)/build/synth/amc_slice/amc_slice.v
+export SDC_FILE = $(REPOSITORY)/$(amc_slice_SDC)
+export TIMING_SDC = $(SDC_FILE)
+export TIMING_MODE = flow
+
+# LIBRARIES
+# LVT gives the flops, taps and clock tree, SLVT the critical paths. The port driver of the SDC
+# is an RVT buffer, so its library is read too and its cells are barred.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_LIBS = $(foreach macro,$(amc_slice_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(amc_slice_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Die 150.120 x 247.050 um (2,780 sites by 915 rows), core inset by 1.08 um on every side.
+export DIE_AREA = 0 0 150.120 247.050
+export CORE_AREA = 1.080 1.080 149.040 245.970
+export FOOTPRINT_TCL = $(FLOW_DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_COMMON_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+# Hold inside a block read 4 to 6 ps worse in flat timing than alone, so 5 ps stay in hand.
+export HOLD_SLACK_MARGIN = 5

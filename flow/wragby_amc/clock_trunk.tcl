@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] .. common pre_cts.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set delay_master [$db findMaster HB4xp67_ASAP7_75t_SL]
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Places a buffer of the trunk between two nets.
+proc clock_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [microns $x] [microns $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# SINKS
+# The slices are taken by their clock pins; every other sink of the clock port goes to the top tap of the
+# quarter of the strip it lies in, the quarters split halfway between the slice centres.
+set pin_net [[$block findBTerm clk] getNet]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "amc_slice"} {
+    set box [$inst getBBox]
+    lappend slices [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+  }
+}
+set slices [lsort -real -index 1 $slices]
+set centres [lmap slice $slices { lindex $slice 1 }]
+set strip_top [lindex $slices 0 2]
+set quarters {}
+foreach sink [$pin_net getITerms] {
+  set inst [$sink getInst]
+  if {[[$inst getMaster] getName] eq "amc_slice"} continue
+  set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+  set quarter 0
+  while {$quarter < 3 && $x > ([lindex $centres $quarter] + [lindex $centres [expr {$quarter + 1}]]) / 2} { incr quarter }
+  dict lappend quarters $quarter $sink
+}
+foreach sink [$pin_net getITerms] { $sink disconnect }
+
+# TRUNK
+# The trunk runs from the south-west pin up the west column and east along the top of the strip, 4 um below the
+# slices, with a repeater at least every 90 um. From the middle of the row it splits into a balanced tree:
+# two branches halfway between slices 0 and 1 and between slices 2 and 3, then one tap below each slice's clock pin.
+set trunk_y [expr {$strip_top / double($dbu) - 4.0}]
+set middle [expr {([lindex $centres 0] + [lindex $centres 3]) / 2}]
+set root_x 4.0
+set path_length [expr {($trunk_y - 2.0) + ($middle - $root_x)}]
+set repeaters [expr {int(ceil($path_length / 90.0))}]
+set input $pin_net
+for {set index 0} {$index < $repeaters} {incr index} {
+  set along [expr {$index * $path_length / $repeaters}]
+  if {$along < $trunk_y - 2.0} {
+    set x $root_x
+    set y [expr {2.0 + $along}]
+  } else {
+    set x [expr {$root_x + $along - ($trunk_y - 2.0)}]
+    set y $trunk_y
+  }
+  set output [clock_net clock_trunk_$index]
+  clock_buffer $trunk_master clock_trunk_buffer_$index $input $output $x $y
+  set input $output
+}
+set split_net [clock_net clock_split]
+clock_buffer $trunk_master clock_split_buffer $input $split_net $middle $trunk_y
+
+set branch_nets {}
+foreach branch {0 1} {
+  set x [expr {([lindex $centres [expr {2 * $branch}]] + [lindex $centres [expr {2 * $branch + 1}]]) / 2}]
+  set net [clock_net clock_branch_$branch]
+  clock_buffer $trunk_master clock_branch_buffer_$branch $split_net $net $x $trunk_y
+  lappend branch_nets $net
+}
+
+# TAPS
+# Each slice clock pin has a tap of its own. The top's registers of the same quarter hang on a sibling tap
+# behind a short chain of delay cells, since they must meet the slice flops, which sit another slice tree
+# deeper; the tree builder then grows a tree under each top tap and under every clock gate.
+set top_delay_cells 1
+set tree_nets {}
+foreach slice $slices centre $centres index {0 1 2 3} {
+  set branch_net [lindex $branch_nets [expr {$index / 2}]]
+  set slice_net [clock_net clock_slice_$index]
+  clock_buffer $tap_master clock_slice_tap_$index $branch_net $slice_net $centre $trunk_y
+  [[lindex $slice 0] findITerm clk] connect $slice_net
+
+  set input $branch_net
+  for {set cell 0} {$cell < $top_delay_cells} {incr cell} {
+    set output [clock_net clock_top_delay_${index}_$cell]
+    clock_buffer $delay_master clock_top_delay_${index}_$cell $input $output $centre [expr {$trunk_y - 2.0 - 2.0 * $cell}]
+    set input $output
+  }
+  set top_net [clock_net clock_top_$index]
+  clock_buffer $tap_master clock_top_tap_$index $input $top_net $centre [expr {$trunk_y - 2.0 - 2.0 * $top_delay_cells}]
+  foreach sink [dict get $quarters $index] { $sink connect $top_net }
+  lappend tree_nets [$top_net getName]
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+}
+
+detailed_placement
+
+# The trunk and its taps keep their cells; repair and the tree builder touch only what lies below the top taps.
+set_dont_touch [get_cells clock_*]
+
+# The tree builder works only on the top tap nets and the gated nets, and leaves the trunk as it is.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 40]

@@ -1,0 +1,63 @@
+export DESIGN_NAME = wragby_amc
+export PLATFORM = asap7
+
+REPOSITORY = $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DESIGN_DIR = $(REPOSITORY)/flow/wragby_amc
+FLOW_COMMON_DIR = $(REPOSITORY)/flow/common
+include $(FLOW_DESIGN_DIR)/design.mk
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(REPOSITORY)/build/synth/wragby_amc/wragby_amc.v
+export SDC_FILE = $(REPOSITORY)/$(wragby_amc_SDC)
+export TIMING_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# LVT gives the flops, taps and tree, SLVT the critical paths and the clock trunk. The port driver of
+# the SDC is an RVT buffer, so its library is read too and its cells are barred. The slice has only
+# its slow view so far, so the flow runs at the slow corner alone.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+SLICE_LEF = $(REPOSITORY)/$(wragby_amc_SLICE_LEF)
+SLICE_LIB = $(REPOSITORY)/$(wragby_amc_SLICE_LIB)
+MACRO_LIBS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(SLICE_LIB)
+export ADDITIONAL_LEFS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+# Die 720 x 360 um; the core is inset by two rows and snaps to 1,330 rows of 0.27 um.
+export DIE_AREA = 0 0 720 360
+export CORE_AREA = 0.54 0.54 719.46 359.46
+export FOOTPRINT_TCL = $(FLOW_DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DESIGN_DIR)/power.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The trunk is built by script before the tree; the tree builder then works only below its taps.
+export PRE_CTS_TCL = $(FLOW_DESIGN_DIR)/clock_trunk.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+# The last steps of setup repair move sinks between branches of the tree, which took slice clock pins off their
+# taps and onto gated branches.
+export SKIP_LAST_GASP = 1
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# REPORTS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/layer_resistance.tcl

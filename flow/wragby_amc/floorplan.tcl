@@ -1,0 +1,139 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc size_of {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]
+}
+
+proc snap {value pitch} {
+  format %.3f [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc ports_in_order {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  return [lsort -dictionary $names]
+}
+
+# Places ports at even steps along the west or east edge, alternating between the horizontal layers.
+proc place_edge_column {ports x y_first y_last} {
+  set step [expr {($y_last - $y_first) / max(1, [llength $ports] - 1)}]
+  set index 0
+  foreach port $ports {
+    set layer [lindex {M4 M6} [expr {$index % 2}]]
+    place_pin -pin_name $port -layer $layer -location [list $x [expr {$y_first + $index * $step}]] -force_to_die_boundary
+    incr index
+  }
+}
+
+proc place_south_row {ports x_first step} {
+  set index 0
+  foreach port $ports {
+    place_pin -pin_name $port -layer M5 -location [list [expr {$x_first + $index * $step}] 0] -force_to_die_boundary
+    incr index
+  }
+}
+
+# SLICES
+# The four slices stand in one row against the north edge of the core, all R0, so that every copy sees the same pin access.
+# Their pins lie on the south edge on M5 and M3, so each origin sits on both track grids of the top.
+set m5_pitch 0.048
+set slice_grid 0.144
+set horizontal_pitch 0.048
+lassign [size_of amc_slice] slice_width slice_height
+set west_column 30.0
+set channel 10.0
+set slice_pitch [snap [expr {$slice_width + $channel}] $slice_grid]
+set slice_y [snap [expr {$core_top - $slice_height}] $horizontal_pitch]
+set slice_x {}
+set index 0
+foreach slice [instances_of amc_slice] {
+  set x [snap [expr {$west_column + $index * $slice_pitch}] $slice_grid]
+  place_macro -macro_name $slice -location [list $x $slice_y] -orientation R0 -exact
+  lappend slice_x $x
+  incr index
+}
+set strip_top $slice_y
+set slices_east [expr {[lindex $slice_x end] + $slice_width}]
+
+# The rows left in the channels between the slices are narrower than the 14 um that a tap needs, so the tap
+# step drops them and the channels take no logic, only routes into the strip.
+
+# ADDRESS TABLES
+# The two tables stand in the east column just above the strip. Their pins are on the west edge, so each faces a
+# channel: the first the one beside slice 3, the second a narrower one between the two.
+lassign [size_of fakeram7_2048x39] table_width table_height
+set table_gap 8.0
+set table_y [snap [expr {$strip_top + $channel}] $horizontal_pitch]
+set table_x [snap [expr {$slices_east + $channel}] $m5_pitch]
+foreach table [instances_of fakeram7_2048x39] {
+  place_macro -macro_name $table -location [list $table_x $table_y] -orientation R0 -exact
+  set table_x [snap [expr {$table_x + $table_width + $table_gap}] $m5_pitch]
+}
+
+# EGRESS STAGING
+# The four macros stand in one row along the south edge at the east end of the strip, port 0 to the west. They
+# block M1 to M4, so a row leaves the upper part of the strip free for the traffic to the egress pins, where a
+# stack of two would close nearly its whole height. Each faces west into a channel wide enough for its 521 pins,
+# and the band between the last one and the die edge holds the egress registers.
+lassign [size_of fakeram7_64x256] stage_width stage_height
+set egress_band 18.0
+set stage_gap 10.0
+set stage_y [snap 3.0 $horizontal_pitch]
+set stages [instances_of fakeram7_64x256]
+set stage_x [expr {$die_width - $egress_band - [llength $stages] * $stage_width - ([llength $stages] - 1) * $stage_gap}]
+foreach stage $stages {
+  place_macro -macro_name $stage -location [list [snap $stage_x $m5_pitch] $stage_y] -orientation R0 -exact
+  set stage_x [expr {$stage_x + $stage_width + $stage_gap}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# INGRESS PINS
+# One band of the west edge per port, port 0 nearest the strip, each in bus order from the south.
+set edge_margin 2.0
+set band [expr {($die_height - 2 * $edge_margin) / 4}]
+for {set port 0} {$port < 4} {incr port} {
+  set ports [concat ingress${port}_valid [ports_in_order ingress${port}_data*] ingress${port}_ready]
+  set y_first [expr {$edge_margin + $port * $band}]
+  place_edge_column $ports 0 $y_first [expr {$y_first + $band - 1.0}]
+}
+
+# EGRESS PINS
+# Both ports within the strip's height on the east edge, beside their staging columns.
+set ports {}
+foreach port {egress0 egress1} {
+  lappend ports {*}[concat ${port}_valid ${port}_ready [ports_in_order ${port}_data*] [ports_in_order ${port}_header*]]
+}
+place_edge_column $ports $die_width $edge_margin [expr {$strip_top - $edge_margin}]
+
+# CLOCK, RESET AND SCAN PINS
+# The clock enters at the south-west corner, where the trunk along the strip begins. The top's chains are
+# stitched in eight vertical strips of the strip from west to east, so chain k leaves the edge below the middle
+# of the k-th eighth of the die. The chains of each slice leave right below that slice.
+place_south_row {clk rst_n scan_en} 3.0 1.0
+for {set chain 0} {$chain < 8} {incr chain} {
+  place_south_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {($chain + 0.5) * $die_width / 8 - 0.5}] 1.0
+}
+for {set slice 0} {$slice < [llength $slice_x]} {incr slice} {
+  set chains {}
+  foreach direction {scan_in scan_out} {
+    for {set chain 0} {$chain < 8} {incr chain} { lappend chains "$direction\[[expr {8 + 8 * $slice + $chain}]\]" }
+  }
+  place_south_row $chains [expr {[lindex $slice_x $slice] + $slice_width / 2 - 12.0}] 0.5
+}
