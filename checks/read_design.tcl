@@ -1,0 +1,96 @@
+proc require_file {check path} {
+  if {$path eq "" || ![file exists $path]} {
+    puts "$check: missing input [expr {$path eq "" ? "(not given)" : $path}]"
+    puts "FAIL $check"
+    exit 1
+  }
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set check [setting CHECK_NAME design]
+set mode [setting CHECK_MODE func]
+set corner [setting CHECK_CORNER slow]
+set parasitics [setting CHECK_PARASITICS spef]
+
+# LIBERTY
+# One corner a session, so that no view of the other corner mixes in.
+foreach library [setting CHECK_LIBERTY] {
+  require_file $check $library
+  read_liberty $library
+}
+
+# DESIGN
+# A database holds one level; netlists are linked flat, the block's netlist under each of its copies.
+set database [setting CHECK_DATABASE]
+set block_instances {}
+if {$database ne ""} {
+  require_file $check $database
+  read_db $database
+} else {
+  set netlists [setting CHECK_NETLISTS]
+  if {![llength $netlists]} {
+    require_file $check ""
+  }
+  # The design is linked flat, so the copies of the block are found by their instances in the text.
+  set block [setting CHECK_BLOCK]
+  foreach netlist $netlists {
+    require_file $check $netlist
+    set file [open $netlist]
+    foreach {line instance} [regexp -all -inline -line "^\\s*$block\\s+(\\S+)\\s*\\(" [read $file]] {
+      lappend block_instances $instance
+    }
+    close $file
+    read_verilog $netlist
+  }
+  link_design [setting CHECK_TOP]
+  set block_instances [lsort $block_instances]
+  if {![llength $block_instances]} {
+    puts "$check: no instance of $block in [setting CHECK_TOP]"
+    puts "FAIL $check"
+    exit 1
+  }
+  puts "$check: copies of $block: $block_instances"
+}
+
+# CONSTRAINTS
+set sdc [setting CHECK_SDC]
+require_file $check $sdc
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+read_sdc $sdc
+
+# PARASITICS
+# Only a clock-tree database without routing may take placement estimates, and only when asked to.
+switch $parasitics {
+  spef {
+    require_file $check [setting CHECK_SPEF]
+    read_spef [setting CHECK_SPEF]
+    foreach instance $block_instances {
+      require_file $check [setting CHECK_BLOCK_SPEF]
+      read_spef -path $instance [setting CHECK_BLOCK_SPEF]
+    }
+  }
+  placement {
+    if {$database eq ""} {
+      puts "$check: placement estimates need a database"
+      puts "FAIL $check"
+      exit 1
+    }
+    estimate_parasitics -placement
+  }
+  none {
+    puts "$check: no parasitics read, wires count as ideal"
+  }
+  default {
+    puts "$check: unknown CHECK_PARASITICS $parasitics"
+    puts "FAIL $check"
+    exit 1
+  }
+}
+set_propagated_clock [all_clocks]
