@@ -89,7 +89,9 @@ made since and were added later.
        strip gives 89% of its M4 and M6 tracks before turns and repeaters.
        A 150 x 260 um slice is at 59%, not 62%.
      - Slices of 150 x 247 um and a 113 um strip in the same die. The strip
-       has 4,119 tracks, 54% used at LANES = 2.
+       has 4,119 tracks, 54% used at LANES = 2. After the first placement of
+       the slice the outline grew to 162.054 x 272.16 um and the die to
+       770.4 x 385.2 um, with the strip kept at 113 um.
      - first global route of the top, congestion map
    * - R10
      - serious
@@ -102,7 +104,7 @@ made since and were added later.
      - lesser
      - The latency table left out the slice input register, the top's
        east-end register and the bank queue.
-     - Recounted stage by stage, now 17 of 18 cycles.
+     - Recounted stage by stage, now 17 of 18 cycles, and 16 in the RTL.
      - latency
    * - L2
      - lesser

@@ -317,18 +317,20 @@ Timeout
 -------
 
 Each chunk records its open time in ticks of 16 cycles. A slice's sweep visits
-every destination at least once in 4,096 cycles and seals a chunk whose age has
-reached TIMEOUT ticks. Let ``O`` be the cycle in which the chunk's first message
+every destination at least once in 4,096 cycles and seals a chunk whose age
+exceeds TIMEOUT ticks. Let ``O`` be the cycle in which the chunk's first message
 was accepted and ``F`` the cycle in which its first flit is valid at egress.
 With TIMEOUT = ``T`` (not 0) and not changed while the chunk is open, a chunk
 that is sealed by its timeout satisfies
 
     ``O + 16 T  <=  F  <=  O + 16 T + 4,160``
 
-The lower bound always holds. The upper bound is one the RTL must meet when the
-egress ports are ready and no other traffic delays the seal or the packet. The
-4,160 cycles cover the tick rounding (16), the sweep pass (4,096) and the
-pipelines on either side.
+The lower bound always holds, because the age must exceed ``T`` and tick
+rounding therefore cannot seal early. The upper bound is one the RTL must meet
+when the egress ports are ready and no other traffic delays the seal or the
+packet. The 4,160 cycles cover the tick rounding and the one tick by which the
+age must exceed ``T`` (32), the sweep pass (4,096) and the pipelines on either
+side.
 
 With TIMEOUT = 0 no chunk is sealed by age. Ages are kept modulo 4,096 ticks.
 When TIMEOUT is changed to ``T`` (not 0) with port 0 clear, a chunk that is
@@ -350,10 +352,10 @@ must not be checked, because the free count moves with the pipeline.
 Flush
 -----
 
-A FLUSH write is carried to every slice behind port 0's earlier messages. When
-the marker reaches a slice's dispatch stage, the slice starts a full sweep pass
-and seals every chunk that is open at that point, including chunks that receive
-further messages before the pass reaches them. A flush that arrives during a
+A FLUSH write is carried to every slice behind port 0's earlier messages. Four
+cycles after the marker has left a slice's dispatch stage, the slice starts a
+full sweep pass and seals every chunk that is open at that point, including
+chunks that receive further messages before the pass reaches them. A flush that arrives during a
 pass extends it to a full pass from its own arrival. Guarantees:
 
 * Every message accepted on port 0 before the FLUSH is in a packet sealed no
@@ -385,7 +387,7 @@ ADDRESS write is accepted:
 
 These rules rest on two bounds that the RTL must meet. An ADDRESS write with
 port 0 clear is in the table by cycle ``W + 10``, and a packet's header is read
-no earlier than 12 cycles after the acceptance of any of its messages. Two
+no earlier than 11 cycles after the acceptance of any of its messages. Two
 writes to one entry take effect in their port 0 order.
 
 Errors and error injection
@@ -433,15 +435,16 @@ sends fewer (the plan, section Credit loop).
 
 A stream in which every message goes to one state macro of one slice (equal
 destination bits 3:0), each to a destination not used in the previous five
-cycles, can be held for one cycle in 17, because the timeout sweep must read
-that macro.
+cycles, can be held for one cycle in 17, and for one more cycle for each chunk
+that the sweep seals in that macro, because the timeout sweep must read the
+macro and its seals need a free lane on it.
 
 Seal-to-egress latency. Without contention, the first flit of a packet is valid
 at egress no later than 18 cycles after the cycle in which the chunk's sealing
 (fourth) message was accepted. Without contention means that the block holds no
 other traffic, both egress ports are ready and the packet's slice has no other
-packet waiting. The design takes 17 cycles (the plan, section Pipeline and
-latency).
+packet waiting. The design takes 16 cycles for a chunk of four messages and
+15 for a chunk of one or two (the plan, section Pipeline and latency).
 
 Flow control and stalls
 =======================

@@ -147,16 +147,21 @@ Input buffer
 A slice takes one row per cycle. A row holds the messages that the crossbar
 granted to the slice in one cycle across all lanes, and the flush marker. Rows
 enter one FIFO of 12 rows, and ``append_hold`` is raised while the FIFO holds
-more than 2 rows. A0 dispatches only from the head row, lower lane first. A row
-may be split over several cycles, but nothing from a later row dispatches before
-the head row is gone. This keeps every port's order and the crossbar's grant
-order. The RTL checks in
-simulation that the FIFO never overflows.
+more than 2 rows. A row's slot is freed one cycle after its last lane leaves
+A0, because A1 still reads its payload. A0 dispatches only from the head row,
+lower lane first, and a copy of the head row's lanes and destinations sits in
+flops so that A0 starts from registers. A row may be split over several cycles,
+but nothing from a later row dispatches before the head row is gone. This keeps
+every port's order and the crossbar's grant order. The RTL checks in simulation
+that the FIFO never overflows and that no lane dispatches ahead of a lower one.
 
 All flow control inside the slice acts by not dispatching from this FIFO, so
-nothing from A0 on ever stalls. A0 dispatches a message only when its bank-queue
-entry and descriptor-queue entry are reserved and, for a message that opens a
-chunk, a prefetched free chunk is reserved for it.
+nothing from A0 on ever stalls. A0 cannot yet know whether a message opens or
+seals a chunk, so for every message it needs a free entry in the write queue of
+every bank, a free descriptor-queue entry and a prefetched chunk from a free
+list that no lower lane takes in the same cycle. The queue levels are
+registered a cycle ahead, with the operations in A1 counted as used, so a
+reservation that A1 does not use is free again two cycles later.
 
 Append unit
 -----------
@@ -166,43 +171,93 @@ One pipeline per lane, three stages:
 * A0 drives the state read of the dispatched message.
 * A1 forms the new state (chunk pointer, fill count, open time), decides a seal
   and encodes the payload into four (72,64) SEC-DED words.
-* A2 writes the state with the half's write mask, queues the bank write and the
-  descriptor write, and puts a sealed chunk on the sealed list.
+* A2 writes the state with the half's write mask, queues the bank write and
+  passes a seal to the pool allocator.
 
-State is 32 bits per destination (valid, chunk pointer, fill count, open time
-in ticks, spare) in four ``fakeregfile_128x64`` macros, addressed by state
-macro, word and half as in the Names table.
+State is 32 bits per destination in four ``fakeregfile_128x64`` macros,
+addressed by state macro, word and half as in the Names table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 0
+     - Open
+   * - 8:1
+     - Chunk
+   * - 10:9
+     - Messages in the open chunk, 1 to 3
+   * - 22:11
+     - Open time in ticks
+   * - 31:23
+     - Spare, zero
 
 The regfile returns the old word for a read taken in the cycle of a write and in
 the two cycles after, and the new word from the third cycle on. A1 therefore
 forwards the results of the previous five dispatch cycles of every lane (held in
 A1, A2 and the written results kept as A3 to A5), newest first, and within one
-cycle the lower lane's result before the higher lane's. Back-to-back appends,
-D, E, D patterns and two lanes on one destination all see the latest state.
+stage the higher lane's result before the lower lane's. Lanes of one cycle on
+one destination start from the same forwarded word, and each counts the lower
+lanes ahead of it, so no lane waits for the state formed below it. A lower lane
+that opens a chunk hands that chunk to the higher lanes of its group.
+Back-to-back appends, D, E, D patterns and two lanes on one destination all see
+the latest state.
 
 When the destination of a message matches one dispatched in the previous five
-cycles, A0 does not read the macro, because forwarding supplies the state. This
-leaves the read port to the timeout sweep, so a stream to one destination never
-triggers the sweep's forced idle cycle and is accepted in every cycle.
+cycles, or a lower lane of the same cycle, A0 does not read the macro, because
+forwarding supplies the state. This leaves the read port to the timeout sweep,
+so a stream to one destination never triggers the sweep's forced idle cycle and
+is accepted in every cycle. A simulation check in A1 fails if a lane skipped its
+read without a forwarded result.
+
+A0 never dispatches two lanes on one state macro with different destinations in
+one cycle. The crossbar already forms rows that way, and A0 holds back the
+higher lane if a row breaks the rule. Each macro has one read and one write
+port, and A2 writes the highest lane's state when several lanes of a cycle share
+a macro, which is correct only because they share the destination.
 
 Timeout sweep
 -------------
 
 Each slice keeps a 12-bit tick counter that advances every 16 cycles. One sweep
-pointer per state macro walks its 256 destinations and reads the macro in cycles
-that no lane needs its read port. After 16 cycles without a free port, A0 leaves
-that macro's lanes idle for one cycle, so a pass takes at most 4,096 cycles. A
-chunk whose age has reached the timeout, or any open chunk while the slice's
-free chunks are below the pressure level, is sealed by a maintenance operation
-that A0 dispatches like an append. The operation decides again in A1 on the
-current state, so a chunk that was filled or sealed meanwhile is left alone,
-and an append racing the seal either joins the chunk before it or opens a new
-chunk after it. Because the timeout is at most 2,048 ticks and a destination is
-visited every 256 ticks, an age never wraps before it is seen.
+pointer per state macro walks its 128 words. A read covers both halves of a
+word, so a pass is 128 reads per macro. The sweep reads a macro in cycles in
+which no lane and no maintenance operation needs its read port. The word is
+captured in the next cycle and judged in the cycle after, and each half that
+holds an open chunk is sealed when one of these holds:
 
-A flush marker starts a complete pass of all four pointers when its row has
-left A0. Every chunk open at that point is sealed when its destination is
-visited.
+* its age exceeds the timeout (TIMEOUT not 0),
+* the slice's free chunks are below the pressure level,
+* the read belongs to a flush pass.
+
+The age must exceed the timeout rather than equal it, so that tick rounding
+never seals a chunk before ``O + 16 T`` (the interface specification, section
+Timeout). A1 applies the same rule.
+
+A seal is a maintenance operation that A0 dispatches like an append. It takes
+the lowest lane that carries no message in that cycle, and only on a state
+macro for which the head row has no pending message, so every macro port still
+serves one destination per cycle. The operation decides again in A1 on the
+current state, so a chunk that was filled or sealed meanwhile is left alone, and
+an append racing the seal either joins the chunk before it or opens a new chunk
+after it.
+
+After 16 cycles without a read, A0 leaves the lanes idle for the next cycle. A
+pending seal that cannot dispatch forces the idle cycle at once. A pass
+therefore takes at most 128 x 17 = 2,176 cycles plus one idle cycle per seal,
+well within 4,096 cycles. Because the timeout is at most 2,048 ticks and a
+destination is visited at least every 256 ticks, an age never wraps before it
+is seen.
+
+A flush marker starts a complete pass of all four pointers 4 cycles after its
+row has left A0. The pass covers the next 128 reads of every pointer, wherever
+it stands. The delay is needed because the sweep reads the regfile without
+forwarding. The marker row's last write is taken two cycles after A0 and
+becomes visible to reads from the third cycle after that. Every chunk open when
+the pass starts is sealed when its destination is visited. A later marker
+restarts the count of 128.
 
 Pool allocator
 --------------
@@ -211,14 +266,26 @@ The slice has 256 chunks. Chunk ``c`` is row ``c`` of every data bank. There are
 four free lists, one per ``fakeregfile_64x64`` macro (chunk ``c[7:6]``), linked
 through the descriptors, which also hold the destination, the message count and
 the sealed-list link. Each list keeps two prefetched free chunks in flops, so an
-allocation never waits for a macro read, and lanes that open chunks in one cycle
-take them from different lists.
+allocation never waits for a macro read. A0 gives every lane its own list,
+starting from a list that rotates every cycle.
 
-Descriptor writes go through a small queue whose entries are reserved in A0, so
-two seals or a seal and a free in one cycle never need the same write port at
-once. Descriptor reads, by the allocator and by the reader, are forwarded from
-pending and recent writes, which covers the regfile's two-cycle window. The
-pressure level is at least 16 chunks.
+The free lists are last in, first out. A chunk that returns from the reader goes
+straight into the prefetch flops of its list when they have room, and is
+otherwise pushed onto the list head, which costs one descriptor write. A push
+waits while a refill read of its list is in flight.
+
+The sealed list keeps its head and tail in flops. The tail's own descriptor
+(destination and count) also stays in flops and is written, together with its
+link, when the next chunk is sealed. So every seal costs one descriptor write,
+and the reader takes the tail's descriptor straight from the flops.
+
+Descriptor writes go through a queue of ``3 x LANES + 3`` entries that drains
+one write per cycle. A0 reserves one entry per operation and keeps one free for
+a returned chunk's push. Descriptor reads, for the allocator's refills and for
+the reader's next head, take the newest matching queued write, then the writes
+of one and two cycles before, then the regfile, which covers the regfile's
+two-cycle window. The pressure level is at least 16 chunks. The free count takes
+openings one cycle late, which only shifts the pressure threshold.
 
 Data banks
 ----------
@@ -231,25 +298,31 @@ banks.
 Each bank has a write queue of ``3 x LANES + 2`` entries, reserved in A0, which
 covers the messages between A0 and A2, and a read queue of 10 entries. A chunk
 has one slot in each bank and takes at least one credit, so the reader never has
-more than 10 reads waiting in a bank. A bank takes the
-oldest queued write whenever there is one, and otherwise the oldest read. A
-chunk's reads are queued only after all its writes, and a write always belongs
-to an open chunk while a read belongs to a sealed one, so a read never passes a
-write of its own chunk. Taking writes first keeps A0 from stalling when the
-reader and two lanes load the same bank. One such case is two lanes streaming
-to one destination while chunks come from lists one apart, where one bank is
-asked for two accesses in every cycle.
+more than 10 reads waiting in a bank. A bank takes the oldest queued write
+whenever there is one, and otherwise the oldest read. A read also waits while
+the macro output still holds the previous read's word, because the macro keeps
+its output only until its next read. A chunk's reads are queued only after all
+its writes, and a write always belongs to an open chunk while a read belongs to
+a sealed one, so a read never passes a write of its own chunk. Taking writes
+first keeps A0 from stalling when the reader and two lanes load the same bank.
+One such case is two lanes streaming to one destination while chunks come from
+lists one apart, where one bank is asked for two accesses in every cycle.
+
+A chunk returns to its free list only after its last read, so no append can
+write it while it is read. The RTL checks in simulation that neither queue
+overflows.
 
 Eviction reader
 ---------------
 
 Sealed chunks leave in seal order. When the reader starts a chunk it sends the
-seal notice, reserves the chunk's flit credits (1 or 2) and queues the reads. It
-reads slots 0 and 1 in one cycle and slots 2 and 3 in the next, corrects each
-word in the read cycle, forms the uncorrectable-error flag in a stage of its
-own and sends one 512-bit flit per cycle to the top. After the last read the
-chunk returns to its free list. The slice has 10 flit credits and regains one
-per ``credit_return``. Notices are bounded by the credits, so they need no flow
+seal notice, reserves the chunk's flit credits (1 or 2) and queues the reads of
+slots 0 and 1. Slots 2 and 3 are queued in the next cycle. Each flit's two words
+are corrected in the cycle the read data arrives, the uncorrectable-error flag
+is formed in a stage of its own and one 512-bit flit per cycle goes to the
+output register. The chunk returns to its free list with its last flit, once
+every read of it is done. The slice has 10 flit credits and regains one per
+``credit_return``. Notices are bounded by the credits, so they need no flow
 control of their own.
 
 Top
@@ -271,41 +344,50 @@ Configuration
 
 Configuration writes are decoded at the head of port 0's skid buffer. TIMEOUT
 is clamped to 2,048 and PRESSURE to at least 16 before they are registered.
-TIMEOUT, PRESSURE and INJECT are sent to every slice on the ``config_`` ports.
-A FLUSH waits at the head of port 0 until every slice can take a row, and is
-then passed to all four as ``append_flush``. Writes on ports 1 to 3 and unknown
-kinds are dropped at the head of their port.
+TIMEOUT, PRESSURE and INJECT are sent to every slice on the ``config_`` ports
+and are in use in A1 five cycles after the write is accepted. A FLUSH waits at
+the head of port 0 until no slice holds, and is then passed to all four as
+``append_flush``. Writes on ports 1 to 3 and unknown kinds are dropped at the
+head of their port.
 
 Sealing scheduler and address table
 -----------------------------------
 
-The scheduler takes each slice's seal notices in order and reads the
-destination address table for each, at least 12 cycles after the sealing
-message was accepted. It keeps up to 10 headers per slice, which the credits
-bound. The table is two ``fakeram7_2048x39`` macros split on ``d[0]``, so each
-serves two slices. An ADDRESS write takes the macro ahead of a header read. When
-it does not wait behind port 0's earlier messages it reaches the macro within
-10 cycles of acceptance. The interface specification, section Address table
-writes, states which packets a write reaches.
+The scheduler keeps one header queue per slice with 10 entries, one per flit
+credit, so the credits bound it. Each queue takes its slice's seal notices in
+order and reads the destination address table for each, 11 cycles after the
+sealing message was accepted at the earliest. The table is two
+``fakeram7_2048x39`` macros split on ``d[0]``, so each serves two slices, which
+it takes in turn. An ADDRESS write takes the macro ahead of a header read. When
+it does not wait behind port 0's earlier messages it is written 3 cycles after
+acceptance, within the interface specification's bound. The interface
+specification, section Address table writes, states which packets a write
+reaches.
 
 Eviction engine and egress staging
 ----------------------------------
 
 The top has a 10-flit buffer per slice, equal to the slice's credits. The
-engine starts a packet only when all its flits are in the slice's buffer, so
-the header's error bit covers every flit and the flits leave back to back. A
-slice's packet goes to the port of the slice's previous packet while any flit
-of that packet is still in the block, otherwise to a free port. So the packets
-of one destination leave in seal order on one port at a time. A flit leaving
-the buffer returns its credit.
+engine starts a packet only when all its flits are in the slice's buffer and its
+header has been read, so the header's error bit covers every flit and the flits
+leave back to back. A slice's packet goes to the port of the slice's previous
+packet while any flit of that packet is still in the block, otherwise to a free
+port. So the packets of one destination leave in seal order on one port at a
+time. A flit leaving the buffer returns its credit.
 
-Each egress port has a 64-flit staging buffer of two ``fakeram7_64x256``. While
-the port flows, flits bypass it through the output register. While the port is
-stalled, packets still arriving for it are written to the staging. Once
-``egressM_ready`` returns the staging drains one flit per cycle, and the port
-takes no new packets until it is empty, since a single-port pair cannot be read
-and written in one cycle. ``egressM_ready`` reaches the wide output registers
-through clock-gate enables to keep its fanout small.
+Each egress port has an output register, a one-flit skid register and a 64-flit
+staging buffer of two ``fakeram7_64x256``. While the port flows, flits go
+straight into the output register. The first flit of a two-flit packet enters
+the output register only when its second flit is in the skid register, in the
+staging read data or arriving, so the two leave back to back. Without the skid
+register a stall of one cycle put a gap inside a two-flit packet. While the port
+is stalled, packets still arriving for it are written to the staging. The
+macros hold flit data only, and the headers of staged packets are kept in 32
+flop entries per port, one per two-flit packet, so that two-flit packets can
+fill the staging. Once ``egressM_ready`` returns the staging drains one flit per
+cycle, and the port takes no new packets until it is empty, since a single-port
+pair cannot be read and written in one cycle. ``egressM_ready`` reaches the wide
+output registers through clock-gate enables to keep its fanout small.
 
 Memories
 ========
@@ -353,9 +435,9 @@ Seal to egress
 --------------
 
 The table counts the cycle in which the sealing message, and later the
-packet's last flit, occupies each stage, with no contention. The
-specification's limit is 18 cycles (the interface specification, section
-Throughput and latency).
+packet's flits, occupy each stage of the RTL, with no contention, for a chunk of
+four messages. The specification's limit is 18 cycles (the interface
+specification, section Throughput and latency).
 
 .. list-table::
    :header-rows: 1
@@ -365,150 +447,172 @@ Throughput and latency).
      - Cycle
    * - Sealing message accepted at the ingress port
      - 0
-   * - Ingress skid register
+   * - Ingress skid register, crossbar arbitration
      - 1
-   * - Crossbar arbitration, output register
+   * - Crossbar output register, strip wire
      - 2
-   * - Strip wire, register next to the slice pins
+   * - Register next to the slice pins
      - 3
-   * - Slice input register
+   * - Slice input register, row FIFO written
      - 4
-   * - Row FIFO, dispatch from the head row
+   * - A0, dispatch from the head row, state read
      - 5
-   * - A0, state read
-     - 6
    * - A1, new state, seal decided
+     - 6
+   * - A2, state write, bank write queued, seal joins the sealed list
      - 7
-   * - A2, state, descriptor and sealed list written
+   * - Reader start, notice, credits reserved, slots 0 and 1 queued
      - 8
-   * - Reader start, notice sent, credits reserved, reads queued
+   * - Bank access of slots 0 and 1, slots 2 and 3 queued
      - 9
-   * - Bank queue, slots 0 and 1 sent to the macros
+   * - Read data of slots 0 and 1 with correction, bank access of slots 2 and 3
      - 10
-   * - Read of slots 0 and 1 with correction, slots 2 and 3 sent
+   * - Error stage of the first flit
      - 11
-   * - Read of slots 2 and 3 with correction
+   * - Slice output register, first flit
      - 12
-   * - Error stage
+   * - Register next to the slice pins, first flit
      - 13
-   * - Slice output register
+   * - Register next to the slice pins, second flit
      - 14
-   * - Register next to the slice pins in the top
+   * - Both flits in the top's buffer, packet start, egress output register
+       loaded
      - 15
-   * - Strip wire to the east end, top flit buffer, eviction start
+   * - First flit valid at egress
      - 16
-   * - Egress register, first flit valid
-     - 17
    * - Margin against 18 cycles
-     - 1
+     - 2
 
-Two pairs of steps share a cycle. Correction follows the macro read in the same
-cycle (240 ps read and about 300 ps of decode). The last flit is written into
-the top's buffer at the end of cycle 15, and the engine starts the packet from
-the buffer in cycle 16. The header is ready well before that, because the
-notice leaves the slice in cycle 10 and the table is read from cycle 12. Every
-stage that timing closure adds goes into this table and into the credit loop
-below, and one more stage uses up the margin.
+Inside the slice the first flit reaches the output register 8 cycles after the
+row reached the input register. Two pairs of steps share a cycle. Correction
+follows the macro read in the same cycle (240 ps read, an estimate from the
+typical macro views, and about 300 ps of decode), and the engine starts a
+packet and loads the egress output register in one cycle. A packet of one or
+two messages starts one cycle earlier, since the engine waits only for a
+packet's last flit. The notice leaves the slice in cycle 9 and the table is read
+in cycle 11, so the header is ready before the flits. In simulation the chunk
+of four messages takes the 16 cycles of the table, and the latency run of the
+testbench reports 17 cycles as its worst over 24 packets. Every stage that
+timing closure adds goes into this table and into the credit loop below.
 
 Credit loop
 -----------
 
 Counted for the last flit of a two-flit packet, from the reservation at reader
-start to the cycle in which the credit can be used again.
+start to the cycle in which the credit can be used again, with the cycles of
+the table above.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Step
-     - Cycles
+     - Cycle
    * - Reader start, credits reserved
-     - 1
-   * - Bank queue
-     - 1
-   * - Read of slots 0 and 1
-     - 1
-   * - Read of slots 2 and 3
-     - 1
+     - 8
+   * - Slots 2 and 3 queued
+     - 9
+   * - Bank access of slots 2 and 3
+     - 10
+   * - Read data with correction
+     - 11
    * - Error stage
-     - 1
+     - 12
    * - Slice output register
-     - 1
-   * - Register next to the slice pins, strip wire east
-     - 1
+     - 13
+   * - Register next to the slice pins
+     - 14
    * - Top flit buffer, first flit leaves
-     - 1
-   * - Second flit leaves
-     - 1
-   * - Port waiting at the workload (one packet of another slice ahead)
-     - 2
-   * - Credit register at the buffer
-     - 1
-   * - Strip wire west, register next to the slice pins
-     - 1
-   * - Slice input register
-     - 1
-   * - Credit counter, usable at the next reader start
-     - 1
-   * - Total
      - 15
+   * - Second flit leaves
+     - 16
+   * - Credit register at the buffer
+     - 17
+   * - Strip wire west, register next to the slice pins
+     - 18
+   * - Slice input register, credit counter updated
+     - 19
+   * - Credit usable at a reader start
+     - 20
 
-The workload needs 0.5 flit per cycle from each slice, so the loop needs 7.5
-credits. 10 credits cover a loop of 20 cycles at that rate, which leaves 5
-cycles for port waiting beyond the table and for stages added in closure. A
-slice alone, with no waiting, sends at most 10 flits per 13 cycles (0.77 flit
-per cycle), which is why a stream of two messages per cycle to one destination
-cannot be held up indefinitely.
+A credit is free again 12 cycles after its reservation (11 for the first flit),
+plus any time the packet waits for a port. At the workload a packet may wait
+for one packet of another slice, 2 cycles, which makes 14. The workload needs
+0.5 flit per cycle from each slice, so the loop needs 7 credits. 10 credits cover
+a loop of 20 cycles at that rate, which leaves 6 cycles for further port waiting
+and for stages added in closure. A slice alone, with no waiting, sends fewer
+than 0.9 flit per cycle, which is why a stream of two messages per cycle to one
+destination, which needs one flit per cycle, cannot be held up indefinitely.
 
 Hold loop
 ---------
 
-Counted from the cycle in which the input FIFO first holds 3 rows to the last
-row that can still arrive.
+Counted from the cycle ``h`` in which a row is written that brings the input
+FIFO above 2 rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Step
-     - Cycles
-   * - ``append_hold`` flop set from the occupancy
-     - 1
-   * - Register next to the slice pins in the top
-     - 1
+     - Cycle
+   * - Row written, ``append_hold`` flop set from the occupancy
+     - h
+   * - ``append_hold`` at the slice pin, register next to the slice pins
+     - h + 1
    * - Strip wire west, hold register at the crossbar
-     - 1
-   * - Rows granted before the hold was seen: crossbar output register, strip
-       register, slice input register
-     - 3
-   * - Total
-     - 6
-   * - Budget (12 rows less the 3 at which hold rises)
-     - 9
-   * - Margin
-     - 3
+     - h + 2
+   * - Crossbar sees the hold and grants no more rows
+     - h + 3
+   * - Last row granted (in h + 2) written into the FIFO
+     - h + 5
+
+Rows granted up to cycle ``h + 2`` arrive in cycles ``h + 1`` to ``h + 5``, so
+at most 5 rows follow the third and the FIFO holds at most 8 of its 12 rows. The
+append pipeline model checked a longer loop, 4 cycles from the hold flop to the
+grant decision and 5 from a grant to the FIFO, which needs all 12 rows (the
+protocol models, section Findings).
 
 Lanes
 =====
 
-``LANES`` is planned at 2 and may be 1 to 3. One lane cuts about a third of the
-slice and still carries the sustained workload, which sends one message per
-cycle to each slice. Two lanes let two ports append to one slice in the same
-cycle. Three lanes take the strip's widest cut to about 73% of its tracks. The
-value is set at the first synthesis, and the choice and the cell counts behind
-it are recorded in the run records. The outline frozen at RTL freeze holds only
-that value.
+``LANES`` may be 1 to 3. One lane still carries the sustained workload, which
+sends one message per cycle to each slice. Two lanes let two ports append to one
+slice in the same cycle. Three lanes take the strip's widest cut to about 73% of
+its tracks. The slice was synthesized at each value, and the total adds the top's
+about 78,000 cells from the synthesis of the top RTL (section Area and
+utilization) to four slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``LANES``
+     - Slice cells (synthesis of the slice)
+     - Four slices and the top
+   * - 1
+     - about 35,000
+     - about 218,000
+   * - 2
+     - 52,942
+     - about 290,000
+   * - 3
+     - about 72,400
+     - about 368,000
+
+``LANES`` stays at 2, whose total is the nearest to the specification's 285,000
+cells. The outline frozen at RTL freeze holds only that value.
 
 Floorplan
 =========
 
 M7 is vertical in the top and M8 and M9 carry power, so the top cannot route
 east to west over a slice. All east-west traffic runs in a strip along the
-south edge.
+south edge. The die is 770.4 x 385.2 um, twice as wide as tall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 18 40
+   :widths: 22 26 16 36
 
    * - Region
      - x (um)
@@ -516,24 +620,28 @@ south edge.
      - Contents
    * - West column
      - 0 to 30
-     - 0 to 360
+     - 0 to 385.2
      - Ingress pins, skid buffers, configuration decode
    * - Slice s (s = 0 to 3)
-     - 30 + 160 s to 180 + 160 s
-     - 113 to 360
+     - 30 + 172.05 s to 192.05 + 172.05 s
+     - 113.04 to 385.2
      - ``u_slice0`` to ``u_slice3``, all R0, 10 um channels between them
    * - East column
-     - 660 to 720
-     - 0 to 360
-     - Address table macros stacked with pins facing west, egress pins
+     - 708.2 to 770.4
+     - 113.04 to 385.2
+     - Address table macros side by side, pins facing west, each into a
+       channel (10 um beside slice 3, 8 um between the two)
    * - South strip
-     - 30 to 660
-     - 0 to 113
+     - 30 to 770.4
+     - 0 to 113.04
      - Crossbar at the west end, lane, flit and credit registers, scheduler,
-       eviction engine and staging macros at the east end
+       eviction engine, and at the east end the staging macros in one row
+       along the south edge and the egress registers
 
-The die is 720 x 360 um. Coordinates are rounded to the placement grid
-(0.054 um sites, 0.27 um rows) in the floorplan script.
+The strip's height is the die height less the slice height (385.2 - 272.16 um).
+The floorplan script snaps every coordinate to the placement grid (0.054 um
+sites, 0.27 um rows) and the slice origins to the top's M3 and M5 track grids,
+so the channels come out within a few tenths of a micron of 10 um.
 
 Inside a slice the macros stand in columns with their pin edges (the west edge
 of every macro in R0) facing logic channels. The bank macros sit in the north
@@ -592,32 +700,70 @@ Macro areas from the kit's LEF sizes:
      - 6,224.4
      - top
 
-A slice has 14,700 um2 of macros. The estimate of 62,000 cells at an average of
-0.134 um2 (scan flops ``SDFHx1`` at 0.36 um2) gives about 8,300 um2 of cells, so
-23,000 um2 in the 150 x 247 um outline (37,050 um2) is 62%.
 
-Two structures weigh on that estimate. The row FIFO holds 12 x (2 x 267 + 1) =
-6,420 flops at ``LANES`` = 2, about 2,150 more than the two 8-entry lane
-buffers of the reviewed plan (780 um2, which would bring the slice to 64%). The
-bank write queues hold up to 4 x 8 x 288 = 9,216 data bits, 3,360 um2 if they
-are built from flops. Together the two come to about 5,700 um2 of the 8,300, so
-the estimate is at risk. The first synthesis cell count settles the cell area,
-and the outline is fixed at RTL freeze.
+A slice has 14,700 um2 of macros. The first placement of the slice at ``LANES``
+= 2, in the earlier outline of 150.12 x 247.05 um, has 12,025 um2 of cells, an
+average of 0.227 um2 for each of the 52,942 cells of the first synthesis. With
+the macros that is 26,725 um2, 73.8% of the 36,234 um2 core against the 62%
+target, and the floorplan check failed on it. The earlier estimate of 8,300 um2
+(62,000 cells at 0.134 um2) is replaced by the placed figure.
 
-The top has 13,000 um2 of macros and about 33,000 flops: skid buffers (2,176),
-crossbar output and strip registers (4,280), flit and notice registers next to
-the slices (2,120), flit buffers (4 x 10 x 516 = 20,640), egress registers
-(1,154), and the scheduler's header store (about 2,200). That is about
-12,000 um2 of flops, and with its muxes and repeaters the top is well above the
-36,000-cell estimate. The top's area is set by the
-strip's wiring, not by its cells, and the first synthesis gives the count.
+The slice outline is now 162.054 x 272.16 um (3,001 sites by 1,008 rows). With
+the core inset of 1.08 um on every side the core is 159.894 x 270.0 um, which
+is 43,171 um2, and the 26,725 um2 of cells and macros fill 61.9% of it. The
+cell area is taken from the placement in the earlier outline, so the figure is
+confirmed at the first placement in the new one.
+
+The top has 13,000 um2 of macros. The synthesis of the top RTL gives about
+78,000 cells, well above the earlier estimate of 36,000, and about half of
+them are flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group (synthesis of the top RTL)
+     - Cells
+     - Flops
+   * - Flit buffers
+     - 31,012
+     - 20,560
+   * - Egress ports
+     - 16,794
+     - 6,064
+   * - Header queues
+     - 10,373
+     - 2,620
+   * - Crossbar
+     - 7,122
+     - 2,153
+   * - Strip registers
+     - 4,508
+     - 4,368
+   * - Ingress ports
+     - 4,360
+     - 2,158
+   * - Eviction engine
+     - 2,905
+     - 54
+   * - Configuration and the rest
+     - 527
+     - 141
+   * - Sum of the groups
+     - 77,601
+     - 38,118
+
+At the slice's placed average of 0.227 um2 a cell this is about 17,700 um2, an
+estimate until the top is placed with this RTL. The top's area is set by the
+strip's wiring and the slice row, not by its cells.
 
 Strip
 -----
 
 The strip carries everything that runs east or west. M4 has a 48 nm pitch and
-M6 a 64 nm pitch, so 113 um gives 2,354 M4 and 1,765 M6 tracks, 4,119 in all.
-The widest cut is between slices 0 and 1:
+M6 a 64 nm pitch, so 113.04 um gives 2,355 M4 and 1,766 M6 tracks, 4,121 in
+all. The new outline keeps the strip's height. The widest cut is between slices
+0 and 1:
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +787,7 @@ The widest cut is between slices 0 and 1:
    * - Total
      - 2,220
      - 3,021
-   * - Share of 4,119 tracks
+   * - Share of 4,121 tracks
      - 54%
      - 73%
 
@@ -652,35 +798,40 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 22 12 66
 
    * - Edge
      - Pins
-     - Signals
-   * - Die west
+     - Signals and spacing
+   * - Die west (385.2 um)
      - 1,096
-     - Four ingress ports (1 + 272 + 1 each), on M4 and M6
-   * - Die east
+     - Four ingress ports (1 + 272 + 1 each), one band of about 95 um per
+       port with port 0 nearest the strip, a pin about every 0.35 um, M4 and
+       M6 in turn
+   * - Die east (385.2 um)
      - 1,156
-     - Two egress ports (1 + 512 + 64 + 1 each), on M4 and M6
-   * - Die south
+     - Two egress ports (1 + 512 + 64 + 1 each), within the strip's height,
+       a pin about every 0.094 um, M4 and M6 in turn, so every fourth M4 track
+       and every third M6 track
+   * - Die south (770.4 um)
      - 83
-     - ``clk`` at the west end, ``rst_n``, ``scan_en``, 40 ``scan_in``, 40
-       ``scan_out``
+     - ``clk``, ``rst_n`` and ``scan_en`` at the west end, the top's 8 chain
+       pairs one below each eighth of the die, each slice's 16 chain pins
+       below that slice, all on M5
    * - Die north
      - 0
      -
-   * - Slice south
+   * - Slice south (162.054 um)
      - 1,111
-     - Every slice signal pin (844 at ``LANES`` = 1, 1,378 at 3), on M5 with
-       M3 where needed
+     - Every slice signal pin (844 at ``LANES`` = 1, 1,378 at 3), spread
+       evenly about 0.14 um apart, M5 and M3 in turn, ``clk`` at the middle
    * - Slice west, east, north
      - 0
      - Supply pins only (M6)
 
-A slice's south edge has 3,125 M5 tracks, so 1,111 pins at every other track
-take 107 um of the 150 um. With all signal pins on one edge the four placements
-see the same pin access.
+A slice's south edge has 3,376 M5 tracks, so 1,111 pins would take 107 um of
+the 162 um even at every other track. With all signal pins on one edge the four
+placements see the same pin access.
 
 Clock
 =====
@@ -697,8 +848,12 @@ budget at SS is:
 That leaves 30 ps against the 650 ps insertion limit, so trunk and tree buffers
 are SLVT, counted in the 28% limit. Skew is held within 60 ps in a slice and
 120 ps across the hierarchy. The slice abstract carries one latency budget at
-its clock port, which all four taps meet, and the hand-off lists the measured
-latency of each tap. The slice gets a trial clock tree before RTL freeze.
+its clock port, which all four taps meet, and the integration notes list the
+measured latency of each tap once the top has a clock tree. The trunk to slice
+3's tap, along the strip and up to the slice edge, is now about 740 um long, and
+the 340 ps still have to be shown on it.
+The first clock tree of the slice, in the earlier outline, gives the figures in
+section Results so far.
 
 SRAM clock pins are clocked about 30 ps ahead of the flops of their level,
 within the slice skew, because every fakeram input needs 50 ps of hold. This
@@ -725,8 +880,7 @@ Full scan with ``SDFH`` flops and ``ICGx2`` clock gates whose test enable is
 ``scan_en``. ``SDFH`` has only a QN output, so the chains invert. The flow swaps
 flops and stitches chains by location. Each slice has 8 chains that leave
 through its own scan ports, and the top has 8, which makes 40 chains at the
-die's south edge.
-Shift runs at 5.0 ns.
+die's south edge. Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1.
 
 Timing budgets
 ==============
@@ -735,28 +889,32 @@ Timing budgets
   FF corners.
 * Macro views are typical only and carry a 10% derate, so a macro read costs
   240 ps. Figures that rest on them are estimates.
-* Crossbar arbitration and its 268-bit mux fill one cycle, and the 550 um strip
-  wire another.
-* A bank read and its SEC-DED correction fill one cycle. The uncorrectable
-  error flag (870 to 950 ps after the read in LVT) gets a stage of its own.
+* Crossbar arbitration and its 268-bit mux fill one cycle, and the strip wire
+  of up to about 600 um another.
+* A bank read and its SEC-DED correction fill one cycle (an estimate, since it
+  rests on the macro views). The uncorrectable error flag (870 to 950 ps after
+  the read in LVT) gets a stage of its own.
 * At the die ports the ingress input delay is 410 ps and the ready output delay
   450 ps. The egress output delay is 320 ps and the ready input delay 360 ps.
 * Every slice port is registered on both sides, and the slice's port budgets
-  give each side about half the period. Input delay is 450 ps and output delay
-  450 ps at most, measured from the clock at the registers outside the slice,
-  which the clock plan balances to the slice's own registers. That leaves
-  432 ps inside the slice from pin to register or register to pin. Minimum
-  input and output delays are 0 ps, and hold across the boundary is closed flat.
+  give each side 0.45 of the period. Input and output delays are at most 409 ps
+  in ``func`` and 2,250 ps in ``shift``, measured from the clock at the
+  registers outside the slice, which the clock plan balances to the slice's own
+  registers. That leaves 473 ps inside the slice from pin to register or
+  register to pin in ``func``. The minimum input delay is 30 ps, the top
+  register's clock-to-output at FF, and the minimum output delay is 0 ps. Hold
+  across the boundary is closed flat. The integration notes give the port
+  drivers and loads.
 
 Power grid and IR drop
 ======================
 
 * The slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on
   M6.
-* The top has M7 straps onto the slice pins and an M8 and M9 mesh. The block
-  is fed from bumps at a 50 um pitch (about 98 sites over the die, half for
-  each supply). Each bump is a 16 um pad, and the M9 points under it are the
-  sources.
+* The top has M7 straps onto the slice pins and an M8 and M9 mesh. Each supply
+  has its bumps on a 50 um grid, the VSS grid shifted by half a pitch in x and
+  y, which gives 120 VDD and 105 VSS bumps over the 770.4 x 385.2 um die. Each
+  bump is a 16 um pad, and the M9 points under it are the sources.
 * The IR budget at the SS supply of 0.63 V is 1% in the slice (6.3 mV), 2% in
   the top (12.6 mV) and 3% in all (18.9 mV).
 
@@ -810,7 +968,35 @@ Threshold voltages and hold buffers
   28% of cells at each level.
 * Hold buffers use the ``HB`` delay cells and stay under 7% of cell area. Scan
   stitching adds hold buffers too, so the hold-buffer area is measured at the
-  first clock tree of each level.
+  first clock tree of each level. The first clock tree of the slice, in the
+  earlier outline, has 1.8%.
+
+Results so far
+==============
+
+The timing figures rest on the typical-only macro views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - First synthesis of the slice, ``LANES`` = 2
+     - 52,942 cells, of which 32,716 logic cells without buffers and 20,125
+       registers, macros and clock gates
+   * - First placement of the slice, outline 150.12 x 247.05 um
+     - Setup slack +7.3 ps, no negative slack in total, hold slack -14 ps,
+       utilization 73.8% (floorplan check failed)
+   * - First clock tree of the slice, same outline
+     - Setup slack +29.8 ps, hold slack +5.1 ps, hold buffers 1.8% of cell area
+   * - Synthesis of the top RTL
+     - About 78,000 cells (section Area and utilization)
+   * - First placement of the top, an earlier top RTL in the former
+       720 x 360 um die
+     - Setup slack -176 ps, -16.5 ps after a trial of timing repair
+
+Every figure in the table was taken before the outline change.
 
 Verification
 ============
@@ -851,6 +1037,9 @@ the RTL's. Its runs:
    * - reset
      - Reset in mid-traffic, access in the first cycle after
 
+All 12 runs pass on the current RTL. The workload run measures 4,000 messages
+in and 2,000 flits out per 1,000 cycles.
+
 Two Murphi models are checked before the slice RTL: the chunk life model (free,
 open, sealed, evicting, free, with its messages) and the append pipeline model
 (cycle by cycle, with the regfile's read-after-write timing, forwarding, lanes,
@@ -874,7 +1063,8 @@ review as S1 to S6. The design now has:
   from reservation at reader start to reuse, port waiting included,
 * the flush carried as ``append_flush`` behind port 0's messages, with no
   separate flush port, starting a full sweep pass when its row has left A0,
-* the seal-to-egress count redone with every stage, 17 of 18 cycles.
+* the seal-to-egress count redone with every stage, 17 of 18 cycles in the
+  plan, 16 in the RTL.
 
 Two further changes came with this specification and have not yet had the same
 review:
@@ -886,8 +1076,33 @@ review:
   two lanes streaming to one destination do not stall A0 on a bank that the
   reader also needs.
 
+The completed RTL settled further points, which the sections above describe.
+Where it departs from the protocol models, the protocol models, section Where
+the RTL differs, says why and which check covers it.
+
+* Every message reserves an entry in every bank's write queue
+  (``3 x LANES + 2``), and the 10-entry read queues are served after the
+  writes. A chunk returns to its free list only after its last read.
+* A seal costs one descriptor write, because the tail's descriptor stays in
+  flops until the next seal writes it with its link. The queue has
+  ``3 x LANES + 3`` entries, one reserved per operation.
+* The free lists are last in, first out, and a returned chunk goes straight into
+  the prefetch flops when they have room.
+* A maintenance operation takes the lowest lane without a message, only on a
+  state macro with no pending message, and a pending one forces an idle cycle
+  at once if it cannot dispatch.
+* The flush pass starts 4 cycles after the marker row leaves A0.
+* A sweep read covers both halves of a word, 128 reads per macro and pass.
+* A chunk is sealed by age when its age exceeds the timeout.
+* A0 never dispatches two lanes on one state macro with different destinations.
+* Each egress port has a one-flit skid register, and 32 staged headers per port
+  are kept in flops.
+* The slice outline grew to 162.054 x 272.16 um and the die to
+  770.4 x 385.2 um, after the first placement of the slice.
+
 RTL freeze
 ==========
 
 RTL freeze is not yet declared. At freeze the outline, ``LANES`` and the slice
-port budgets are fixed, and the outline joins the sign-off limits.
+port budgets are fixed, and the outline joins the sign-off limits. The values
+proposed for it are the 162.054 x 272.16 um outline and ``LANES`` = 2.

@@ -106,11 +106,11 @@ takes the sealed head in that cycle.
 The regfile returns the old word for a read taken in the cycle of a write and in
 the two cycles after it. A0 reads the state, A1 forms the new state from the
 newest forwarded result or else the read word, and A2 writes it. The results
-stay in the pipeline for A3, A4 and A5 after the write. A0 issues from the head
+stay in the pipeline for A3, A4 and A5 after the write. A0 dispatches from the head
 row only, lower lane first, and a row may be split over cycles. For every
 append it reserves a prefetched chunk, a bank-queue entry and two
 descriptor-queue entries, and A1 returns what the operation did not use. An
-empty row carries the flush marker, and once it has issued the sweep issues one
+empty row carries the flush marker, and once it has left A0 the sweep dispatches one
 seal operation per destination from A0 ahead of the head row. A seal writes two
 descriptors through the queue, and the reader reads the sealed head's
 descriptor with forwarding from the queue and from the two previous writes.
@@ -123,7 +123,7 @@ stall on the pool.
 
 The model checks the following.
 
-* The state formed in A1 agrees with a ghost model updated at issue (fill count,
+* The state formed in A1 agrees with a ghost model updated at dispatch (fill count,
   and chunk pointer of an open chunk).
 * No message is lost or duplicated. A slot is never written twice, every slot
   below the sealed length is written and none above it.
@@ -132,7 +132,7 @@ The model checks the following.
   the reserved chunks exist.
 * The reader finds the sealed chunks in seal order, with the destination, length
   and link that were written.
-* Deadlock. From every state the head row can still issue (in the hold loop run,
+* Deadlock. From every state the head row can still dispatch (in the hold loop run,
   the buffer can still drain to the hold level), checked as a liveness property.
 
 The model leaves out the following.
@@ -157,7 +157,8 @@ The model leaves out the following.
 Decisions
 ---------
 
-The models fix these points, and the RTL follows them.
+The models fix these points. The RTL follows them except where the next
+section says otherwise.
 
 * A1 forwards, newest first, from the lower lane of the same cycle (A1), the
   two results in A2, and the results written one, two and three cycles earlier
@@ -172,10 +173,10 @@ The models fix these points, and the RTL follows them.
   flops, and the head is set directly when the list is empty.
 * A descriptor read takes the newest matching queue entry, then the writes of
   the previous two cycles, then the regfile.
-* A0 issues from one row per cycle. A sweep seal takes lane slot 0, and the
+* A0 dispatches from one row per cycle. A sweep seal takes lane slot 0, and the
   head row's next message goes to slot 1 if it is for the same destination or
   another state macro.
-* The flush pass starts in the cycle after the marker's row has issued from A0.
+* The flush pass starts in the cycle after the marker's row has left A0.
   A later marker restarts the pass at the first destination.
 * A maintenance seal that finds no open chunk writes nothing.
 * The reader sends the seal notice and reserves all of the chunk's flits when it
@@ -183,6 +184,70 @@ The models fix these points, and the RTL follows them.
   last read.
 * The top's notice store holds one notice per credit, because every notice is
   sent under credits.
+
+Where the RTL differs
+---------------------
+
+The completed RTL departs from some of the decisions above. The models were not
+rerun for these points. Each item says where the RTL differs, why, and which
+check covers it. The runs named are those of the testbench (the plan, section
+Verification), and the simulation checks are the RTL's own assertions.
+
+* Bank queues. The model has one bank queue that drains one write a cycle, and
+  in the pipeline model a chunk returns to the pool when the reader takes it.
+  The RTL has per bank a write queue of ``3 x LANES + 2`` entries, reserved in
+  A0, and a 10-entry read queue, and serves writes first so that the reader
+  never stalls A0. A chunk returns to its free list only after its last read,
+  as in the chunk life model, whose early-free variant shows the failure
+  otherwise. Covered by the bank queue overflow checks in simulation and the
+  scattered, backtoback and exhaust runs.
+* Descriptor writes. The model makes two writes per seal (the chunk's own
+  descriptor and the link in the previous tail) and reserves two queue entries
+  per operation. The RTL keeps the tail's descriptor in flops and writes it,
+  with its link, when the next chunk seals, so a seal costs one write. A0
+  reserves one entry per operation in a queue of ``3 x LANES + 3`` entries that
+  drains one write a cycle, and one entry stays free for a returned chunk's
+  push. Reads forward from the newest queued write and then from the writes one
+  and two cycles back, as in the model. One write per seal halves the queue
+  traffic at a flush. Covered by the descriptor queue overflow check and the
+  seals, scattered and exhaust runs, in which the reference model checks every
+  packet's destination, count and place in its destination's stream.
+* Free lists. The model returns a chunk to the tail of its list. The RTL lists
+  are last in, first out, and a returned chunk goes straight into the prefetch
+  flops when they have room, which saves a descriptor write and a read. Chunk
+  order within a list has no effect on the protocol. Covered by the prefetch
+  check in simulation (no chunk taken from an empty prefetch) and the exhaust
+  run.
+* Maintenance operations. The model puts a sweep seal in lane 0 ahead of the
+  head row. The RTL gives it the lowest lane that carries no message, and only
+  on a state macro for which the head row has no pending message, so the head
+  row is never delayed by a seal and every macro port serves one destination a
+  cycle. A pending request that cannot dispatch forces an idle cycle at once,
+  so it cannot wait for ever. Covered by the sweep and seals runs and the
+  forwarding check in A1.
+* Flush start. The model starts the pass in the cycle after the marker row has
+  left A0. The RTL starts it 4 cycles after, because its sweep reads the
+  regfile without forwarding and must wait until the writes of that row and
+  the rows before it are visible. Covered by the seals run (flush), which checks
+  that the messages sent on port 0 before a FLUSH leave within the flush
+  deadline.
+* Sweep reads. The model has one sweep pointer that dispatches one seal per
+  destination. The RTL has one pointer per state macro, and each read covers
+  both halves of a word, so a pass is 128 reads per macro. The forced idle
+  cycle comes after 16 cycles without a read. Covered by the sweep run.
+* Timeout. The model does not model time. The RTL seals by age when the age
+  exceeds the timeout, not when it equals it, so tick rounding cannot break the
+  lower bound of the interface specification, section Timeout. Covered by the
+  seals run (timeout).
+* Lanes on one state macro. The model leaves the read-port rule between lanes
+  to the crossbar. The RTL's A0 also never dispatches two lanes on one state
+  macro with different destinations in one cycle, because A2 writes one state
+  word per macro and cycle. Covered by the interleave and backtoback runs.
+* Lanes on one destination. In the model the higher lane forwards the lower
+  lane's result formed in A1. In the RTL both lanes start from the same
+  forwarded word and the higher lane counts the lower lanes ahead of it, which
+  gives the same state without a chain through A1. Covered by the backtoback
+  run and the forwarding check in A1.
 
 Findings
 --------
@@ -200,15 +265,15 @@ run once outside the make targets.
      - Test
    * - ``append_pipeline_forward_to_a3``
      - forwarding A1 to A3
-     - Two appends to one destination three issue cycles apart, with another
-       destination or no issue between them. The second reads the regfile in
+     - Two appends to one destination three dispatch cycles apart, with another
+       destination or no dispatch between them. The second reads the regfile in
        the cycle after the first's write, gets the old word and does not find
        the result, which is in A4. Its fill count disagrees with the ghost, so
        it would overwrite a slot and could seal twice.
      - review case 1, appends to one destination at distances 0 to 5
    * - forwarding to A4
      - forwarding A1 to A4
-     - The same at four issue cycles apart, with the result in A5. A5 is
+     - The same at four dispatch cycles apart, with the result in A5. A5 is
        needed, not a margin.
      - review case 1
    * - ``append_pipeline_buffer_9``
