@@ -712,19 +712,20 @@ module wragby_amc_tb;
     end
     drain("interleave three ports");
 
-    // random mix of six destinations in two macros of one slice, with valid withdrawn and
+    // random mix of six destinations in two macros of each slice, with valid withdrawn and
     // data changed between transfers as the sender may
     offer_percent = 80;
     scramble_idle = 1'b1;
-    slice = random.below(SLICES);
-    for (int index = 0; index < 6; index++) choices[index] = fresh_destination(slice, index / 3);
-    choices[2] = choices[0] ^ (1 << 11);
-    for (int index = 0; index < 500; index++) begin
-      for (int port = 0; port < PORTS_IN; port++) begin
-        if (random.chance(70)) serial = send(port, choices[random.below(6)], cycle + index);
+    for (slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < 6; index++) choices[index] = fresh_destination(slice, index / 3);
+      choices[2] = choices[0] ^ (1 << 11);
+      for (int index = 0; index < 500; index++) begin
+        for (int port = 0; port < PORTS_IN; port++) begin
+          if (random.chance(70)) serial = send(port, choices[random.below(6)], cycle + index);
+        end
       end
+      wait_accepted(2000, "interleave random mix");
     end
-    wait_accepted(2000, "interleave random mix");
     offer_percent = 100;
     scramble_idle = 1'b0;
     drain("interleave random mix");
@@ -811,28 +812,50 @@ module wragby_amc_tb;
     drain("exhaust with slow egress");
   endtask
 
+  // Eight destinations of one state macro, two in each of four words, so that no message
+  // of a stream is forwarded and every one reads the macro.
+  function automatic void stream_destinations(int slice, int macro, output int stream [8]);
+    foreach (stream[index]) begin
+      stream[index] = destination_of(slice, local_of(index % 2, index / 2, macro));
+      destination_used[stream[index]] = 1'b1;
+    end
+  endfunction
+
   task automatic test_sweep();
-    int stream [4] = '{12'h000, 12'h010, 12'h020, 12'h030};
-    int timed [4] = '{12'h104, 12'h040, 12'h840, 12'h0c0};
+    int stream [8];
     int serials [$];
     int flushed [$];
     int timeout_ticks = 4;
+    int slice;
+    int macro;
 
     start();
     set_config(REG_TIMEOUT, ADDRESS_BITS'(timeout_ticks));
 
-    // stream on port 1 keeps state macro 0 of slice 0 busy
-    for (int index = 0; index < 16 * 300; index++) void'(send(1, stream[index % 4]));
-    wait_cycles(40);
-    foreach (timed[index]) serials.push_back(send(0, timed[index]));
-    foreach (serials[index]) begin
-      expect_accepted_by(serials[index], TICK_CYCLES * timeout_ticks + SEAL_BOUND,
-                         "timeout while the stream holds the macro's read port");
+    // streams on busy state macros
+    // Ports 1 to 3 each hold one macro of a slice, every macro of slice 0 in turn, and port 0
+    // opens a chunk in each busy macro.
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int port = 1; port < PORTS_IN; port++) begin
+        slice = port == 1 ? 0 : 1 + (phase + port - 2) % 3;
+        macro = (phase + port - 1) % 4;
+        stream_destinations(slice, macro, stream);
+        for (int index = 0; index < 16 * 300; index++) void'(send(port, stream[index % 8]));
+        serials.push_back(send(0, fresh_destination(slice, macro), cycle + 40));
+      end
+      serials.push_back(send(0, fresh_destination(3), cycle + 40));
+      foreach (serials[index]) begin
+        expect_accepted_by(serials[index], TICK_CYCLES * timeout_ticks + SEAL_BOUND,
+                           "timeout while a stream holds the macro's read port");
+      end
+      wait_delivered(serials, TICK_CYCLES * timeout_ticks + SEAL_BOUND + 100, "timeout during the streams");
+      wait_accepted(16 * 300 * 2, "streams");
+      serials.delete();
     end
-    wait_delivered(serials, TICK_CYCLES * timeout_ticks + SEAL_BOUND + 100, "timeout during the stream");
 
     // flush during the stream; only the flush can seal the last three
-    for (int index = 0; index < 16 * 300; index++) void'(send(1, stream[index % 4]));
+    stream_destinations(0, 0, stream);
+    for (int index = 0; index < 16 * 300; index++) void'(send(1, stream[index % 8]));
     set_config(REG_TIMEOUT, 0);
     flushed.push_back(send(0, 12'h080));
     flushed.push_back(send(0, 12'h144));
@@ -970,6 +993,18 @@ module wragby_amc_tb;
     wait_cycles(1000);
     $display("skewed: two busy slices sent %0d flits per kcycle", (total_flits - first_flits) * 1000 / (cycle - first));
     wait_idle(4000, "two busy slices");
+
+    // one-flit packets behind stalled ports
+    // Such packets reach the staging buffer's header limit before its flit limit.
+    set_config(REG_PRESSURE, 300);
+    egress_stall[0] = 1'b1;
+    egress_stall[1] = 1'b1;
+    for (int index = 0; index < 240; index++) void'(send(index % PORTS_IN, fresh_destination(index % SLICES)));
+    wait_cycles(3000);
+    egress_stall[0] = 1'b0;
+    egress_stall[1] = 1'b0;
+    wait_idle(SEAL_BOUND + 1000, "one-flit packets behind stalled ports");
+    set_config(REG_PRESSURE, PRESSURE_RESET);
   endtask
 
   // INJECT changes only while the block holds no message, with port 0 clear.
@@ -1058,8 +1093,11 @@ module wragby_amc_tb;
     set_config(REG_TIMEOUT, 0);
     for (int slice = 0; slice < SLICES; slice++) void'(send(slice, fresh_destination(slice)));
     wait_accepted(100, "open chunks");
+    // The values carry a small timeout in bits 11:0, so a write taken as TIMEOUT would seal early.
     for (int number = 5; number < 16; number++) begin
-      send_config(number[3:0], entries[40 + number % 2], random_address());
+      value = random_address();
+      value[11:0] = 12'(number);
+      send_config(number[3:0], entries[40 + number % 2], value);
     end
     send_config(REG_FLUSH, 0, '0, 1);
     send_config(REG_TIMEOUT, 0, 1, 2);
@@ -1080,6 +1118,19 @@ module wragby_amc_tb;
     expect_accepted_by(serial, TICK_CYCLES * int'(TIMEOUT_MAX) + SEAL_BOUND, "timeout of 4095 taken as 2048 ticks");
     wait_idle(TICK_CYCLES * int'(TIMEOUT_MAX) + SEAL_BOUND + 100, "timeout clamp");
     set_config(REG_TIMEOUT, TIMEOUT_RESET);
+
+    // open times past tick 2048
+    // Later messages of a chunk are spaced beyond forwarding, so each one reads the open time
+    // back from the state macro. A lost top bit would make the chunk look old and seal it early.
+    assert (cycle - ready_rise_cycle > TICK_CYCLES * 2048 + 200)
+    else model.error("open time test started before tick 2048");
+    for (int index = 0; index < 32; index++) begin
+      destination = fresh_destination(index % SLICES);
+      for (int message = 0; message < 2 + index % 2; message++) begin
+        serial = send((index + message) % PORTS_IN, destination, cycle + 8 * message + index % 4);
+      end
+    end
+    wait_idle(TICK_CYCLES * int'(TIMEOUT_RESET) + SEAL_BOUND + 100, "open times past tick 2048");
   endtask
 
   task automatic check_first_access(int serials [PORTS_IN], string what);
