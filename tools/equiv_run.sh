@@ -6,7 +6,8 @@ work=$3
 libraries=$4
 sources=$5
 boxes=${6:-}
-budget=${EQUIV_BUDGET_S:-3600}
+budget=${EQUIV_BUDGET_S:-900}
+label=${EQUIV_LABEL:-$level}
 threads=${EQUIV_THREADS:-4}
 
 if [ ! -f "$netlist" ]; then
@@ -34,6 +35,17 @@ gatesyn ref --top "$level" $library_flags $box_flags --remove-port scan_out --fi
   echo "FAIL equiv"
   exit 1
 }
+golden_inputs="['in/ref.v', 'in/ref.v.boxes']"
+
+# A layout netlist is proved against the synthesized netlist that the layout started from, which
+# is proved against the RTL in a job of its own. The RTL against the layout netlist found no
+# relation between the registers in 20 minutes; gate against gate takes seconds. The reference is
+# still written, for the ports of its black boxes.
+golden=${EQUIV_GOLDEN_NETLIST:-}
+if [ -n "$golden" ]; then
+  python3 checks/remove_port.py "$golden" "$work/in/golden.v" "$level" scan_out || { echo "FAIL equiv"; exit 1; }
+  golden_inputs="['in/golden.v', 'in/ref.v.boxes']"
+fi
 
 # NETLIST
 # Tap, fill and decap cells have no Liberty view and no logic.
@@ -45,7 +57,11 @@ rm -f "$work/in/net_ports.v"
 # Where the reference holds x (reads past the end of an array of 10 or 12 entries), the netlist may
 # take any value there.
 golden_x=free
-if grep -q -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
+coarse_cells=true
+if [ -n "$golden" ]; then
+  coarse_cells=false
+fi
+if [ -z "$golden" ] && grep -q -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then
   golden_x=dont_care
 fi
 liberty_list=$(for library in $libraries; do printf "'%s', " "$library"; done)
@@ -53,20 +69,20 @@ liberty_list=$(for library in $libraries; do printf "'%s', " "$library"; done)
 # HINTS
 # The stages that synthesis writes with -stages guide the search; nothing in them is believed.
 hints=""
-if [ -n "${EQUIV_HINTS:-}" ] && [ -d "$EQUIV_HINTS" ]; then
+if [ -z "$golden" ] && [ -n "${EQUIV_HINTS:-}" ] && [ -d "$EQUIV_HINTS" ]; then
   cp -r "$EQUIV_HINTS" "$work/in/stages"
   hints="hints: ['in/stages']"
 fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - $golden_inputs
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${liberty_list%, }]
 mode: replace
 golden_x: $golden_x
-coarse_cells: true
+coarse_cells: $coarse_cells
 clock: ['clk']
 reset: {rst_n: 0}
 reset_cycles: 8
@@ -83,8 +99,8 @@ EOF
 start=$(date +%s)
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1)
 status=$?
-echo "FIGURE equiv_seconds_$level $(( $(date +%s) - start ))"
-echo "FIGURE equiv_exit_$level $status"
+echo "FIGURE equiv_seconds_$label $(( $(date +%s) - start ))"
+echo "FIGURE equiv_exit_$label $status"
 grep -E 'Verdict|diagnosis' "$work/run.log" | cut -c1-400
 if [ $status -ne 0 ]; then
   echo "FAIL equiv"

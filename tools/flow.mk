@@ -10,6 +10,26 @@ include $(wildcard flow/*/design.mk)
 .PHONY: FORCE
 FORCE:
 
+# Canned recipes, called with the level first: a timing report of a stage (3_place, 4_cts,
+# 5_route, 6_final), a DEF written from a database, and the abstract views of a stage.
+define timing_report
+$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_timing.tcl) RUN_LOG_NAME_STEM=$(2)_timing \
+  REPORT_ODB=$(2).odb REPORT_SDC=$(2).sdc > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+mv $(3).log $(3)
+endef
+
+define write_def
+DEF_SOURCE=$(2) DEF_OUTPUT=$(3) $(LAYPNR) -exit flow/common/write_def.tcl > $(3).log 2>&1 \
+  || { tail -20 $(3).log; exit 1; }
+endef
+
+define abstract_views
+for corner in slow fast typical; do \
+  $($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract_$$corner \
+    ABSTRACT_SOURCE=$(2) CORNERS=$$corner || exit 1; \
+done
+endef
+
 # One set of targets for each level (synth-amc_slice, floorplan-wragby_amc and so on). Each step
 # depends on a stamp that holds the hash of its inputs' content; scripts/stamp.sh rewrites it only
 # when the hash changes. The flow's own make is then called with its unconditional do- targets, and
@@ -19,7 +39,9 @@ $(1)_SYNTH = build/synth/$(1)
 $(1)_WORK = build/flow/$(1)
 $(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
-$(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(wildcard flow/$(1)/*.tcl) $$(wildcard flow/common/*.tcl) tools/flow.mk
+$(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl write_def.tcl)
+$(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
+  $$(wildcard flow/common/*.tcl))
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$$(abspath build/flow/$(1)) \
@@ -29,7 +51,8 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
   -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) abstract-$(1) def-$(1) picture-$(1) timing-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) abstract-cts-$(1) \
+  def-$(1) picture-$(1) timing-$(1)
 
 # SYNTHESIS
 $$($(1)_STAMPS)/synth: FORCE
@@ -72,10 +95,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place $$($(1)_RESULTS)/2_floorplan
 	$$($(1)_FLOW) do-place
 
 $$($(1)_WORK)/$(1)_placed_timing.rpt: $$($(1)_RESULTS)/3_place.odb
-	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
-	  REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-	mv $$@.log $$@
-
+	$$(call timing_report,$(1),3_place,$$@)
 timing-$(1): $$($(1)_WORK)/$(1)_placed_timing.rpt
 
 place-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_WORK)/$(1)_placed.def $$($(1)_WORK)/$(1)_placed_timing.rpt
@@ -88,9 +108,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts $$($(1)_RESULTS)/3_place.odb
 	$$($(1)_FLOW) do-cts
 
 $$($(1)_WORK)/$(1)_cts_timing.rpt: $$($(1)_RESULTS)/4_cts.odb
-	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/report_timing.tcl) RUN_LOG_NAME_STEM=4_timing \
-	  REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
-	mv $$@.log $$@
+	$$(call timing_report,$(1),4_cts,$$@)
 
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/$(1)_cts_timing.rpt
 
@@ -101,30 +119,48 @@ $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/route $$($(1)_RESULTS)/4_cts.odb
 	$$($(1)_FLOW) do-route
 
-route-$(1): $$($(1)_RESULTS)/5_route.odb
+$$($(1)_WORK)/$(1)_routed_timing.rpt: $$($(1)_RESULTS)/5_route.odb
+	$$(call timing_report,$(1),5_route,$$@)
+
+route-$(1): $$($(1)_RESULTS)/5_route.odb $$($(1)_WORK)/$(1)_routed_timing.rpt
+
+# FILL, FINAL REPORT AND GDS
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_FLOW) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_FLOW) do-gds
+
+$$($(1)_WORK)/$(1)_final_timing.rpt: $$($(1)_RESULTS)/6_final.odb
+	$$(call timing_report,$(1),6_final,$$@)
+
+final-$(1): $$($(1)_WORK)/$(1)_final.def $$($(1)_RESULTS)/6_final.gds $$($(1)_WORK)/$(1)_final_timing.rpt \
+  $$($(1)_WORK)/$(1)_final.png
 
 # ABSTRACT
 # One session for each corner: with several corners loaded the fast view takes the slow
-# clock-to-output.
-abstract-$(1): $$($(1)_RESULTS)/5_route.odb
-	$$($(1)_FLOW) do-finish
-	for corner in slow fast; do \
-	  $$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract_$$$$corner \
-	    CORNERS=$$$$corner || exit 1; \
-	done
+# clock-to-output. abstract-cts writes the same views from the clock tree stage, for a first
+# floorplan of the top.
+abstract-$(1): $$($(1)_RESULTS)/6_final.odb
+	$$(call abstract_views,$(1),6_final)
+
+abstract-cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+	$$(call abstract_views,$(1),4_cts)
 
 # DEF AND PICTURE
-# The placed database goes to the sign-off checks and to pictures as DEF, which other tools read.
+# Layouts go to the sign-off checks and to pictures as DEF, which other tools read.
 $$($(1)_WORK)/$(1)_placed.def: $$($(1)_RESULTS)/3_place.odb
-	DEF_SOURCE=$$< DEF_OUTPUT=$$@ $$(LAYPNR) -exit flow/common/write_def.tcl > $$($(1)_WORK)/write_def.log 2>&1 \
-	  || { tail -20 $$($(1)_WORK)/write_def.log; exit 1; }
+	$$(call write_def,$(1),$$<,$$@)
+
+$$($(1)_WORK)/$(1)_final.def: $$($(1)_RESULTS)/6_final.odb
+	$$(call write_def,$(1),$$<,$$@)
 
 def-$(1): $$($(1)_WORK)/$(1)_placed.def
 
-$$($(1)_WORK)/$(1)_placed.png: $$($(1)_WORK)/$(1)_placed.def
-	FLOW_HOME=$$(FLOW_HOME) DESIGN_DEF=$$< IMAGE=$$@ MACROS='$$($(1)_MACROS)' QT_QPA_PLATFORM=offscreen \
-	  $$(OPENROAD) -exit flow/common/picture.tcl > $$($(1)_WORK)/picture.log 2>&1 \
-	  || { tail -20 $$($(1)_WORK)/picture.log; exit 1; }
+$$($(1)_WORK)/$(1)_%.png: $$($(1)_WORK)/$(1)_%.def
+	FLOW_HOME=$$(FLOW_HOME) DESIGN_DEF=$$< IMAGE=$$@ IMAGE_WIDTH=1200 MACROS='$$($(1)_MACROS)' QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -exit flow/common/picture.tcl > $$(basename $$@)_picture.log 2>&1 \
+	  || { tail -20 $$(basename $$@)_picture.log; exit 1; }
 
 picture-$(1): $$($(1)_WORK)/$(1)_placed.png
 

@@ -1,5 +1,3 @@
-# Targets for the top until the common synthesis script reads the slice's Liberty view by its path.
-# Run from the repository's root: make -f tools/top_flow.mk top-place
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 4
 LAYPNR ?= /usr/local/bin/laypnr
@@ -20,7 +18,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-report top-picture top-sources
+.PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-report top-picture top-sources top-congestion
 
 # SYNTHESIS
 top-synth:
@@ -73,3 +71,9 @@ top-sources: $(TOP_WORK)/wragby_amc_placed.def
 	  $(OPENROAD) -exit flow/wragby_amc/bump_sources.tcl > $(TOP_WORK)/power_sources.log 2>&1 \
 	  || { tail -5 $(TOP_WORK)/power_sources.log; exit 1; }
 	tail -1 $(TOP_WORK)/power_sources.log
+
+top-congestion: $(TOP_WORK)/wragby_amc_placed.def
+	DESIGN_DEF=$< IMAGE=$(abspath $(TOP_WORK))/wragby_amc_congestion.png MACROS='$(wragby_amc_MACROS)' \
+	  SLICE_LEF=$(wragby_amc_SLICE_LEF) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/wragby_amc/congestion.tcl > $(TOP_WORK)/congestion.log 2>&1 \
+	  || { tail -20 $(TOP_WORK)/congestion.log; exit 1; }
