@@ -36,7 +36,11 @@ if {$mode eq "func"} {
 
 # PORT ELECTRICAL
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing views are written without the driver, which write_timing_model would add to
+# every arc, the clock's included; the top's own cells drive these pins there.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

@@ -23,12 +23,13 @@ export ADDITIONAL_LEFS = $(foreach macro,$(amc_slice_MACROS),$(PLATFORM_DIR)/lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Die 150.120 x 247.050 um (2,780 sites by 915 rows), core inset by 1.08 um on every side.
-export DIE_AREA = 0 0 150.120 247.050
-export CORE_AREA = 1.080 1.080 149.040 245.970
+# Die 162.054 x 272.160 um (3,001 sites by 1,008 rows), core inset by 1.08 um on every side.
+export DIE_AREA = 0 0 162.054 272.160
+export CORE_AREA = 1.080 1.080 160.974 271.080
 export FOOTPRINT_TCL = $(FLOW_DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DESIGN_DIR)/macros.tcl
@@ -52,6 +53,9 @@ export TNS_END_PERCENT = 100
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_COMMON_DIR)/pre_cts.tcl
+# The skew bound of 90 ps (10% of the period) leaves the tree at about 290 ps of insertion. Bounds
+# of 50 and 60 ps added 30 to 45 ps to it, and so did building the SRAM clocks 30 ps early.
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 90
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 # Hold inside a block read 4 to 6 ps worse in flat timing than alone, so 5 ps stay in hand.

@@ -2,7 +2,9 @@ amc_slice_RTL = rtl/amc_pkg.sv $(wildcard rtl/common/*.sv) rtl/slice/files.f
 amc_slice_SDC = constraints/amc_slice/amc_slice.sdc
 amc_slice_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
 # Scan flops are placed by the flow's own script and clock gates come from the RTL, so repair may
-# add neither. Of the RVT library only the port driver of the SDC is read.
+# add neither. The HB delay cells fall under *xp* and stay barred here, because placement repair
+# takes them for plain buffers and lost 21 ps by it; the hold repair after the tree frees them. Of
+# the RVT library only the port driver of the SDC is read.
 amc_slice_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 # Floorplan and scan targets that the placed slice is held to
 amc_slice_TARGETS = TARGET_UTILIZATION=62 TARGET_TOLERANCE=2 TARGET_PIN_EDGE=bottom TARGET_PIN_LAYERS='M3 M5' \

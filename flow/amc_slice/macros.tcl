@@ -41,6 +41,23 @@ proc up {value} { on_grid $value 0.048 ceil }
 proc down {value} { on_grid $value 0.048 floor }
 proc site {value} { on_grid $value 0.054 round }
 
+# Sites to move a column east so that a pin centre at x lies midway between two M5 tracks. The
+# regfile pins stand 0.16 um apart on the macro edge; on a track, each gets its via stacked on that
+# one track, and the router left 600 violations there.
+proc off_track {x} {
+  set best 0
+  set best_distance 1
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set phase [expr {fmod($x + $sites * 0.054 - 0.012, 0.048)}]
+    set distance [expr {abs($phase - 0.024)}]
+    if {$distance < $best_distance - 1e-6} {
+      set best $sites
+      set best_distance $distance
+    }
+  }
+  expr {$best * 0.054}
+}
+
 proc place {name x y orientation} {
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation
 }
@@ -60,6 +77,7 @@ set column_bank0 $core_left
 set column_bank1 [site [expr {$column_bank0 + $ram_width + $channel}]]
 set column_west_files [expr {$column_bank1 + $ram_width}]
 set column_east_files [site [expr {$column_west_files + $file_width + $channel}]]
+set column_east_files [expr {$column_east_files + [off_track [expr {$column_east_files + 0.012}]]}]
 set column_bank2 [expr {$column_east_files + $file_width}]
 set column_bank3 [expr {$core_right - $ram_width}]
 

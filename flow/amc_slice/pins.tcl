@@ -39,7 +39,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # PLACEMENT
-# Pins alternate between M5 and M3 to fit about 1,100 of them into 148 um. The clock pin sits at
+# Pins alternate between M5 and M3 to fit about 1,100 of them into 158 um. The clock pin sits at
 # the middle of the edge, where the top's tree taps it, with a free slot on each side.
 set half [expr {[llength $ports] / 2}]
 set step [expr {($east - $west) / double([llength $ports] + 2)}]

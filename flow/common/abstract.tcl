@@ -1,15 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-if {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(ABSTRACT_SOURCE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# CONSTRAINTS
+# The committed SDC is read afresh rather than the stage's copy: port delays then follow the built
+# tree, and the port driver stays out of the view (see the SDC).
+set ::clock_tree_built 1
+set ::abstract_view 1
+read_sdc $::env(TIMING_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
-
-# The view is read beside the top's own drivers, so the SDC's driving cells are taken off: a
-# driver on the clock port would add its delay to every arc of the view.
-set_drive 0 [all_inputs]
 set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -9,7 +9,7 @@ foreach macro $::env(MACROS) {
 read_def $::env(DESIGN_DEF)
 
 # Supply wires and tap cells hide the placement, so they are left out.
-save_image -resolution 0.2 \
+save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

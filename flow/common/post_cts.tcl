@@ -6,10 +6,13 @@ read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# HB delay cells are barred by the platform's *xp* pattern; hold repair needs them.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
+# HOLD
+# The HB delay cells are barred by the *xp* pattern, which keeps them out of setup repair; hold
+# repair alone may use them.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -5,7 +5,18 @@ if {[string index $::env(REPORT_ODB) 0] >= 4} {
   read_sdc $::env(TIMING_SDC)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# PARASITICS
+# Routed stages are extracted, unless the final report left its SPEF; others are estimated.
+set stage [file rootname $::env(REPORT_ODB)]
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # AREA AND THRESHOLDS
 report_design_area
@@ -62,3 +73,11 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 40 -format end -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1
+
+# ROUTER
+if {[string index $stage 0] >= 5} {
+  set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc_report]]
+  close $drc_report
+  puts "router violations $violations"
+}

@@ -16,6 +16,19 @@ puts [format "slice taps: %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {
   [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
 
 # TOP REGISTERS
+# The sign-off procedures give the latency of every register of the top, without macros and slices; the router
+# and the timer load different versions of it.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set latencies {}
+if {[info commands ::clock_arrival::measure] ne ""} {
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins { lappend latencies [sta::time_sta_ui [lindex [dict values $corners] 0]] }
+} else {
+  set latencies [dict values [lindex [::clock_arrival::sinks clk] 1]]
+}
+puts [format "top registers: %d, latency %.1f to %.1f ps, mean %.1f ps" [llength $latencies] \
+  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_clock_arrival clk]]
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

@@ -1,4 +1,5 @@
-source [file join [file dirname [info script]] .. common pre_cts.tcl]
+# The platform's clock wire estimate is 51 ohm/um; the tree is routed on M5 with 19.
+set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -34,8 +35,8 @@ set pin_net [[$block findBTerm clk] getNet]
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "amc_slice"} {
-    set box [$inst getBBox]
-    lappend slices [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+    set pin [[$inst findITerm clk] getBBox]
+    lappend slices [list $inst [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
   }
 }
 set slices [lsort -real -index 1 $slices]
@@ -56,7 +57,7 @@ foreach sink [$pin_net getITerms] { $sink disconnect }
 # The trunk runs from the south-west pin up the west column and east along the top of the strip, 4 um below the
 # slices, with a repeater at least every 90 um. From the middle of the row it splits into a balanced tree:
 # two branches halfway between slices 0 and 1 and between slices 2 and 3, then one tap below each slice's clock pin.
-set trunk_y [expr {$strip_top / double($dbu) - 4.0}]
+set trunk_y [expr {$strip_top - 4.0}]
 set middle [expr {([lindex $centres 0] + [lindex $centres 3]) / 2}]
 set root_x 4.0
 set path_length [expr {($trunk_y - 2.0) + ($middle - $root_x)}]
@@ -88,8 +89,8 @@ foreach branch {0 1} {
 
 # TAPS
 # Each slice clock pin has a tap of its own. The top's registers of the same quarter hang on a sibling tap
-# behind a short chain of delay cells, since they must meet the slice flops, which sit another slice tree
-# deeper; the tree builder then grows a tree under each top tap and under every clock gate.
+# behind a delay cell (about 65 ps at the slow corner), since they must meet the slice flops, which sit a
+# whole slice tree deeper; the tree builder then grows a tree under each top tap and under every clock gate.
 set top_delay_cells 1
 set tree_nets {}
 foreach slice $slices centre $centres index {0 1 2 3} {

@@ -25,9 +25,10 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVB
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
-# Die 720 x 360 um; the core is inset by two rows and snaps to 1,330 rows of 0.27 um.
-export DIE_AREA = 0 0 720 360
-export CORE_AREA = 0.54 0.54 719.46 359.46
+# Die 770.418 x 385.290 um (14,267 sites by 1,427 rows). The core is inset by two rows on the west, east and
+# south edges and reaches the north edge, where the slices stand flush with the die.
+export DIE_AREA = 0 0 770.418 385.290
+export CORE_AREA = 0.540 0.540 769.878 385.290
 export FOOTPRINT_TCL = $(FLOW_DESIGN_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 2

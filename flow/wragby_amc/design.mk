@@ -2,10 +2,13 @@ wragby_amc_RTL = rtl/amc_pkg.sv $(wildcard rtl/common/*.sv) rtl/top/files.f
 wragby_amc_SDC = constraints/wragby_amc/func.sdc
 wragby_amc_MACROS = fakeram7_2048x39 fakeram7_64x256
 # Scan flops are placed by the flow's own script and clock gates come from the RTL, so repair may
-# add neither. Of the RVT library only the port driver of the SDC is read.
+# add neither. Of the RVT library only the port driver of the SDC is read. The HB delay cells stay
+# barred here, since with them free the slew repair of placement took HB1xp67 as a wire buffer
+# (270 ps a stage); hold repair after the tree frees them.
 wragby_amc_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 
 # The slice enters as a hardened block: its own abstract once written, else a preliminary one.
 wragby_amc_SLICE_VIEWS = build/flow/amc_slice/results/asap7/amc_slice/base
 wragby_amc_SLICE_LEF ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice.lef) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lef)
 wragby_amc_SLICE_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_slow.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
+wragby_amc_LIBERTY = $(wragby_amc_SLICE_LIB)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. common pins.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
@@ -22,42 +24,20 @@ proc snap {value pitch} {
   format %.3f [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
-proc ports_in_order {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-  return [lsort -dictionary $names]
-}
-
-# Places ports at even steps along the west or east edge, alternating between the horizontal layers.
-proc place_edge_column {ports x y_first y_last} {
-  set step [expr {($y_last - $y_first) / max(1, [llength $ports] - 1)}]
-  set index 0
-  foreach port $ports {
-    set layer [lindex {M4 M6} [expr {$index % 2}]]
-    place_pin -pin_name $port -layer $layer -location [list $x [expr {$y_first + $index * $step}]] -force_to_die_boundary
-    incr index
-  }
-}
-
-proc place_south_row {ports x_first step} {
-  set index 0
-  foreach port $ports {
-    place_pin -pin_name $port -layer M5 -location [list [expr {$x_first + $index * $step}] 0] -force_to_die_boundary
-    incr index
-  }
-}
-
 # SLICES
-# The four slices stand in one row against the north edge of the core, all R0, so that every copy sees the same pin access.
-# Their pins lie on the south edge on M5 and M3, so each origin sits on both track grids of the top.
+# The four slices stand in one row against the north edge of the core, all R0, so that every copy sees the same
+# pin access. Their pins lie on the south edge on M5 and M3, so each origin sits on both track grids of the top.
+# The rows left in the 10 um channels between them are narrower than the 14 um that a tap needs, so the tap step
+# drops them and the channels take no logic, only routes into the strip.
 set m5_pitch 0.048
 set slice_grid 0.144
 set horizontal_pitch 0.048
 lassign [size_of amc_slice] slice_width slice_height
 set west_column 30.0
 set channel 10.0
-set slice_pitch [snap [expr {$slice_width + $channel}] $slice_grid]
-set slice_y [snap [expr {$core_top - $slice_height}] $horizontal_pitch]
+set row_height 0.27
+set slice_pitch [expr {[snap [expr {$slice_width + $channel}] $slice_grid] + $slice_grid}]
+set slice_y [snap [expr {$core_top - $slice_height}] $row_height]
 set slice_x {}
 set index 0
 foreach slice [instances_of amc_slice] {
@@ -68,9 +48,6 @@ foreach slice [instances_of amc_slice] {
 }
 set strip_top $slice_y
 set slices_east [expr {[lindex $slice_x end] + $slice_width}]
-
-# The rows left in the channels between the slices are narrower than the 14 um that a tap needs, so the tap
-# step drops them and the channels take no logic, only routes into the strip.
 
 # ADDRESS TABLES
 # The two tables stand in the east column just above the strip. Their pins are on the west edge, so each faces a
@@ -109,31 +86,31 @@ foreach inst [$block getInsts] {
 set edge_margin 2.0
 set band [expr {($die_height - 2 * $edge_margin) / 4}]
 for {set port 0} {$port < 4} {incr port} {
-  set ports [concat ingress${port}_valid [ports_in_order ingress${port}_data*] ingress${port}_ready]
+  set ports [concat [port_bits ingress${port}_valid] [port_bits ingress${port}_data] [port_bits ingress${port}_ready]]
   set y_first [expr {$edge_margin + $port * $band}]
-  place_edge_column $ports 0 $y_first [expr {$y_first + $band - 1.0}]
+  place_pin_row $ports left $y_first [expr {$y_first + $band - 1.0}] {M4 M6}
 }
 
 # EGRESS PINS
-# Both ports within the strip's height on the east edge, beside their staging columns.
+# Both ports within the strip's height on the east edge, next to the egress register band.
 set ports {}
 foreach port {egress0 egress1} {
-  lappend ports {*}[concat ${port}_valid ${port}_ready [ports_in_order ${port}_data*] [ports_in_order ${port}_header*]]
+  foreach bus {valid ready data header} { lappend ports {*}[port_bits ${port}_$bus] }
 }
-place_edge_column $ports $die_width $edge_margin [expr {$strip_top - $edge_margin}]
+place_pin_row $ports right $edge_margin [expr {$strip_top - $edge_margin}] {M4 M6}
 
 # CLOCK, RESET AND SCAN PINS
 # The clock enters at the south-west corner, where the trunk along the strip begins. The top's chains are
 # stitched in eight vertical strips of the strip from west to east, so chain k leaves the edge below the middle
 # of the k-th eighth of the die. The chains of each slice leave right below that slice.
-place_south_row {clk rst_n scan_en} 3.0 1.0
+place_pin_row {clk rst_n scan_en} bottom 3.0 5.0 {M5}
 for {set chain 0} {$chain < 8} {incr chain} {
-  place_south_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {($chain + 0.5) * $die_width / 8 - 0.5}] 1.0
+  set x [expr {($chain + 0.5) * $die_width / 8}]
+  place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] bottom [expr {$x - 0.5}] [expr {$x + 0.5}] {M5}
 }
 for {set slice 0} {$slice < [llength $slice_x]} {incr slice} {
-  set chains {}
-  foreach direction {scan_in scan_out} {
-    for {set chain 0} {$chain < 8} {incr chain} { lappend chains "$direction\[[expr {8 + 8 * $slice + $chain}]\]" }
-  }
-  place_south_row $chains [expr {[lindex $slice_x $slice] + $slice_width / 2 - 12.0}] 0.5
+  set chains [concat [port_bits scan_in [expr {8 + 8 * $slice}] [expr {15 + 8 * $slice}]] \
+                     [port_bits scan_out [expr {8 + 8 * $slice}] [expr {15 + 8 * $slice}]]]
+  set x [expr {[lindex $slice_x $slice] + $slice_width / 2 - 12.0}]
+  place_pin_row $chains bottom $x [expr {$x + 7.5}] {M5}
 }

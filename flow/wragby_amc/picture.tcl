@@ -11,10 +11,10 @@ read_def $::env(DESIGN_DEF)
 
 # Without a window the display settings go as options of the picture itself.
 set options {}
-foreach control {Instances/StdCells/*} {
+foreach control {Instances/StdCells {Instances/Blocks}} {
   lappend options -display_option [list $control true]
 }
-foreach control {Instances/Physical/* Nets/Power Nets/Ground} {
+foreach control {Instances/Physical {Nets/Power} {Nets/Ground} {Misc/Pin Markers}} {
   lappend options -display_option [list $control false]
 }
-save_image -width 7200 {*}$options $::env(IMAGE)
+save_image -width 1500 {*}$options $::env(IMAGE)

@@ -43,31 +43,35 @@ puts [format "strip %.1f um tall: cells %.0f um2 in %.0f um2 free of macros, uti
   [expr {$strip_area / $dbu / $dbu}] [expr {100.0 * $strip_cells / $strip_area}]]
 
 # GLOBAL ROUTE
+source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/strip_congestion.rpt -allow_congestion
 
-# CUT BETWEEN SLICES 0 AND 1
-# Each global route guide that spans the middle of the channel below the slices is one wire across the cut.
-set cut [expr {([lindex $slices 0 1] + [lindex $slices 1 0]) / 2}]
-set crossings [dict create]
-set nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set crossed 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[$box xMin] < $cut && [$box xMax] > $cut && [$box yMax] <= $strip_top} {
-      dict incr crossings [[$guide getLayer] getName]
-      set crossed 1
-    }
-  }
-  incr nets $crossed
-}
+# CUTS BETWEEN SLICES
+# Each global route guide that spans the middle of a channel below the slices is one wire across that cut.
 set tech [ord::get_db_tech]
 set strip_height [expr {($strip_top - [$core yMin]) / double($dbu)}]
-puts [format "cut at x = %.1f um: %d nets cross" [expr {$cut / double($dbu)}] $nets]
-foreach layer {M2 M4 M6} {
-  set pitch [expr {[[$tech findLayer $layer] getPitchY] / double($dbu)}]
-  set tracks [expr {int($strip_height / $pitch)}]
-  set used [expr {[dict exists $crossings $layer] ? [dict get $crossings $layer] : 0}]
-  puts [format "  %s: %d wires on %d tracks (%.0f %%)" $layer $used $tracks [expr {100.0 * $used / $tracks}]]
+for {set index 0} {$index < [llength $slices] - 1} {incr index} {
+  set cut [expr {([lindex $slices $index 1] + [lindex $slices [expr {$index + 1}] 0]) / 2}]
+  set crossings [dict create]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set crossed 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box xMin] < $cut && [$box xMax] > $cut && [$box yMax] <= $strip_top} {
+        dict incr crossings [[$guide getLayer] getName]
+        set crossed 1
+      }
+    }
+    incr nets $crossed
+  }
+  puts [format "cut between slices %d and %d at x = %.1f um: %d nets cross" $index [expr {$index + 1}] \
+    [expr {$cut / double($dbu)}] $nets]
+  foreach layer {M2 M4 M6} {
+    set pitch [expr {[[$tech findLayer $layer] getPitchY] / double($dbu)}]
+    set tracks [expr {int($strip_height / $pitch)}]
+    set used [expr {[dict exists $crossings $layer] ? [dict get $crossings $layer] : 0}]
+    puts [format "  %s: %d wires on %d tracks (%.0f %%)" $layer $used $tracks [expr {100.0 * $used / $tracks}]]
+  }
 }
