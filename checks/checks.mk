@@ -18,6 +18,18 @@ level_results = build/flow/$(1)/results/asap7/$(1)/base
 # The newest by date of the given stages, since a stage that runs again leaves later ones behind
 latest_database = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(2),$(call level_results,$(1))/$(stage).odb)) 2>/dev/null))
 
+# STAGES
+# The checks judge the final layout. CHECK_STAGE (or CHECK_STAGE_LEVEL) picks another: synth,
+# 3_place, 4_cts, 5_route, or newest for the newest database. Before the final stage the netlist
+# and the estimated wires are written from the database into build/checks/stages.
+CHECK_STAGE ?= 6_final
+stage_choice = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+stage_of = $(if $(filter newest,$(call stage_choice,$(1))),$(basename $(notdir $(call latest_database,$(1),6_final 5_route 4_cts 3_place))),$(call stage_choice,$(1)))
+stage_database = $(call level_results,$(1))/$(call stage_of,$(1)).odb
+stage_netlist = $(if $(filter synth,$(call stage_of,$(1))),build/synth/$(1)/$(1).v,$(if $(filter 6_final,$(call stage_of,$(1))),$(call level_results,$(1))/6_final.v,$(CHECK_BUILD)/stages/$(1)/$(call stage_of,$(1)).v))
+stage_spef = $(if $(filter 6_final,$(call stage_of,$(1))),$(call level_results,$(1))/6_final.spef,$(CHECK_BUILD)/stages/$(1)/$(call stage_of,$(1)).spef)
+flat_stage = $(call stage_of,amc_slice)_$(call stage_of,wragby_amc)
+
 # LIBERTY
 # LVT and SLVT cells, the RVT buffer that the SDC names as port driver, and the macros, which have
 # one view for both corners. At the top the slice enters by its own view of the corner.
@@ -31,7 +43,9 @@ cell_libs = $(foreach vt,LVT SLVT,$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(corner_tag_$
   $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_$(corner_tag_$(1))_nldm_220122.lib.gz
 macro_libs = $(foreach macro,$($(1)_MACROS),$(KIT_LIB)/$(macro).lib)
 level_libs_amc_slice = $(call cell_libs,$(1)) $(call macro_libs,amc_slice)
-slice_view_slow ?= $(call level_results,amc_slice)/amc_slice_slow.lib
+# Before the slice's own views exist, the top's flow reads a preliminary slow view, and so does
+# this check; there is no fast one then.
+slice_view_slow ?= $(firstword $(wildcard $(call level_results,amc_slice)/amc_slice_slow.lib) $(wragby_amc_SLICE_LIB))
 slice_view_fast ?= $(call level_results,amc_slice)/amc_slice_fast.lib
 level_libs_wragby_amc = $(call cell_libs,$(1)) $(call macro_libs,wragby_amc) $(slice_view_$(1))
 flat_libs = $(call cell_libs,$(1)) $(call macro_libs,amc_slice) $(call macro_libs,wragby_amc)
@@ -39,6 +53,18 @@ flat_libs = $(call cell_libs,$(1)) $(call macro_libs,amc_slice) $(call macro_lib
 # CONSTRAINTS
 level_sdc_amc_slice = constraints/amc_slice/amc_slice.sdc
 level_sdc_wragby_amc = constraints/wragby_amc/$(1).sdc
+
+# STAGE NETLISTS
+# Written again whenever the database is newer. The databases are only read here, never made.
+export_stage = stage=$(call stage_of,$(1)); database=$(call stage_database,$(1)); netlist=$(call stage_netlist,$(1)); \
+  if [ $$stage != synth ] && [ $$stage != 6_final ] && { [ ! -f $$netlist ] || [ $$database -nt $$netlist ]; }; then \
+    test -f $$database || { echo "$(1): no database $$database"; exit 1; }; \
+    mkdir -p $$(dirname $$netlist); \
+    CHECK_DATABASE=$$database CHECK_NETLIST=$$netlist CHECK_SPEF_OUT=$(call stage_spef,$(1)) FLOW_HOME=$(FLOW_HOME) \
+      CHECK_LIBERTY='$(call cell_libs,slow) $(call macro_libs,$(1))' $(CHECK_TIMER) checks/write_netlist.tcl \
+      > $${netlist%.v}.log 2>&1 || { tail -n 5 $${netlist%.v}.log; exit 1; }; \
+  fi
+export_stages = $(call export_stage,amc_slice) && $(call export_stage,wragby_amc)
 
 # VERDICT
 # $(1) log, $(2) command. A run passes only if the command exits 0, its log holds no FAIL line and
@@ -61,13 +87,14 @@ expect_miss = mkdir -p $(dir $(1)); \
 define slvt_level
 .PHONY: check-slvt-$(1)
 check-slvt-$(1):
-	@$$(call run_check,$(CHECK_BUILD)/slvt/$(1).log,python3 checks/slvt_share.py $(call level_results,$(1))/6_final.v)
+	@$$(call export_stage,$(1))
+	@$$(call run_check,$(CHECK_BUILD)/slvt/$(1)_$$(call stage_of,$(1)).log,python3 checks/slvt_share.py $$(call stage_netlist,$(1)))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call slvt_level,$(level))))
 
 check-slvt-chip:
-	@$(call run_check,$(CHECK_BUILD)/slvt/chip.log,python3 checks/slvt_share.py \
-	  $(call level_results,amc_slice)/6_final.v $(call level_results,wragby_amc)/6_final.v)
+	@$(export_stages)
+	@$(call run_check,$(CHECK_BUILD)/slvt/chip_$(flat_stage).log,python3 checks/slvt_share.py $(flat_files))
 
 selftest-slvt:
 	@$(call expect_miss,$(CHECK_BUILD)/selftest/slvt.log,SLVT_LIMIT_PCT=0.5 python3 checks/slvt_share.py \
@@ -78,7 +105,7 @@ selftest-slvt:
 define hold_level
 .PHONY: check-hold-$(1)
 check-hold-$(1):
-	@failed=0; for stage in 4_cts 6_final; do \
+	@failed=0; for stage in $$(sort 4_cts $$(filter-out synth,$$(call stage_of,$(1)))); do \
 	  $$(call run_check,$(CHECK_BUILD)/hold/$(1)_$$$$stage.log,CHECK_DATABASE=$(call level_results,$(1))/$$$$stage.odb \
 	    CHECK_LABEL=$(1)_$$$$stage $$(CHECK_TIMER) checks/hold_buffer_area.tcl) || failed=1; \
 	done; exit $$$$failed
@@ -97,13 +124,15 @@ selftest-hold:
 clock_limits_amc_slice := CLOCK_SKEW_LIMIT_PS=60 CLOCK_INSERTION_LIMIT_PS=310
 clock_limits_wragby_amc := CLOCK_SKEW_LIMIT_PS=120 CLOCK_INSERTION_LIMIT_PS=650 CHECK_BLOCK=amc_slice
 
+stage_parasitics = $(if $(filter 6_final,$(call stage_of,$(1))),CHECK_SPEF=$(call stage_spef,$(1)),CHECK_PARASITICS=placement)
+
 define clock_level
 .PHONY: check-clock-$(1) check-clock-cts-$(1)
 check-clock-$(1):
 	@failed=0; $$(foreach mode,$(CHECK_MODES),$$(foreach corner,$(CHECK_CORNERS),\
-	  $$(call run_check,$(CHECK_BUILD)/clock/$(1)_$$(mode)_$$(corner).log,\
+	  $$(call run_check,$(CHECK_BUILD)/clock/$(1)_$$(call stage_of,$(1))_$$(mode)_$$(corner).log,\
 	    CHECK_MODE=$$(mode) CHECK_CORNER=$$(corner) CHECK_LIBERTY='$$(call level_libs_$(1),$$(corner))' \
-	    CHECK_DATABASE=$(call level_results,$(1))/6_final.odb CHECK_SPEF=$(call level_results,$(1))/6_final.spef \
+	    CHECK_DATABASE=$$(call stage_database,$(1)) $$(call stage_parasitics,$(1)) \
 	    CHECK_SDC=$$(call level_sdc_$(1),$$(mode)) $$(clock_limits_$(1)) \
 	    $$(CHECK_TIMER) checks/clock_tree.tcl) || failed=1;)) exit $$$$failed
 
@@ -118,13 +147,15 @@ check-clock-cts-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_level,$(level))))
 
-flat_inputs = CHECK_NETLISTS='$(call level_results,amc_slice)/6_final.v $(call level_results,wragby_amc)/6_final.v' \
+flat_inputs = CHECK_NETLISTS='$(call stage_netlist,amc_slice) $(call stage_netlist,wragby_amc)' \
   CHECK_TOP=wragby_amc CHECK_BLOCK=amc_slice \
-  CHECK_SPEF=$(call level_results,wragby_amc)/6_final.spef CHECK_BLOCK_SPEF=$(call level_results,amc_slice)/6_final.spef
+  CHECK_SPEF=$(call stage_spef,wragby_amc) CHECK_BLOCK_SPEF=$(call stage_spef,amc_slice)
+flat_files = $(call stage_netlist,amc_slice) $(call stage_netlist,wragby_amc)
 
 check-clock-flat:
+	@$(export_stages)
 	@failed=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call run_check,$(CHECK_BUILD)/clock/flat_$(mode)_$(corner).log,\
+	  $(call run_check,$(CHECK_BUILD)/clock/flat_$(flat_stage)_$(mode)_$(corner).log,\
 	    CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_LIBERTY='$(call flat_libs,$(corner))' $(flat_inputs) \
 	    CHECK_SDC=$(call level_sdc_wragby_amc,$(mode)) $(CHECK_TIMER) checks/clock_tree.tcl) || failed=1;)) \
 	exit $$failed
@@ -143,8 +174,9 @@ selftest-clock:
 
 # FLAT TIMING
 check-flat-timing:
+	@$(export_stages)
 	@failed=0; $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
-	  $(call run_check,$(CHECK_BUILD)/flat_timing/$(mode)_$(corner).log,\
+	  $(call run_check,$(CHECK_BUILD)/flat_timing/$(flat_stage)_$(mode)_$(corner).log,\
 	    CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_LIBERTY='$(call flat_libs,$(corner))' $(flat_inputs) \
 	    CHECK_SDC=$(call level_sdc_wragby_amc,$(mode)) $(CHECK_TIMER) checks/flat_timing.tcl) || failed=1;)) \
 	exit $$failed
@@ -178,12 +210,14 @@ $(CHECK_CELLS)/stamp:
 scan_sources = mkdir -p $(1) && { ls $(CHECK_CELLS)/*.v rtl/macros/*.sv; echo $(2); echo $(3); echo checks/scan_shift_tb.sv; } \
   > $(1)/sources.f
 
+CHECK_SCAN := $(CHECK_BUILD)/scan/$(flat_stage)
 check-scan-shift: $(CHECK_CELLS)/stamp
-	@$(call run_check,$(CHECK_BUILD)/scan/chains.log,python3 checks/scan_chains.py wragby_amc \
-	  $(CHECK_BUILD)/scan/chains.txt $(call level_results,amc_slice)/6_final.v $(call level_results,wragby_amc)/6_final.v)
-	@$(call scan_sources,$(CHECK_BUILD)/scan,$(call level_results,amc_slice)/6_final.v,$(call level_results,wragby_amc)/6_final.v)
-	@$(call run_check,$(CHECK_BUILD)/scan/shift.log,$(call check_simulate_gates,$(CHECK_BUILD)/scan/sources.f,\
-	  scan_shift_tb,,+chains=$(CHECK_BUILD)/scan/chains.txt))
+	@$(export_stages)
+	@$(call run_check,$(CHECK_SCAN)/chains.log,python3 checks/scan_chains.py wragby_amc \
+	  $(CHECK_SCAN)/chains.txt $(flat_files))
+	@$(call scan_sources,$(CHECK_SCAN),$(call stage_netlist,amc_slice),$(call stage_netlist,wragby_amc))
+	@$(call run_check,$(CHECK_SCAN)/shift.log,$(call check_simulate_gates,$(CHECK_SCAN)/sources.f,\
+	  scan_shift_tb,,+chains=$(CHECK_SCAN)/chains.txt))
 
 # One chain of the top is cut in a copy of the newest netlists that the layout has, and both the
 # trace and the shift run, which keeps the chain lengths of the intact netlist, must miss it.
@@ -219,5 +253,21 @@ check-xprop: $(CHECK_BUILD)/xprop/sources.f
 selftest-xprop: $(CHECK_BUILD)/xprop/sources.f
 	@$(call expect_miss,$(CHECK_BUILD)/selftest/xprop.log,$(call check_simulate,$<,xprop_tb,XPROP_SPOIL),unknown control output)
 
+# The same run on the gate netlists, with the kit's cell models and the macro models.
+CHECK_XPROP_GATES := $(CHECK_BUILD)/xprop/$(flat_stage)
+.PHONY: check-xprop-gates selftest-xprop-gates
+check-xprop-gates: $(CHECK_CELLS)/stamp
+	@$(export_stages)
+	@mkdir -p $(CHECK_XPROP_GATES)
+	@{ ls $(CHECK_CELLS)/*.v rtl/macros/*.sv; echo rtl/amc_pkg.sv; echo $(flat_files); echo checks/xprop_tb.sv; } \
+	  > $(CHECK_XPROP_GATES)/sources.f
+	@$(call run_check,$(CHECK_XPROP_GATES)/run.log,$(call check_simulate_gates,$(CHECK_XPROP_GATES)/sources.f,xprop_tb))
+
+selftest-xprop-gates: $(CHECK_CELLS)/stamp
+	@$(export_stages)
+	@$(call expect_miss,$(CHECK_BUILD)/selftest/xprop_gates.log,$(call check_simulate_gates,$(CHECK_XPROP_GATES)/sources.f,\
+	  xprop_tb,XPROP_SPOIL),unknown control output)
+
 # SELF-TESTS
-checks-selftest: selftest-slvt selftest-hold selftest-clock selftest-flat-timing selftest-scan-shift selftest-xprop
+checks-selftest: selftest-slvt selftest-hold selftest-clock selftest-flat-timing selftest-scan-shift selftest-xprop \
+  selftest-xprop-gates equiv-selftest equiv-selftest-layout

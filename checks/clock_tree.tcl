@@ -25,6 +25,16 @@ foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ fake*" *] {
     }
   }
 }
+# In the top's own database a slice is one cell, and its clock pin is a tap, judged below.
+if {$database ne "" && [setting CHECK_BLOCK] ne ""} {
+  set own {}
+  foreach pin $sinks {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne [setting CHECK_BLOCK]} {
+      lappend own $pin
+    }
+  }
+  set sinks $own
+}
 if {![llength $sinks]} {
   puts "clock_tree: no clock sink found"
   puts "FAIL clock_tree"
