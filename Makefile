@@ -27,16 +27,22 @@ place: $(addprefix place-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 
 # SIGN-OFF
-# Sources only: lock, design description and testbench, at both levels.
+# Sources only: lock, design description, testbench and coverage, at both levels.
 signoff-quick:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.quick || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/$$level.quick -j $(FLOW_THREADS) || exit 1; \
+	done
+
+# Mutants take about 5 minutes at the slice and 20 at the top.
+signoff-mutants:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants -j $(FLOW_THREADS) || exit 1; \
 	done
 
 # Constraints and taps on each placed layout.
 signoff-early: $(foreach level,$(LEVELS),build/flow/$(level)/$(level)_placed.def)
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/$${level}_placed.def --out build/signoff/$$level.early || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/flow/$$level/$${level}_placed.def --out build/signoff/$$level.early -j $(FLOW_THREADS) || exit 1; \
 	done
 
 # Every check at every level, the slice first since the top needs its pass.
@@ -45,7 +51,45 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml || exit 1; \
 	done
 
-# CONTINUOUS CHECKS
-test: ci
+# FLOW
+# The slice runs to its routed database and its abstract views, which the top reads; the top runs
+# through placement and one pass of timing repair.
+.PHONY: flow-slice flow-top
+flow-slice:
+	$(MAKE) --no-print-directory place-amc_slice cts-amc_slice
+	$(MAKE) --no-print-directory build/flow/amc_slice/results/asap7/amc_slice/base/5_route.odb
+	$(MAKE) --no-print-directory abstract-amc_slice
 
-ci: signoff-quick place check-floorplan-amc_slice check-floorplan-wragby_amc check-floorplan-selftest signoff-early
+flow-top:
+	$(MAKE) --no-print-directory place-wragby_amc
+	$(MAKE) --no-print-directory -f tools/top_flow.mk top-place-repair
+
+# FLOW GATE
+# Negative slack or router violations at the last stage each level reaches fail unless
+# signoff/pending lists them.
+FLOW_REPORTS = amc_slice:cts:build/flow/amc_slice/amc_slice_cts_timing.rpt \
+  amc_slice:drc:build/flow/amc_slice/reports/asap7/amc_slice/base/5_route_drc.rpt \
+  wragby_amc:place:build/flow/wragby_amc/wragby_amc_repaired_timing.rpt
+
+.PHONY: flow-gate flow-gate-selftest
+flow-gate:
+	python3 scripts/flow_gate.py signoff/pending $(FLOW_REPORTS)
+
+flow-gate-selftest:
+	@if python3 scripts/flow_gate.py /dev/null amc_slice:place:tests/cases/flow_gate_negative_setup.rpt; then \
+	  echo "selftest: the gate passed a negative slack"; exit 1; fi
+	@echo "selftest: the gate failed on a negative slack, as it must"
+
+# CONTINUOUS CHECKS
+TEST_STEPS = signoff-quick signoff-mutants flow-slice flow-top flow-gate flow-gate-selftest \
+  check-floorplan-amc_slice check-floorplan-wragby_amc check-floorplan-selftest signoff-early \
+  equiv-amc_slice equiv-wragby_amc
+
+.PHONY: test-steps signoff-mutants
+test-steps:
+	@echo $(TEST_STEPS)
+
+test:
+	for step in $(TEST_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done
+
+ci: test
