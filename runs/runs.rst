@@ -1,0 +1,62 @@
+Runs
+====
+
+All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router violations
+     - Area
+   * - first synthesis (record 01)
+     - slice
+     - synthesis
+     - met by estimate
+     -
+     -
+     -
+     -
+     - 52,942 cells
+   * - trial placement, 150.12 x 247.05 um (record 02)
+     - slice
+     - clock tree
+     - +7.3 placed, +29.8 after tree
+     - 0
+     - +5.1
+     -
+     -
+     - 73.8% utilization
+   * - trial placement, 720 x 360 um die (record 03)
+     - top
+     - placement with repair
+     - -176.1, -16.5 repaired
+     - -19,285, -25.2 repaired
+     - +13.7
+     -
+     -
+     - 71%
+   * - grown outline 162.054 x 272.16 um
+     - slice
+     - detailed route
+     - +5.1 placed, +33.9 after tree
+     - 0
+     - +5.1
+     - none short of tracks
+     - 30 (723 in the first route)
+     - 62.0% utilization
+   * - grown die 770.4 x 385.2 um
+     - top
+     - clock tree (trial)
+     - -155.4 placed, -25.8 repaired, -199.2 after tree
+     - -6,648, -56.5, -2,648
+     - +13.0
+     - none short of tracks
+     -
+     - 104,766 placed cells
