@@ -41,15 +41,17 @@ proc up {value} { on_grid $value 0.048 ceil }
 proc down {value} { on_grid $value 0.048 floor }
 proc site {value} { on_grid $value 0.054 round }
 
-# Sites to move a column east so that a pin centre at x lies midway between two M5 tracks. The
-# regfile pins stand 0.16 um apart on the macro edge; on a track, each gets its via stacked on that
-# one track, and the router left 600 violations there.
-proc off_track {x} {
+# Sites to move a column east so that the nearest M5 track lies 6 nm inside the centre of its pins,
+# as it does at the west column of regfiles, which routed clean. The pins are 24 nm squares 0.144 um
+# apart on the macro edge (M4), with the M4 obstruction 0.1 um inside. With the pin centres midway
+# between two tracks, the router reached half of them from the inner track and left twelve M4
+# spacing and short violations against the obstruction (second routed run of the grown slice).
+proc on_track {pin_centre} {
   set best 0
   set best_distance 1
   for {set sites 0} {$sites < 8} {incr sites} {
-    set phase [expr {fmod($x + $sites * 0.054 - 0.012, 0.048)}]
-    set distance [expr {abs($phase - 0.024)}]
+    set phase [expr {fmod($pin_centre + $sites * 0.054 - 0.012, 0.048)}]
+    set distance [expr {abs($phase - 0.042)}]
     if {$distance < $best_distance - 1e-6} {
       set best $sites
       set best_distance $distance
@@ -57,6 +59,11 @@ proc off_track {x} {
   }
   expr {$best * 0.054}
 }
+
+# Stacked macros stand apart by ten M4 tracks. Abutted, the routed slice had M4 spacing violations at
+# the pin-side corner of every seam, and a seam of 32 nm between the descriptor files broke the M4
+# spacing over their whole width.
+set stack_gap 0.48
 
 proc place {name x y orientation} {
   place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation
@@ -77,7 +84,7 @@ set column_bank0 $core_left
 set column_bank1 [site [expr {$column_bank0 + $ram_width + $channel}]]
 set column_west_files [expr {$column_bank1 + $ram_width}]
 set column_east_files [site [expr {$column_west_files + $file_width + $channel}]]
-set column_east_files [expr {$column_east_files + [off_track [expr {$column_east_files + 0.012}]]}]
+set column_east_files [expr {$column_east_files + [on_track [expr {$column_east_files + 0.012}]]}]
 set column_bank2 [expr {$column_east_files + $file_width}]
 set column_bank3 [expr {$core_right - $ram_width}]
 
@@ -92,8 +99,8 @@ set bank_columns [list \
 # Each bank is two 256x128 halves hung from the north edge, with its 256x32 check macro below
 # them on the pin side of the column.
 set upper_tier [down [expr {$core_top - $ram_height}]]
-set lower_tier [expr {$upper_tier - $ram_height}]
-set check_tier [expr {$lower_tier - $check_height}]
+set lower_tier [expr {$upper_tier - $ram_height - $stack_gap}]
+set check_tier [down [expr {$lower_tier - $check_height - $stack_gap}]]
 
 set order 0
 foreach name [macros_of fakeram_256x128] {
@@ -121,14 +128,14 @@ foreach name [macros_of fakeram7_256x32] {
 # and 1 face the middle channel from the west, files 2 and 3 from the east. The 11 um below them
 # stay for the port registers along the south edge.
 set state_tier [up [expr {$core_bottom + 11.07}]]
-set descriptor_tier [up [expr {$state_tier + 2 * $state_height}]]
+set descriptor_tier [up [expr {$state_tier + 2 * $state_height + 2 * $stack_gap}]]
 set file_columns [list [list $column_west_files MY] [list $column_east_files R0]]
 
 set order 0
 foreach name [macros_of fakeregfile_128x64] {
   set index [index_of $name $order]
   lassign [lindex $file_columns [expr {$index / 2}]] x orientation
-  place $name $x [expr {$state_tier + ($index % 2) * $state_height}] $orientation
+  place $name $x [expr {$state_tier + ($index % 2) * ($state_height + $stack_gap)}] $orientation
   incr order
 }
 
@@ -136,7 +143,7 @@ set order 0
 foreach name [macros_of fakeregfile_64x64] {
   set index [index_of $name $order]
   lassign [lindex $file_columns [expr {$index / 2}]] x orientation
-  place $name $x [up [expr {$descriptor_tier + ($index % 2) * $descriptor_height}]] $orientation
+  place $name $x [up [expr {$descriptor_tier + ($index % 2) * ($descriptor_height + $stack_gap)}]] $orientation
   incr order
 }
 
