@@ -168,7 +168,7 @@ picture-$(1): $$($(1)_WORK)/$(1)_placed.png
 $(1)_CHECK = CHECK_LEFS='$$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $$(foreach macro,$$($(1)_MACROS),$$(FLOW_HOME)/platforms/asap7/lef/$$(macro).lef)' \
+    $$(foreach macro,$$($(1)_MACROS),$$(FLOW_HOME)/platforms/asap7/lef/$$(macro).lef) $$($(1)_CHECK_LEFS)' \
   CHECK_CONFIG=flow/$(1)/config.mk $$($(1)_TARGETS) $$(OPENROAD) -exit scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-$(1) check-floorplan-selftest-$(1)
