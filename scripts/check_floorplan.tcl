@@ -31,9 +31,10 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach name {UTILIZATION TOLERANCE PIN_EDGE PIN_LAYERS ORIENTATIONS HALO CHANNEL CHAINS ENABLE_FANOUT TOP_LAYER} {
+foreach name {UTILIZATION TOLERANCE PINS ORIENTATIONS HALO CHANNEL CHAINS ENABLE_FANOUT TOP_LAYER} {
   set target($name) $::env(TARGET_$name)
 }
+set target(BLOCK_CHAINS) [expr {[info exists ::env(TARGET_BLOCK_CHAINS)] ? $::env(TARGET_BLOCK_CHAINS) : 0}]
 
 # UTILIZATION
 set cell_area 0
@@ -51,7 +52,13 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set report [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %s +- %s" \
   $utilization $cell_area $macro_area $core_area $target(UTILIZATION) $target(TOLERANCE)]
-if {abs($utilization - $target(UTILIZATION)) > $target(TOLERANCE)} {
+# A target of the form max:N bounds the utilization from above only.
+if {[regexp {^max:([0-9.]+)$} $target(UTILIZATION) -> ceiling]} {
+  set missed [expr {$utilization > $ceiling}]
+} else {
+  set missed [expr {abs($utilization - $target(UTILIZATION)) > $target(TOLERANCE)}]
+}
+if {$missed} {
   fail $report
 } else {
   pass $report
@@ -99,12 +106,31 @@ if {!$intruders && !$narrow} {
 }
 
 # PINS
-set edge_name $target(PIN_EDGE)
+# Each rule is pattern:edge:layers (layers joined by commas); the first rule whose pattern matches a pin
+# gives its edge and layers.
+set rules {}
+foreach rule $target(PINS) {
+  lassign [split $rule :] pattern edge layers
+  lappend rules [list $pattern $edge [split $layers ,]]
+}
 set misplaced 0
 set signal_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   incr signal_pins
+  set rule {}
+  foreach candidate $rules {
+    if {[string match [lindex $candidate 0] [$bterm getName]]} {
+      set rule $candidate
+      break
+    }
+  }
+  if {![llength $rule]} {
+    fail "pins: no rule names [$bterm getName]"
+    incr misplaced
+    continue
+  }
+  lassign $rule pattern edge_name layers
   set placed 0
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -114,23 +140,24 @@ foreach bterm [$block getBTerms] {
         top { expr {[$box yMax] == [$die yMax]} }
         left { expr {[$box xMin] == [$die xMin]} }
         right { expr {[$box xMax] == [$die xMax]} }
+        default { expr 0 }
       }]
-      if {$on_edge && $layer in $target(PIN_LAYERS)} {
+      if {$on_edge && $layer in $layers} {
         set placed 1
       }
     }
   }
   if {!$placed} {
     if {$misplaced < 10} {
-      fail "pins: [$bterm getName] is not on the $edge_name edge on one of $target(PIN_LAYERS)"
+      fail "pins: [$bterm getName] is not on the $edge_name edge on one of $layers"
     }
     incr misplaced
   }
 }
 if {$misplaced} {
-  fail "pins: $misplaced of $signal_pins signal pins are off the $edge_name edge"
+  fail "pins: $misplaced of $signal_pins signal pins are off their edge"
 } else {
-  pass "pins: all $signal_pins signal pins on the $edge_name edge, on $target(PIN_LAYERS)"
+  pass "pins: all $signal_pins signal pins on their edges and layers ($target(PINS))"
 }
 
 # MACROS
@@ -144,6 +171,8 @@ foreach macro $macros {
     incr turned
     continue
   }
+  # Only the SRAMs have their pins on the left edge; a hardened block is judged by orientation alone.
+  if {![string match fake* [[$macro getMaster] getName]]} continue
   set box [$macro getBBox]
   if {$orientation in {R0 MX}} {
     set front [expr {[$box xMin] - [$core xMin]}]
@@ -161,7 +190,8 @@ foreach macro $macros {
       set front [expr {min($front, [$neighbour xMin] - [$box xMax])}]
     }
   }
-  if {[um $front] < $target(CHANNEL)} {
+  # The floorplan snaps macros to the track grid, which may take a few nm off a channel.
+  if {[um $front] < $target(CHANNEL) - 0.01} {
     fail [format "macros: the pins of %s (%s) face %.1f um of room, under the %s um channel" \
       [$macro getName] $orientation [um $front] $target(CHANNEL)]
     incr turned
@@ -260,6 +290,53 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 }
 if {!$loose && [llength $lengths] == $target(CHAINS)} {
   pass "scan: $target(CHAINS) chains of $lengths flops hold all [llength $flops] scan flops"
+}
+
+# A hardened block's chains pass through it: scan_in[CHAINS + BLOCK_CHAINS * b + k] must reach pin
+# scan_in[k] of the b-th block by name, and its scan_out[k] the scan_out port of the same number.
+proc reaches {net wanted {depth 0}} {
+  if {$depth > 20 || $net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $wanted} { return 1 }
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[reaches [[$inst findITerm Y] getNet] $wanted [expr {$depth + 1}]]} { return 1 }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $wanted} { return 1 }
+  }
+  return 0
+}
+if {$target(BLOCK_CHAINS)} {
+  set hardened {}
+  foreach macro $macros {
+    if {![string match fake* [[$macro getMaster] getName]]} { lappend hardened [$macro getName] }
+  }
+  set hardened [lsort -dictionary $hardened]
+  set broken 0
+  set index -1
+  foreach name $hardened {
+    incr index
+    set inst [$block findInst $name]
+    for {set chain 0} {$chain < $target(BLOCK_CHAINS)} {incr chain} {
+      set number [expr {$target(CHAINS) + $target(BLOCK_CHAINS) * $index + $chain}]
+      set port [$block findBTerm "scan_in\[$number\]"]
+      if {$port eq "NULL" || ![reaches [$port getNet] "$name/scan_in\[$chain\]"]} {
+        fail "scan: scan_in\[$number\] does not reach $name/scan_in\[$chain\]"
+        incr broken
+      }
+      set pin [$inst findITerm "scan_out\[$chain\]"]
+      if {$pin eq "NULL" || ![reaches [$pin getNet] "scan_out\[$number\]"]} {
+        fail "scan: $name/scan_out\[$chain\] does not reach scan_out\[$number\]"
+        incr broken
+      }
+    }
+  }
+  if {!$broken} {
+    pass "scan: the [expr {[llength $hardened] * $target(BLOCK_CHAINS)}] chains of [llength $hardened] blocks reach their ports"
+  }
 }
 
 # The scan enable reaches every scan flop and clock gate: it must come through a tree of buffers,

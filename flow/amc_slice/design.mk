@@ -7,6 +7,6 @@ amc_slice_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeregfil
 # the RVT library only the port driver of the SDC is read.
 amc_slice_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 # Floorplan and scan targets that the placed slice is held to
-amc_slice_TARGETS = TARGET_UTILIZATION=62 TARGET_TOLERANCE=2 TARGET_PIN_EDGE=bottom TARGET_PIN_LAYERS='M3 M5' \
+amc_slice_TARGETS = TARGET_UTILIZATION=62 TARGET_TOLERANCE=2 TARGET_PINS='*:bottom:M3,M5' \
   TARGET_ORIENTATIONS='R0 MY' TARGET_HALO=2 TARGET_CHANNEL=20 TARGET_CHAINS=8 TARGET_ENABLE_FANOUT=64 \
   TARGET_TOP_LAYER=M6
