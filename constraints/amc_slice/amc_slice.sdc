@@ -32,6 +32,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free only so that the shift paths get hold repair. Both sign-off modes
+  # hold it constant by case analysis, so its own paths carry no setup check here.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT ELECTRICAL
@@ -42,6 +46,8 @@ if {![info exists ::abstract_view]} {
   set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+# Each scan chain leaves the slice for a pin on the die's south edge, 113 um away.
+set_load 30 [get_ports scan_out*]
 
 # PORT BUDGETS
 # Both sides register every slice port next to the pin, so each side gets 0.45 of the period

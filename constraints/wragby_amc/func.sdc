@@ -4,7 +4,15 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-set_case_analysis 0 [get_ports scan_en]
+# The flow names itself in TIMING_MODE and leaves scan_en free, so that the stitched shift paths get hold
+# repair too.
+if {![info exists ::env(TIMING_MODE)] || $::env(TIMING_MODE) ne "flow"} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Both sign-off modes hold scan_en constant by case analysis, so in the flow its own paths carry
+  # no setup check.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -19,6 +27,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The scan enable reaches 38,000 flops; its buffer tree is held to 64 loads a net, as every other net.
+set_max_fanout 64 [current_design]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -19,6 +19,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The scan enable reaches 38,000 flops; its buffer tree is held to 64 loads a net, as every other net.
+set_max_fanout 64 [current_design]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -51,11 +51,14 @@ export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The tree builder balances the branches behind the clock gates against the rest. Its leaves aimed at
+# a slew of 33 ps, which took ten levels to the gated registers (356 ps of insertion); a slew of 55 ps
+# at the slow corner stays within sign-off's 60 ps at the typical one. SRAM clock pins given 15 or 30 ps
+# of lead by -latency_as_skew took the whole tree 30 to 60 ps later, so the SRAMs keep the lead that
+# the tree gives them.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_COMMON_DIR)/pre_cts.tcl
-# The skew bound of 90 ps (10% of the period) leaves the tree at about 290 ps of insertion. Bounds
-# of 50 and 60 ps added 30 to 45 ps to it, and so did building the SRAM clocks 30 ps early.
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 90
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 50 -max_slew 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 # Hold inside a block read 4 to 6 ps worse in flat timing than alone, so 5 ps stay in hand.

@@ -6,7 +6,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set delay_master [$db findMaster HB4xp67_ASAP7_75t_SL]
 
 proc microns {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -29,8 +28,10 @@ proc clock_buffer {master name input output x y} {
 }
 
 # SINKS
-# The slices are taken by their clock pins; every other sink of the clock port goes to the top tap of the
-# quarter of the strip it lies in, the quarters split halfway between the slice centres.
+# The slices are taken by their clock pins. Every other sink of the clock port goes to a tap of the quarter of the
+# strip it lies in, the quarters split halfway between the slice centres: clock gates to the gate tap, SRAM clock
+# pins to the macro tap and all other registers to the register tap. The three stay apart so that each group can
+# be delayed on its own once the tree exists (see clock_balance.tcl).
 set pin_net [[$block findBTerm clk] getNet]
 set slices {}
 foreach inst [$block getInsts] {
@@ -42,14 +43,22 @@ foreach inst [$block getInsts] {
 set slices [lsort -real -index 1 $slices]
 set centres [lmap slice $slices { lindex $slice 1 }]
 set strip_top [lindex $slices 0 2]
-set quarters {}
+set groups [dict create]
 foreach sink [$pin_net getITerms] {
   set inst [$sink getInst]
-  if {[[$inst getMaster] getName] eq "amc_slice"} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq "amc_slice"} continue
   set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
   set quarter 0
   while {$quarter < 3 && $x > ([lindex $centres $quarter] + [lindex $centres [expr {$quarter + 1}]]) / 2} { incr quarter }
-  dict lappend quarters $quarter $sink
+  if {[string match ICG* $master]} {
+    set kind gate
+  } elseif {[[$inst getMaster] isBlock]} {
+    set kind macro
+  } else {
+    set kind register
+  }
+  dict lappend groups $kind,$quarter $sink
 }
 foreach sink [$pin_net getITerms] { $sink disconnect }
 
@@ -88,10 +97,8 @@ foreach branch {0 1} {
 }
 
 # TAPS
-# Each slice clock pin has a tap of its own. The top's registers of the same quarter hang on a sibling tap
-# behind a delay cell (about 65 ps at the slow corner), since they must meet the slice flops, which sit a
-# whole slice tree deeper; the tree builder then grows a tree under each top tap and under every clock gate.
-set top_delay_cells 1
+# Each slice clock pin has a tap of its own, and each quarter has a gate tap, a register tap and, where it holds
+# SRAMs, a macro tap beside it. The tree builder grows a tree under each top tap and under every clock gate.
 set tree_nets {}
 foreach slice $slices centre $centres index {0 1 2 3} {
   set branch_net [lindex $branch_nets [expr {$index / 2}]]
@@ -99,16 +106,15 @@ foreach slice $slices centre $centres index {0 1 2 3} {
   clock_buffer $tap_master clock_slice_tap_$index $branch_net $slice_net $centre $trunk_y
   [[lindex $slice 0] findITerm clk] connect $slice_net
 
-  set input $branch_net
-  for {set cell 0} {$cell < $top_delay_cells} {incr cell} {
-    set output [clock_net clock_top_delay_${index}_$cell]
-    clock_buffer $delay_master clock_top_delay_${index}_$cell $input $output $centre [expr {$trunk_y - 2.0 - 2.0 * $cell}]
-    set input $output
+  set offset 2.0
+  foreach kind {gate register macro} {
+    if {![dict exists $groups $kind,$index]} continue
+    set net [clock_net clock_${kind}_$index]
+    clock_buffer $tap_master clock_${kind}_tap_$index $branch_net $net $centre [expr {$trunk_y - $offset}]
+    foreach sink [dict get $groups $kind,$index] { $sink connect $net }
+    lappend tree_nets [$net getName]
+    set offset [expr {$offset + 2.0}]
   }
-  set top_net [clock_net clock_top_$index]
-  clock_buffer $tap_master clock_top_tap_$index $input $top_net $centre [expr {$trunk_y - 2.0 - 2.0 * $top_delay_cells}]
-  foreach sink [dict get $quarters $index] { $sink connect $top_net }
-  lappend tree_nets [$top_net getName]
 }
 
 foreach inst [$block getInsts] {
@@ -123,4 +129,4 @@ detailed_placement
 set_dont_touch [get_cells clock_*]
 
 # The tree builder works only on the top tap nets and the gated nets, and leaves the trunk as it is.
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 40]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 40 -max_slew 55]

@@ -10,19 +10,28 @@ include $(FLOW_DESIGN_DIR)/design.mk
 export SYNTH_NETLIST_FILES = $(REPOSITORY)/build/synth/wragby_amc/wragby_amc.v
 export SDC_FILE = $(REPOSITORY)/$(wragby_amc_SDC)
 export TIMING_SDC = $(SDC_FILE)
+export TIMING_MODE = flow
 
 # LIBRARIES
 # LVT gives the flops, taps and tree, SLVT the critical paths and the clock trunk. The port driver of
-# the SDC is an RVT buffer, so its library is read too and its cells are barred. The slice has only
-# its slow view so far, so the flow runs at the slow corner alone.
+# the SDC is an RVT buffer, so its library is read too and its cells are barred. The slice enters by
+# its own view of each corner.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
 SLICE_LEF = $(REPOSITORY)/$(wragby_amc_SLICE_LEF)
 SLICE_LIB = $(REPOSITORY)/$(wragby_amc_SLICE_LIB)
-MACRO_LIBS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(SLICE_LIB)
+SLICE_FAST_LIB = $(REPOSITORY)/$(wragby_amc_SLICE_FAST_LIB)
+MACRO_LIBS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(MACRO_LIBS) $(SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+  $(MACRO_LIBS) $(SLICE_FAST_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+# The slice's layout is merged from its own GDS.
+export ADDITIONAL_GDS = $(REPOSITORY)/$(wragby_amc_SLICE_VIEWS)/6_final.gds
 
 # FLOORPLAN
 # Die 770.418 x 385.290 um (14,267 sites by 1,427 rows). The core is inset by two rows on the west, east and
@@ -56,7 +65,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The last steps of setup repair move sinks between branches of the tree, which took slice clock pins off their
 # taps and onto gated branches.
 export SKIP_LAST_GASP = 1
-export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts_balanced.tcl
+# Mean insertion of the slice's registers at the slow corner, to which the top's registers are balanced
+export CLOCK_SLICE_INSERTION = 285
 export HOLD_SLACK_MARGIN = 10
 
 # REPORTS

@@ -11,4 +11,12 @@ wragby_amc_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRH
 wragby_amc_SLICE_VIEWS = build/flow/amc_slice/results/asap7/amc_slice/base
 wragby_amc_SLICE_LEF ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice.lef) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lef)
 wragby_amc_SLICE_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_slow.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
+wragby_amc_SLICE_FAST_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_fast.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
 wragby_amc_LIBERTY = $(wragby_amc_SLICE_LIB)
+
+# Floorplan and scan targets that the placed top is held to. The strip has no utilization of its own in
+# the specification, so only a ceiling is set, at which the placer still spreads the egress logic.
+wragby_amc_TARGETS = TARGET_UTILIZATION=max:75 TARGET_TOLERANCE=0 \
+  TARGET_PINS='ingress*:left:M4,M6 egress*:right:M4,M6 *:bottom:M5' TARGET_ORIENTATIONS='R0' TARGET_HALO=2 \
+  TARGET_CHANNEL=8 TARGET_CHAINS=8 TARGET_BLOCK_CHAINS=8 TARGET_ENABLE_FANOUT=64 TARGET_TOP_LAYER=M9
+wragby_amc_CHECK_LEFS = $(wragby_amc_SLICE_LEF)
