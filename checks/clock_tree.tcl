@@ -42,10 +42,18 @@ if {![llength $sinks]} {
 }
 
 # INSERTION DELAY
-# Arrivals are late, with the SDC's derates, and skew is their spread over a group of sinks, which
-# bounds the skew of every pair in it.
+# Arrivals are late, with the SDC's derates. Insertion is judged at every sink. Skew is the spread
+# over a group of sinks, registers and SRAM clock pins alike, which bounds the skew of every pair in
+# it. The SRAM clock pins are meant to lead their level's registers by about 30 ps within that
+# skew, so each is also judged by its lead on the mean of those registers, between 0 and 60 ps.
+set sram_lead_low [setting CLOCK_SRAM_LEAD_LOW_PS 0]
+set sram_lead_high [setting CLOCK_SRAM_LEAD_HIGH_PS 60]
 set groups [dict create]
+set owned_registers [dict create]
 set unclocked 0
+set arrivals {}
+set registers {}
+set srams {}
 foreach pin $sinks {
   set sink [get_full_name $pin]
   set arrival [get_property $pin arrival_max_rise]
@@ -53,33 +61,46 @@ foreach pin $sinks {
     incr unclocked
     continue
   }
+  set is_sram [string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
+  set owner ""
   foreach instance $block_instances {
     if {[string first $instance/ $sink] == 0} {
-      dict lappend groups $instance [list $arrival $sink]
+      set owner $instance
     }
   }
   lappend arrivals [list $arrival $sink]
+  if {$owner ne ""} {
+    dict lappend groups $owner [list $arrival $sink]
+    if {!$is_sram} {
+      dict lappend owned_registers $owner [list $arrival $sink]
+    }
+  }
+  if {$is_sram} {
+    lappend srams [list $arrival $sink $owner]
+  } else {
+    lappend registers [list $arrival $sink]
+  }
 }
 puts "FIGURE clock_sinks_$tag [llength $sinks]"
 puts "FIGURE clock_unclocked_sinks_$tag $unclocked"
 if {$unclocked} {
   miss "$unclocked sinks have no clock arrival"
 }
-if {![info exists arrivals]} {
+if {![llength $registers]} {
+  puts "clock_tree: no register with a clock arrival"
   puts "FAIL clock_tree"
   exit 1
 }
-
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_sink
 lassign [lindex $arrivals end] latest latest_sink
-puts "clock_tree: earliest $earliest_sink, latest $latest_sink"
 puts [format "FIGURE clock_insertion_min_ps_%s %.1f" $tag $earliest]
 puts [format "FIGURE clock_insertion_max_ps_%s %.1f" $tag $latest]
-puts [format "FIGURE clock_skew_ps_%s %.1f" $tag [expr {$latest - $earliest}]]
 if {$latest > $insertion_limit} {
   miss [format "insertion %.1f ps at %s, over %s ps" $latest $latest_sink $insertion_limit]
 }
+puts "clock_tree: earliest $earliest_sink, latest $latest_sink"
+puts [format "FIGURE clock_skew_ps_%s %.1f" $tag [expr {$latest - $earliest}]]
 if {$latest - $earliest > $skew_limit} {
   miss [format "skew %.1f ps, over %s ps" [expr {$latest - $earliest}] $skew_limit]
 }
@@ -96,6 +117,55 @@ foreach instance $block_instances {
   puts [format "FIGURE clock_skew_ps_%s_%s %.1f" $instance $tag $spread]
   if {$spread > $block_skew_limit} {
     miss [format "skew %.1f ps in %s, over %s ps" $spread $instance $block_skew_limit]
+  }
+}
+
+# SRAM LEAD
+# Against the mean of the registers of the SRAM's own level: the block copy it sits in, or the
+# level's own registers.
+proc mean_arrival {entries} {
+  set total 0.0
+  foreach entry $entries { set total [expr {$total + [lindex $entry 0]}] }
+  expr {$total / [llength $entries]}
+}
+set level_registers {}
+foreach entry $registers {
+  set inside 0
+  foreach instance $block_instances {
+    if {[string first $instance/ [lindex $entry 1]] == 0} { set inside 1 }
+  }
+  if {!$inside} { lappend level_registers $entry }
+}
+set lead_low 1e9
+set lead_high -1e9
+set lead_misses 0
+foreach entry $srams {
+  lassign $entry arrival sink owner
+  if {$owner ne ""} {
+    set reference [dict get $owned_registers $owner]
+  } else {
+    set reference $level_registers
+  }
+  if {![llength $reference]} {
+    miss "no register of the level of $sink to judge its lead by"
+    continue
+  }
+  set lead [expr {[mean_arrival $reference] - $arrival}]
+  set lead_low [expr {min($lead_low, $lead)}]
+  set lead_high [expr {max($lead_high, $lead)}]
+  if {$lead < $sram_lead_low || $lead > $sram_lead_high} {
+    if {$lead_misses < 5} {
+      miss [format "SRAM clock pin %s leads its registers by %.1f ps, outside %s to %s ps" $sink $lead \
+        $sram_lead_low $sram_lead_high]
+    }
+    incr lead_misses
+  }
+}
+if {[llength $srams]} {
+  puts [format "FIGURE clock_sram_lead_min_ps_%s %.1f" $tag $lead_low]
+  puts [format "FIGURE clock_sram_lead_max_ps_%s %.1f" $tag $lead_high]
+  if {$lead_misses} {
+    miss "$lead_misses of [llength $srams] SRAM clock pins lead their registers by too little or too much"
   }
 }
 
