@@ -67,7 +67,7 @@ top-picture: $(TOP_WORK)/wragby_amc_placed.def
 	  $(OPENROAD) -exit flow/wragby_amc/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 
 top-sources: $(TOP_WORK)/wragby_amc_placed.def
-	DESIGN_DEF=$< SLICE_LEF=$(wragby_amc_SLICE_LEF) SOURCES=$(TOP_WORK)/power_sources.toml \
+	DESIGN_DEF=$< SLICE_LEF=$(wragby_amc_SLICE_LEF) SOURCES=signoff/wragby_amc.power.toml \
 	  $(OPENROAD) -exit flow/wragby_amc/bump_sources.tcl > $(TOP_WORK)/power_sources.log 2>&1 \
 	  || { tail -5 $(TOP_WORK)/power_sources.log; exit 1; }
 	tail -1 $(TOP_WORK)/power_sources.log
