@@ -1,4 +1,4 @@
-include = "signoff/wragby_amc.limits.toml"
+include = ["signoff/wragby_amc.limits.toml", "signoff/wragby_amc.power.toml"]
 design = "design.json"
 
 [files]
