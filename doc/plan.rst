@@ -849,11 +849,24 @@ That leaves 30 ps against the 650 ps insertion limit, so trunk and tree buffers
 are SLVT, counted in the 28% limit. Skew is held within 60 ps in a slice and
 120 ps across the hierarchy. The slice abstract carries one latency budget at
 its clock port, which all four taps meet, and the integration notes list the
-measured latency of each tap once the top has a clock tree. The trunk to slice
-3's tap, along the strip and up to the slice edge, is now about 740 um long, and
-the 340 ps still have to be shown on it.
-The first clock tree of the slice, in the earlier outline, gives the figures in
-section Results so far.
+measured latency of each tap.
+
+The trunk is built by script before the tree: six SLVT BUFx16f repeaters up the
+west column and along the top of the strip to its middle, a split buffer, one
+branch buffer for each pair of slices, and below each slice a tap for its clock
+port beside three taps for the top's own clock gates, registers and SRAMs of that
+quarter of the strip. The tree builder grows a tree under each top tap and each
+clock gate but balances each on its own, so once the trees exist every group
+(a clock gate, a register or SRAM tap, a slice tap) is delayed to one target by a
+chain of delay cells in front of it. The target is the arrival at the slice
+clock pins plus the slice's insertion, so that the top's registers meet the
+slices' registers. Inside the slice one tree is built from the clock pin; the
+tree builder balances the branches behind the clock gates against the rest.
+
+The trunk reaches the slice clock ports at about 347 ps, of which the 490 um to
+the middle of the strip take 192 ps. The slice's own insertion came out at 265
+to 337 ps, so the 650 ps limit is missed at the latest slice registers. The
+trials that led here are in the run records (Slice routing and clock tree).
 
 SRAM clock pins are clocked about 30 ps ahead of the flops of their level,
 within the slice skew, because every fakeram input needs 50 ps of hold. This
@@ -1103,6 +1116,19 @@ the RTL differs, says why and which check covers it.
 RTL freeze
 ==========
 
-RTL freeze is not yet declared. At freeze the outline, ``LANES`` and the slice
-port budgets are fixed, and the outline joins the sign-off limits. The values
-proposed for it are the 162.054 x 272.16 um outline and ``LANES`` = 2.
+RTL freeze is declared on the RTL of commits ``d610e76`` (slice) and
+``7863575`` (top), which no later commit has changed. The clock trees, routing
+and sign-off runs of both levels after the trial placements called for no RTL
+change. Fixed with it:
+
+* ``LANES`` = 2.
+* The slice outline, 162.054 x 272.16 um (44,104.6 um2), with a core inset by
+  1.08 um on every side (43,171 um2) and cells and macros at 61.9% of the core
+  after placement.
+* The die, 770.418 x 385.29 um (296,834 um2), with the four slices in a row
+  along the north edge and a strip of 113.1 um below them.
+* The slice port budgets of section Timing budgets.
+
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The outlines are recorded with the run that
+measured them in the run records (RTL freeze).
