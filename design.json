@@ -56,18 +56,18 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=backtoback +seed=1",
-      "+test=interleave +seed=1",
-      "+test=scattered +seed=1",
-      "+test=exhaust +seed=1",
-      "+test=sweep +seed=1",
-      "+test=seals +seed=1",
-      "+test=stall +seed=1",
-      "+test=errors +seed=1",
-      "+test=config +seed=1",
-      "+test=reset +seed=1"
+      "+test=workload +seed=1 +macro_random_init=1 +macro_upset=1",
+      "+test=latency +seed=1 +macro_random_init=2 +macro_upset=2",
+      "+test=backtoback +seed=1 +macro_random_init=3 +macro_upset=3",
+      "+test=interleave +seed=1 +macro_random_init=4 +macro_upset=4",
+      "+test=scattered +seed=1 +macro_random_init=5 +macro_upset=5",
+      "+test=exhaust +seed=1 +macro_random_init=6 +macro_upset=6",
+      "+test=sweep +seed=1 +macro_random_init=7 +macro_upset=7",
+      "+test=seals +seed=1 +macro_random_init=8 +macro_upset=8",
+      "+test=stall +seed=1 +macro_random_init=9 +macro_upset=9",
+      "+test=errors +seed=1 +macro_random_init=10",
+      "+test=config +seed=1 +macro_random_init=11 +macro_upset=11",
+      "+test=reset +seed=1 +macro_random_init=12 +macro_upset=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1036,11 +1036,15 @@ the RTL's. Its runs:
    * - scattered
      - First messages at full rate
    * - exhaust
-     - Pool exhaustion, hold and recovery
+     - Pool exhaustion, hold and recovery; churn with egress released in
+       bursts, then a count of the chunks that one state macro can open,
+       against the count taken right after reset
    * - sweep
      - Sweep with a state macro's read port kept busy
    * - seals
-     - Timeout, pressure and flush sealing
+     - Timeout, pressure and flush sealing; 128 short chunks in each of two
+       timeout windows (100 and 40 ticks), each held to both bounds of the
+       interface specification's Timeout section
    * - stall
      - One egress port stalled while the other flows
    * - errors
@@ -1048,10 +1052,27 @@ the RTL's. Its runs:
    * - config
      - Configuration writes, dropped kinds, address table rewrites
    * - reset
-     - Reset in mid-traffic, access in the first cycle after
+     - Reset in mid-traffic, access in the first cycle after; 32 resets of
+       minimum length with appends in flight at stepped offsets
 
 All 12 runs pass on the current RTL. The workload run measures 4,000 messages
 in and 2,000 flits out per 1,000 cycles.
+
+The SRAM models start every run with random contents and a random read output,
+drawn from a seed and the instance path (``+macro_random_init``), as the macros
+power up. The bank models also store every write with one bit inverted
+(``+macro_upset``), in bits 63:0 on even rows and 127:64 on odd rows, so that
+the correction paths run in eleven of the twelve runs; the errors run leaves
+them out, since INJECT and an upset in one codeword would make a double error.
+That split was found by trial, as upsets anywhere in the word gave double
+errors, so the bench relies on how the bank lays its codewords out and fails
+loudly if that changes.
+
+The chunk count of the exhaust run is held to the count taken right after
+reset rather than to the 256 chunks of a pool, because the top takes more
+flits from a stalled slice than its 10 credits imply (251 chunks opened every
+time after reset). The specification bound of 241 chunks alone would not
+catch a lost chunk. A count one short is taken again, up to three times.
 
 Two Murphi models are checked before the slice RTL: the chunk life model (free,
 open, sealed, evicting, free, with its messages) and the append pipeline model

@@ -138,6 +138,11 @@ package amc_reference;
     int destination_last_cycle [int];
     int slice_last_port [SLICES];
     int slice_last_cycle [SLICES];
+    int watch_ticks;                         // TIMEOUT held while chunks opened from watch_from are judged, 0 for none
+    int watch_from;
+    int watched_packets;
+    int watch_earliest;                      // least and most F - (O + 16 T) seen
+    int watch_latest;
 
     function new();
       errors = 0;
@@ -150,6 +155,9 @@ package amc_reference;
       addresses_checked = 0;
       last_port0_message = -1;
       last_flush = -1;
+      watch_ticks = 0;
+      watch_from = NEVER;
+      watched_packets = 0;
       foreach (outstanding[slice]) begin
         outstanding[slice] = 0;
         slice_last_port[slice] = -1;
@@ -226,6 +234,8 @@ package amc_reference;
       deadlines.delete();
       last_port0_message = -1;
       last_flush = -1;
+      flush_cycles.delete();
+      watch_ticks = 0;
       foreach (unsettled[index]) begin
         if (unsettled[index].cycle < first_low) unsettled[index].doubtful = 1'b1;
       end
@@ -581,6 +591,23 @@ package amc_reference;
           && !pressure_explains(slice, opened, out)) begin
         error($sformatf("%s: chunk of %0d messages sealed with no timeout, pressure or flush to explain it (first message accepted cycle %0d)",
                         where, count, opened));
+      end
+
+      // TIMEOUT BOUNDS
+      // While the bench holds TIMEOUT at T with no flush and no pressure, only age seals a short
+      // chunk, so O + 16 T <= F, and F <= O + 16 T + 4,160 when egress flowed throughout.
+      if (watch_ticks > 0 && count < CHUNK_MESSAGES && opened >= watch_from) begin
+        watched_packets++;
+        if (out - opened - TICK_CYCLES * watch_ticks < watch_earliest) watch_earliest = out - opened - TICK_CYCLES * watch_ticks;
+        if (out - opened - TICK_CYCLES * watch_ticks > watch_latest) watch_latest = out - opened - TICK_CYCLES * watch_ticks;
+        if (out < opened + TICK_CYCLES * watch_ticks) begin
+          error($sformatf("%s: chunk of %0d messages opened in cycle %0d sealed by TIMEOUT = %0d with its first flit valid in cycle %0d, %0d cycles before O + 16 T",
+                          where, count, opened, watch_ticks, out, opened + TICK_CYCLES * watch_ticks - out));
+        end
+        if (out > opened + TICK_CYCLES * watch_ticks + SEAL_BOUND && egress_flowed(opened, out)) begin
+          error($sformatf("%s: chunk of %0d messages opened in cycle %0d sealed by TIMEOUT = %0d with its first flit valid in cycle %0d, %0d cycles after O + 16 T + %0d",
+                          where, count, opened, watch_ticks, out, out - opened - TICK_CYCLES * watch_ticks - SEAL_BOUND, SEAL_BOUND));
+        end
       end
 
       // SEAL TO EGRESS

@@ -16,6 +16,9 @@ module wragby_amc_tb;
   localparam int INGRESS_GOAL = 3960;
   localparam int EGRESS_GOAL = 1980;
   localparam int WATCHDOG_CYCLES = 120000;
+  localparam int POOL_FILL_CHUNKS = 20;
+  localparam int POOL_OPEN_LIMIT = 2 * POOL_CHUNKS + POOL_CHUNKS / 16;
+  localparam int POOL_WAIT = 500;
 
   // DESIGN
   logic clk;
@@ -88,6 +91,8 @@ module wragby_amc_tb;
   // controls set by the tests
   bit egress_stall [PORTS_OUT];
   int egress_ready_percent [PORTS_OUT];
+  int burst_period;                          // egress ready only in the first burst_open cycles of each period
+  int burst_open;
   bit every_cycle_check [PORTS_IN];
   bit latency_check;
   bit window_open;
@@ -124,6 +129,8 @@ module wragby_amc_tb;
     cycles_since_release = -1;
     ready_rise_cycle = -1;
     latency_check = 1'b0;
+    burst_period = 0;
+    burst_open = 0;
     window_open = 1'b0;
     offer_percent = 100;
     scramble_idle = 1'b0;
@@ -191,7 +198,8 @@ module wragby_amc_tb;
       end
     end
     foreach (egress_ready[port]) begin
-      egress_ready[port] = !egress_stall[port] && (egress_ready_percent[port] >= 100 || random.chance(egress_ready_percent[port]));
+      egress_ready[port] = !egress_stall[port] && (egress_ready_percent[port] >= 100 || random.chance(egress_ready_percent[port]))
+                           && (burst_period == 0 || (cycle + port * burst_period / 2) % burst_period < burst_open);
     end
   endtask
 
@@ -778,9 +786,14 @@ module wragby_amc_tb;
   task automatic test_exhaust();
     int destinations [$];
     int serial;
+    int fresh_count [SLICES];
+    int opened;
+    int counted;
 
     start();
     set_config(REG_TIMEOUT, 0);
+    set_config(REG_PRESSURE, 0);
+    for (int slice = 0; slice < SLICES; slice++) count_chunks(slice, fresh_count[slice]);
 
     // 500 destinations of slice 0, lanes in different state macros
     for (int index = 0; index < 250; index++) begin
@@ -810,6 +823,96 @@ module wragby_amc_tb;
     egress_ready_percent[0] = 100;
     egress_ready_percent[1] = 100;
     drain("exhaust with slow egress");
+
+    // After churn every slice must open as many chunks as it did from reset. A count can come
+    // out one short when a message still waits in the ingress buffers, so a short count is
+    // repeated, and a lost chunk shows in every count.
+    churn(1500, 200, 50);
+    churn(1000, 40, 12);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      opened = 0;
+      for (int attempt = 0; attempt < 3 && opened < fresh_count[slice]; attempt++) begin
+        count_chunks(slice, counted);
+        if (counted > opened) opened = counted;
+      end
+      assert (opened >= fresh_count[slice])
+      else model.error($sformatf("slice %0d opened at most %0d chunks in three counts after churn, %0d from reset: chunks were lost from the pool",
+                                 slice, opened, fresh_count[slice]));
+    end
+    set_config(REG_PRESSURE, PRESSURE_RESET);
+  endtask
+
+  // Every slice opens chunks at full rate for 384 destinations, more than its pool holds,
+  // while both egress ports stall and release in bursts. Returned chunks then meet
+  // allocations and refills of their free lists.
+  task automatic churn(int messages_per_port, int period, int open);
+    int pool [SLICES][$];
+    int slice;
+
+    for (slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index < 384; index++) pool[slice].push_back(fresh_destination(slice));
+    end
+    burst_period = period;
+    burst_open = open;
+    for (int index = 0; index < messages_per_port; index++) begin
+      for (int port = 0; port < PORTS_IN; port++) begin
+        slice = random.below(SLICES);
+        void'(send(port, pool[slice][random.below(384)]));
+      end
+    end
+    wait_accepted(messages_per_port * period / open * 4, "churn");
+    burst_period = 0;
+    wait_cycles(200);
+    drain("churn");
+  endtask
+
+  // Both egress ports stall while the other slices fill the staging and 20 full chunks of this
+  // slice fill what the top takes from it, so no chunk comes back during the stream. The 10 flit
+  // credits let at least 5 of the 20 be read, so 241 chunks must open. A stream of first messages
+  // to one state macro is held at most one cycle in 17 and once per sweep seal in the macro.
+  task automatic count_chunks(int slice, output int opened);
+    int macro = random.below(4);
+    int port = 1 + random.below(PORTS_IN - 1);
+    int first_offer;
+    int first_accepted;
+    int least = POOL_CHUNKS - POOL_FILL_CHUNKS + FLIT_CREDITS / 2;
+    int took = -1;
+
+    egress_stall[0] = 1'b1;
+    egress_stall[1] = 1'b1;
+
+    // staging of both ports, from the other slices
+    for (int index = 0; index < 120; index++) send_run(index % PORTS_IN, fresh_destination((slice + 1 + index % 3) % SLICES));
+    wait_accepted(2000, "chunk count, staging");
+    wait_cycles(300);
+
+    // what the top takes from this slice
+    for (int index = 0; index < POOL_FILL_CHUNKS; index++) send_run(index % PORTS_IN, fresh_destination(slice));
+    wait_accepted(200, "chunk count, flit buffer");
+    wait_cycles(150);
+
+    // one message to each destination of one state macro
+    first_accepted = driver[port].accepted;
+    first_offer = cycle;
+    for (int index = 0; index < POOL_CHUNKS; index++) begin
+      void'(send(port, destination_of(slice, local_of(index / 128, index % 128, macro))));
+    end
+    while (cycle - first_offer < POOL_WAIT) begin
+      wait_cycles(1);
+      if (took < 0 && driver[port].accepted - first_accepted >= least) took = cycle - first_offer;
+    end
+    opened = driver[port].accepted - first_accepted;
+    $display("chunk count: slice %0d opened %0d chunks with egress stalled, the first %0d in %0d cycles", slice, opened, least, took);
+    assert (took >= 0 && took <= POOL_OPEN_LIMIT)
+    else model.error($sformatf("slice %0d opened %0d chunks with egress stalled, %0d due within %0d cycles", slice, opened, least, POOL_OPEN_LIMIT));
+
+    // Messages taken while the pool was empty may still wait in the ingress buffers. A flush
+    // need not cover ports 1 to 3, so they must reach their chunks before it is sent.
+    driver[port].clear();
+    egress_stall[0] = 1'b0;
+    egress_stall[1] = 1'b0;
+    wait_cycles(200);
+    drain($sformatf("chunk count of slice %0d", slice));
   endtask
 
   // Eight destinations of one state macro, two in each of four words, so that no message
@@ -866,6 +969,44 @@ module wragby_amc_tb;
     drain("sweep");
   endtask
 
+  // Chunks of one to three messages in every slice, state macro and half, opened 17 cycles
+  // apart over 136 ticks while TIMEOUT stays at one value, with no flush and far from pressure.
+  // Each state macro gets a chunk about every 17 ticks, so its open times take every value of
+  // the lower tick bits. The model holds each chunk to O + 16 T <= F <= O + 16 T + 4,160.
+  task automatic timeout_window(int ticks);
+    int serials [$];
+    int destination;
+    int first_watched;
+
+    model.watch_ticks = 0;
+    set_config(REG_TIMEOUT, ADDRESS_BITS'(ticks));
+    model.watch_from = cycle;
+    model.watch_ticks = ticks;
+    model.watch_earliest = NEVER;
+    model.watch_latest = -NEVER;
+    first_watched = model.watched_packets;
+
+    for (int chunk = 0; chunk < 128; chunk++) begin
+      do destination = destination_of(chunk % SLICES, local_of((chunk / 16) % 2, random.below(128), (chunk / 4) % 4));
+      while (destination_used.exists(destination));
+      destination_used[destination] = 1'b1;
+
+      // The third message comes long after the first, so the open time must stay the first one's.
+      serials.push_back(send(chunk % PORTS_IN, destination, cycle + 17 * chunk));
+      if (chunk % 3 > 0) serials.push_back(send((chunk + 1) % PORTS_IN, destination, cycle + 17 * chunk + 3));
+      if (chunk % 3 > 1) serials.push_back(send((chunk + 2) % PORTS_IN, destination, cycle + 17 * chunk + 150));
+    end
+
+    foreach (serials[index]) expect_accepted_by(serials[index], TICK_CYCLES * ticks + SEAL_BOUND, $sformatf("timeout of %0d ticks", ticks));
+    wait_idle(TICK_CYCLES * ticks + SEAL_BOUND + 200, $sformatf("timeout of %0d ticks", ticks));
+    $display("timeout of %0d ticks: %0d chunks, first flits %0d to %0d cycles after O + 16 T", ticks,
+             model.watched_packets - first_watched, model.watch_earliest, model.watch_latest);
+    assert (model.watched_packets - first_watched >= 128)
+    else model.error($sformatf("timeout of %0d ticks: %0d chunks judged, 128 opened", ticks, model.watched_packets - first_watched));
+    model.watch_ticks = 0;
+    destination_used.delete();
+  endtask
+
   task automatic test_seals();
     int serials [$];
     int serial;
@@ -873,6 +1014,10 @@ module wragby_amc_tb;
     int first_packets;
 
     start();
+
+    // TIMEOUT of 100 and 40 ticks, both with bit 5 set
+    timeout_window(100);
+    timeout_window(40);
 
     // TIMEOUT of 2 ticks on chunks of one to three messages
     set_config(REG_TIMEOUT, 2);
@@ -1145,6 +1290,7 @@ module wragby_amc_tb;
     int serial;
     int destination;
     int first_serials [PORTS_IN];
+    int used [$];
 
     // reset at its minimum length from the start, every port offering a message from the
     // cycle the reset has acted on, through initialisation
@@ -1191,6 +1337,104 @@ module wragby_amc_tb;
       wait_cycles(100);
       drain($sformatf("reset %0d cycles after a sealing message", offset));
     end
+
+    // 128 chunks open at a reset, then the same destinations again
+    set_config(REG_TIMEOUT, 0);
+    used.delete();
+    for (int index = 0; index < 128; index++) begin
+      do destination = destination_of(index % SLICES, local_of((index / 4) % 2, random.below(128), (index / 8) % 4));
+      while (destination_used.exists(destination));
+      destination_used[destination] = 1'b1;
+      used.push_back(destination);
+      send_run(index % PORTS_IN, destination, 1 + index % 3);
+    end
+    wait_accepted(400, "open chunks before a reset");
+    wait_cycles(40);
+    apply_reset(RESET_MINIMUM);
+    wait_ready("reset with open chunks");
+    foreach (used[index]) send_run((index + 1) % PORTS_IN, used[index], 1 + (index + 1) % 4);
+    wait_accepted(400, "open chunks after a reset");
+    drain("reset with open chunks");
+
+    // reset at the minimum length with appends in flight
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int offset = 0; offset < 8; offset++) reset_in_flight(variant, offset);
+    end
+  endtask
+
+  // Variant 0 sends to four slices a cycle, 1 streams two ports to one destination, 2 mixes
+  // D, E, D in one state macro, and 3 holds a slice with an empty pool. The reset comes a
+  // number of cycles after the first transfer that grows with offset, and every destination
+  // used before it gets new messages, offered from reset cycle 4 on.
+  task automatic reset_in_flight(int variant, int offset);
+    int used [$];
+    int destination;
+    int other;
+    int slice = random.below(SLICES);
+    int macro = random.below(4);
+    int delay;
+    int first_accepted = 0;
+    string what = $sformatf("reset in flight, variant %0d, offset %0d", variant, offset);
+
+    if (variant == 3) set_config(REG_TIMEOUT, 0);
+    foreach (driver[port]) first_accepted += driver[port].accepted;
+    case (variant)
+      0: begin
+        for (int run = 0; run < 16; run++) begin
+          for (int port = 0; port < PORTS_IN; port++) begin
+            destination = fresh_destination((port + run) % SLICES);
+            used.push_back(destination);
+            send_run(port, destination, 1 + (port + run) % CHUNK_MESSAGES);
+          end
+        end
+        delay = 1 + 3 * offset;
+      end
+      1: begin
+        destination = fresh_destination(slice);
+        used.push_back(destination);
+        send_run(offset % 2, destination, 48);
+        send_run(2 + offset % 2, destination, 48);
+        delay = 2 + 4 * offset;
+      end
+      2: begin
+        destination = fresh_destination(slice, macro);
+        other = fresh_destination(slice, macro);
+        used.push_back(destination);
+        used.push_back(other);
+        used.push_back(destination ^ (1 << 11));
+        destination_used[destination ^ (1 << 11)] = 1'b1;
+        for (int index = 0; index < 24; index++) begin
+          void'(send(1, destination));
+          void'(send(1, other));
+          void'(send(2, destination ^ (1 << 11)));
+          void'(send(3, destination));
+        end
+        delay = 2 + 4 * offset;
+      end
+      default: begin
+        for (int index = 0; index < 320; index++) begin
+          destination = fresh_destination(slice);
+          used.push_back(destination);
+          void'(send(1 + index % 2, destination));
+        end
+        delay = 150 + 9 * offset;
+      end
+    endcase
+
+    while (driver[0].accepted + driver[1].accepted + driver[2].accepted + driver[3].accepted == first_accepted) wait_cycles(1);
+    wait_cycles(delay);
+    reset_request = 1'b1;
+    wait_cycles(RESET_ACT + 1);
+    foreach (driver[port]) driver[port].clear();
+    foreach (used[index]) begin
+      if (index < 24) send_run((index + offset) % PORTS_IN, used[index], 1 + (index + variant) % CHUNK_MESSAGES);
+    end
+    wait_cycles(RESET_MINIMUM - RESET_ACT - 1);
+    reset_request = 1'b0;
+    wait_ready(what);
+    wait_accepted(400, what);
+    wait_cycles(100);
+    drain(what);
   endtask
 
   // VERDICT
