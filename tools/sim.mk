@@ -22,6 +22,11 @@ SIM_VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \
 SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -qx 'BENCH PASS' \
   && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1)
 
+# Each run takes the plusargs that sign-off gives it in design.json (seeds, power-up contents and
+# SRAM upsets).
+sim_plusargs = python3 -c "import json, sys; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] \
+  if p.split()[0] == '+test=' + sys.argv[1]))" $(1)
+
 .PHONY: sim sim-build sim-sources $(addprefix sim-,$(SIM_TESTS)) \
   $(addprefix sim-poppy-,$(SIM_TESTS)) $(addprefix sim-poppy-random-,$(SIM_TESTS))
 
@@ -37,7 +42,7 @@ sim: sim-build
 	@failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_BUILD)/run.$$test.log; \
-	  $(SIM_BUILD)/verilator/bench +verilator+seed+1 +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_BUILD)/verilator/bench +verilator+seed+1 $$($(call sim_plusargs,$$test)) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 	  if $(call SIM_VERDICT,$$log); then echo "$$test: pass, $$seconds s"; \
 	  else echo "$$test: FAIL, see $$log"; grep -m 5 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '%Error' $$log; failed=1; fi; \
@@ -45,7 +50,7 @@ sim: sim-build
 	exit $$failed
 
 $(addprefix sim-,$(SIM_TESTS)): sim-%: sim-build
-	$(SIM_BUILD)/verilator/bench +verilator+seed+1 +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/run.$*.log 2>&1; \
+	$(SIM_BUILD)/verilator/bench +verilator+seed+1 $$($(call sim_plusargs,$*)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/run.$*.log 2>&1; \
 	tail -n 6 $(SIM_BUILD)/run.$*.log; $(call SIM_VERDICT,$(SIM_BUILD)/run.$*.log)
 
 # POPPY
