@@ -63,6 +63,11 @@ set sdc [setting CHECK_SDC]
 require_file $check $sdc
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
+# Port budgets count from the clock's mean arrival at the registers once a tree exists, as sign-off
+# reads them; without this flag they counted from the ideal clock, 700 ps early at the top.
+if {[setting CHECK_CLOCK_TREE 1]} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 
 # PARASITICS

@@ -183,10 +183,10 @@ def follow(module, net):
                 destinations.append(("flop", instance_name, inverted))
             elif cell in modules and pin.startswith("scan_in["):
                 destinations.append(("block", (cell, instance_name, pin), inverted))
-            elif re.match(r"^(BUF|HB|INV)", cell) and pin == "A":
+            elif re.match(r"^(BUF|HB|INV|CKINV)", cell) and pin == "A":
                 output = module["outputs"].get((instance_name, "Y"))
                 if output is not None:
-                    stack.append((output, inverted + cell.startswith("INV")))
+                    stack.append((output, inverted + cell.startswith(("INV", "CKINV"))))
     return destinations
 
 

@@ -236,7 +236,7 @@ proc next_stage {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         set found [next_stage $output [expr {$depth + 1}]]
@@ -300,7 +300,7 @@ proc reaches {net wanted {depth 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $wanted} { return 1 }
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       if {[reaches [[$inst findITerm Y] getNet] $wanted [expr {$depth + 1}]]} { return 1 }
     }
   }

@@ -4,6 +4,7 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
+# Scan shift holds scan_en high, so every scan flop takes scan_in and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
