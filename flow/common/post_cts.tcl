@@ -13,6 +13,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 # repair alone may use them.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement
 estimate_parasitics -placement
