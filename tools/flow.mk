@@ -160,7 +160,8 @@ $$($(1)_WORK)/$(1)_final.def: $$($(1)_RESULTS)/6_final.odb
 def-$(1): $$($(1)_WORK)/$(1)_placed.def
 
 $$($(1)_WORK)/$(1)_%.png: $$($(1)_WORK)/$(1)_%.def
-	FLOW_HOME=$$(FLOW_HOME) DESIGN_DEF=$$< IMAGE=$$@ IMAGE_WIDTH=1200 MACROS='$$($(1)_MACROS)' QT_QPA_PLATFORM=offscreen \
+	FLOW_HOME=$$(FLOW_HOME) DESIGN_DEF=$$< IMAGE=$$@ IMAGE_WIDTH=1200 MACROS='$$($(1)_MACROS)' \
+	  EXTRA_LEFS='$$($(1)_CHECK_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -exit flow/common/picture.tcl > $$(basename $$@)_picture.log 2>&1 \
 	  || { tail -20 $$(basename $$@)_picture.log; exit 1; }
 
