@@ -635,8 +635,17 @@ module amc_append_unit #(
   );
 
   // CHECKS
+  // The checks start once reset has been seen, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!a1_valid[lane] || a1_read[lane] || a1_hit[lane] || ahead[lane] != '0)
           else $error("lane %0d skipped its state read without a forwarded result", lane);

@@ -157,8 +157,17 @@ module amc_data_bank #(
   assign write_occupancy_next = write_count + write_pushes - WRITE_COUNT_BITS'(access_write);
 
   // QUEUE CHECKS
+  // The checks start once reset has been seen, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (int'(write_count) + int'(write_pushes) - int'(access_write) <= WRITES)
         else $error("data bank write queue overflow");
       assert (int'(read_count) + int'(read_valid) - int'(access_read) <= READS)

@@ -268,8 +268,17 @@ module amc_eviction_reader #(
 
   // CREDIT AND JOB CHECKS
   // Every flit holds a credit until it has left the job queue, so the queue cannot overflow.
+  // The checks start once reset has been seen, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (int'(credits) + int'(credit_return) - int'(credits_taken) <= amc_pkg::FLIT_CREDITS)
         else $error("flit credit returned beyond the limit");
       assert (!job_push || job_count != (JOB_BITS+1)'(JOBS) || job_pop)

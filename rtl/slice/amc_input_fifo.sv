@@ -162,8 +162,17 @@ module amc_input_fifo #(
   end
 
   // ORDER CHECKS
+  // The checks start once reset has been seen, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!push || count < COUNT_BITS'(ROWS) || release_row)
         else $error("input row buffer overflow");
       for (int lane = 0; lane < LANES; lane++) begin

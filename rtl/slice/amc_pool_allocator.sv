@@ -454,8 +454,17 @@ module amc_pool_allocator #(
   assign descriptor_occupancy_next = kept + pushed;
 
   // CHECKS
+  // The checks start once reset has been seen, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (int'(kept) + int'(pushed) <= DESCRIPTOR_DEPTH)
         else $error("descriptor write queue overflow");
       assert (!free_valid || free_ready)
