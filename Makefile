@@ -7,6 +7,8 @@ SIGNOFF ?= signoff
 all: place
 
 include tools/flow.mk
+# The slice's own GDS replaces what the merge makes of it in the top's GDS (scripts/block_gds.py).
+wragby_amc_BLOCK_GDS = $(wragby_amc_SLICE_VIEWS)/6_final.gds
 include tools/sim.mk
 -include tools/equiv.mk
 -include checks/checks.mk

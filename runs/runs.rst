@@ -1,7 +1,7 @@
 Runs
 ====
 
-All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, four threads.
+All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or eight threads (a run repeats exactly at a fixed count).
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,22 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, four thread
      - none short of tracks
      -
      - 104,766 placed cells
+   * - stacked macros apart, east regfiles on the west column's track phase (record 04)
+     - slice
+     - detailed route
+     - +10.8 placed, +35.5 after tree, +43.4 final
+     - 0
+     - +6.5 final
+     - none short of tracks
+     - 0
+     - 61.9% utilization
+   * - first routed top, real slice views (record 04 for the slice's tree)
+     - top
+     - GDS
+     - -113.1 placed, -158.0 after tree, -124.1 final
+     - -709, -1,634, -53,592
+     - +6.1 final (SS); flat timing -39.6 at FF
+     - 2.8% of the die over 100% at global route
+     - 2 after detailed route, 0 after the router ECO
+     - 72% utilization, 137,376 cells
+

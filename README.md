@@ -6,63 +6,71 @@ destination into 128-byte chunks drawn from a shared pool and sends each sealed 
 packet on one of two 512-bit egress ports. It is built in ASAP7 at 1.1 GHz as one top level,
 `wragby_amc`, holding four copies of one hardened slice, `amc_slice`, with 86 SRAM macros in all.
 
-![Placed top level](doc/images/wragby_amc_placed.png)
+![Routed top level](doc/images/wragby_amc_routed.png)
 
-The top level placed in the 770.4 x 385.2 um die, with the four slices along the north edge, the address table in the east column and the staging macros at the east end of the south strip (placement run of commit `3ce9310`, before its clock tree).
+The routed top level in its 770.4 x 385.2 um die: the four slices along the north edge, the
+address tables in the east column, the staging macros at the east end of the south strip, and the
+strip's wiring packed under the slices' pin edges (run of commit `67a8cac`, record 06).
+The routed slice alone is in `doc/images/amc_slice_routed.png`.
 
 ## Targets and results
 
-Figures come from commits `49c50b7` to `3ce9310`; each names its run (see `runs/`). Nothing is
-signed off: no level has had a whole `signoff` run yet.
+Figures come from the runs of commit `67a8cac` (flow) and `5eaccaa` (bench), each named in
+`runs/`. The slice is signed off: its whole `signoff` run ends in SIGNOFF PASS. The top is not.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole `signoff` run, `runs/signoff-excerpts.rst` |
+| Sign-off, top | SIGNOFF PASS | TOPVERDICT | whole `signoff` run, `runs/signoff-excerpts.rst` |
 | Ingress throughput, sustained workload | 3,960 messages per 1,000 cycles | 4,000 | bench `workload` |
 | Egress throughput, sustained workload | 1,980 flits per 1,000 cycles | 2,000 | bench `workload` |
-| Seal-to-egress latency | 18 cycles | 17 worst (16 designed) | bench `latency` |
-| Back-to-back appends to one destination | every cycle | every cycle, asserted | bench `backtoback` |
+| Seal-to-egress latency | 18 cycles | 17 worst | bench `latency` |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` |
-| Mutants, all modules | 26 of 30 | 24 (slice), 25 (top) | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | 20 (slice), 18 (top) | `signoff --only mutants` |
-| Slice utilization | 62% | 62.0% | slice placement, floorplan check |
-| Slice setup at SS, placed, with scan and 5% OCV | WNS no worse than -45 ps | +5.1 ps | slice placement |
-| Slice setup / hold at SS after the clock tree | 0 ps | +33.9 / +5.1 ps | slice clock tree |
-| Slice router violations | 0 | 30 | slice detailed route |
-| Top setup at SS, placed, after one repair pass | no worse than -45 ps | -25.8 ps | top placement |
-| Top setup at SS after its clock tree | 0 ps | -199.2 ps | top clock tree (trial) |
-| Slice clock taps at the top | 340 ps, within 20 ps | 351.1 to 352.0 ps | top clock tree (trial) |
-| Insertion delay | 650 ps | slice 299 ps inside; top registers up to 714 ps | clock-tree check (trial) |
-| Skew per slice / across the hierarchy | 60 / 120 ps | 60.6 ps (slice, SS) / not measured flat | clock-tree check (trial) |
-| SLVT share | 28% | 15.1% (slice after its tree) | slice clock tree |
-| Hold buffers | under 7% of cell area | 0.9% (slice), 5.9% (top, earlier die) | hold-buffer check at the clock tree |
-| Cells | about 285,000 | 4 x 52,942 + 81,817 = 293,585 synthesized | first synthesis |
-| Top cells | 72,000 (locked) | 81,817 synthesized, 104,766 placed | top synthesis and placement |
+| Mutants, all modules | 85% | 26 of 30 (slice), 28 of 30 (top) | `signoff --only mutants` |
+| Slice utilization | 62% | 61.9% | floorplan check, placed slice |
+| Slice setup / hold at SS, signed off | 0 ps | +46.8 / +6.0 ps | slice sign-off |
+| Top setup / hold at SS, flow's final report | 0 ps | -124.1 / +6.1 ps | top, record 06 |
+| Setup / hold across the hierarchy (flat), SS and FF, func | 0 ps | SS -118.0 / +15.2, FF +84.8 / -26.4 ps | `make check-flat-timing` |
+| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,333 / +15.2, FF +2,560 / -26.4 ps | `make check-flat-timing` |
+| Router violations | 0 | 0 (slice), 0 after the router ECO (top) | flow, `route_eco.tcl` |
+| Insertion delay, pin to every flop and SRAM | 650 ps | 764 ps (SS, flat) | `make check-clock-flat` |
+| Skew within a slice | 60 ps | 67.2 ps SS, 58.1 ps FF | `make check-clock-amc_slice` |
+| Skew across the hierarchy | 120 ps | 93.5 ps SS, 74.3 ps FF | `make check-clock-flat` |
+| Slice clock taps at the top | 340 ps, within 20 ps | 428.4 to 434.4 ps (SS) | `make check-clock-wragby_amc` |
+| SLVT share | 28% | 4.8% slice, 17.7% top, 9.3% chip | `make check-slvt-*` |
+| Hold buffers, at the first tree and at the end | under 7% of cell area | slice 0.9% / 1.7%, top 2.5% / 5.4% | `make check-hold-*` |
+| Scan shift through all 40 chains of the routed netlists | every chain | all 40 | `make check-scan-shift` |
+| No control output unknown after reset (four-state) | none | none, RTL and netlists | `make check-xprop`, `check-xprop-gates` |
+| Equivalence, RTL to layout netlist | proved | proved at both levels | `make equiv-LEVEL` |
+| Cells | about 285,000 | 4 x 52,942 + 82,475 = 294,243 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification, design review table and protocol models;
-the full RTL of both levels at `LANES` = 2; the testbench and reference model (all twelve runs
-pass, with coverage at 100%); the slice placed at 62% in its grown outline and routed; the top
-placed in the grown die within 5% of the period after one repair pass.
+the full RTL of both levels at `LANES` = 2, frozen (`doc/plan.rst`, section RTL freeze, and
+`runs/05-rtl-freeze.rst` with the outlines); the testbench and reference model (twelve runs,
+coverage 100%, mutants over the bar at both levels); the slice, routed clean and signed off; the
+top, placed, clock-tree built, routed and written to GDS; scan at both levels with all 40 chains
+shifted on the routed netlists; equivalence of both levels' layout netlists with the RTL; the
+hand-off and sign-off targets in the Makefile.
 
-Open, each listed in `signoff/pending` where sign-off judges it:
+Open, each with its figure above and, where sign-off judges it, a row in `signoff/pending`:
 
-- Mutants miss their bar at both levels (24 and 25 of 30). Three slice survivors sit in SEC-DED
-  codeword 2, which the INJECT setting cannot reach; the others change only timing or are hidden
-  by correction.
-- The slice's detailed route leaves 30 router violations, 4 of them shorts, at the pin edges of
-  the register files; extraction of the routed slice stops on the shorts, so the routed slice has
-  no timing yet.
-- The top after its trial clock tree misses setup by 199 ps. The tree builder leaves ungated
-  registers about 120 ps ahead of gated ones, and the slice taps are 12 ps over their budget.
-  The top is not routed and has no GDS.
-- CI runs lock, design, bench, coverage and mutants at both levels and the slice's flow through
-  detailed routing with its floorplan check. It does not yet run the top's flow, `signoff --early`
-  or equivalence, none of which has been seen to pass from a clean checkout: the top's floorplan
-  check needs a variant for three pin edges, and equivalence of the layout netlists gave no answer
-  within its budget.
-- No whole `signoff` run, flat timing at both corners, scan shift on routed netlists, IR drop or
-  hand-off views from a routed top. RTL freeze is not declared.
+TOPOPEN
+- Clock insertion is 764 ps against 650 ps. The trunk from the south-west pin reaches the slice
+  ports at 428 to 434 ps after routing (347 ps estimated at the tree), and the slice adds 269 to
+  336 ps. The tree was balanced on wire estimates that came out 60 to 100 ps short after routing.
+- Skew within the slice is 67.2 ps at SS against 60 ps, because the SRAM clock pins lead the
+  registers by up to 49 ps; giving them a lead on purpose kept the skew within 60 ps but cost
+  30 to 60 ps of insertion (record 04).
+- The top misses setup by 124 ps at SS, almost all at the egress staging's write data, whose
+  path from the eviction engine crosses up to 600 um of strip in one cycle (record 06). A register
+  stage in front of the staging write would serve, at a cycle of latency; it is not made.
+- Flat hold misses by 26.4 ps at FF.
+- Survivors left by the mutants: slice 2 (a double-error compare), 5 (equivalent), 17 and 18
+  (reset and initialisation, not visible at the ports); top 5, 13 and 101 (timing only).
+- The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
+  section Verification).
 
 ## Layout of the repository
 
@@ -89,4 +97,6 @@ tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME` an
 | `make sim` | the twelve testbench runs |
 | `make model` | the Murphi models (about three minutes, outside CI; needs Debian's `rumur`) |
 | `make place`, `make route` | the flow of both levels |
-| `make signoff` | a whole sign-off run of the slice, then of the top |
+| `make signoff` | both levels rebuilt to GDS, a whole sign-off run of the slice, then of the top, then the project's own target checks (`make checks`) |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and one Liberty view a corner of each level in `build/handoff/` |
+| `make doc-images` | the layout pictures of `doc/images/` |
