@@ -3,6 +3,7 @@ FLOW_THREADS ?= 4
 LAYPNR ?= /usr/local/bin/laypnr
 GATESYN ?= gatesyn
 OPENROAD ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_DESIGNS := $(filter-out common,$(notdir $(wildcard flow/*)))
 
 include $(wildcard flow/*/design.mk)
@@ -132,6 +133,7 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$($(1)_FLOW) do-gds
+	$$(if $$($(1)_BLOCK_GDS),$$(PYTHON_EXE) scripts/block_gds.py $$@ $$@ $$($(1)_BLOCK_GDS))
 
 $$($(1)_WORK)/$(1)_final_timing.rpt: $$($(1)_RESULTS)/6_final.odb
 	$$(call timing_report,$(1),6_final,$$@)
