@@ -6,6 +6,12 @@ foreach vt {L SL} {
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
+# hardened blocks, by their abstracts
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(DESIGN_DEF)
 
 # Supply wires and tap cells hide the placement, so they are left out.
