@@ -111,8 +111,33 @@ is:
 * SRAM clock pins about 30 ps ahead of the flops of their level.
 
 The slice's timing views carry the 340 ps as one latency budget, which all four
-taps must meet. The measured latency of each tap is not available yet, because
-the top has no clock tree in its current outline.
+taps must meet. On the first routed top (run record First routed top) the taps
+measure, with extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - SS (ps)
+     - FF (ps)
+   * - ``u_slice0``
+     - 429.0
+     - 329.1
+   * - ``u_slice1``
+     - 428.4
+     - 328.4
+   * - ``u_slice2``
+     - 433.3
+     - 332.1
+   * - ``u_slice3``
+     - 434.4
+     - 333.0
+
+They lie within 6 ps of each other but miss the 340 ps budget: the tree was
+balanced on estimated wires, and every group below the trunk, the slice taps
+included, was delayed to the latest of them. With the slice's own insertion of
+269 to 336 ps, the latest slice registers see the edge about 764 ps after the
+die pin, over the 650 ps limit.
 
 Reset
 =====
