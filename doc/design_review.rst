@@ -92,14 +92,18 @@ made since and were added later.
        has 4,119 tracks, 54% used at LANES = 2. After the first placement of
        the slice the outline grew to 162.054 x 272.16 um and the die to
        770.4 x 385.2 um, with the strip kept at 113 um.
-     - first global route of the top, congestion map
+     - first global route of the top (run record First routed top): 2.8% of
+       the die over 100% in a band under the slices' pin edges, routed with
+       no marker left after the router ECO
    * - R10
      - serious
      - An LVT clock path costs about 335 ps to slice 3's port and about 300 ps
        inside a slice, 635 ps against the 650 ps limit.
      - SLVT trunk and tree buffers, 340 ps to the slice port and 280 ps
        inside, and a trial slice clock tree before RTL freeze.
-     - trial clock tree of the slice
+     - trial clock trees of the slice (run record Slice routing and clock
+       tree) and the flat clock check of the routed top, which misses: 764 ps
+       at SS, with the taps at 428 to 434 ps and 269 to 336 ps inside
    * - L1
      - lesser
      - The latency table left out the slice input register, the top's
