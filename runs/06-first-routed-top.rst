@@ -49,3 +49,18 @@ routed tree clocks earlier than the launching registers. The plan gives the ingr
 wire a cycle of its own (section Timing budgets); this egress path has none. That calls for a register stage in front of the
 staging write; it is not made, since it costs the seal-to-egress latency a cycle (17 of 18 today)
 and would need the bench, the mutants and both levels' layout again.
+
+Sign-off
+--------
+
+The first whole sign-off run failed LVS at once: the GDS merge had read the kit's standard cells
+and the slice's GDS into one layout and added up the cells both hold, so the slice in the top's
+GDS did not match its own GDS::
+
+   fail gds/cells: 1 cells differ between the GDS and the database: amc_slice is not drawn as in its library
+
+``scripts/block_gds.py`` now reads the slice's GDS again over the merged one, after which the
+slice cell matches its own GDS shape for shape (23,778,155 shapes in both). The same run stopped
+every gate-level run at time 0 on the slice's input buffer check, because the slice's RTL started
+from a random state before reset had acted; the slice's checks now wait for reset. The second
+run's results are in the sign-off excerpts.

@@ -47,6 +47,47 @@ flow at that commit; the record figures went to ``runs/signoff.csv``).
    figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=52922 die_area_um2=44105 core_area_um2=43171 cell_area_um2=12295 wire_length_um=9.2091e+05 power_mw=105.11 period_ns=0.909 setup_slack_ns=0.046774 hold_slack_ns=0.006047 timed_endpoints=85638 exceptions=2 excepted_endpoints=0
    SIGNOFF PASS amc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Whole run of the top
+--------------------
+
+``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``d87e415`` (the
+top's GDS with the slice's own GDS put back). The lines below are those the run had printed
+43 minutes in, when this excerpt was taken; LVS, routing, DRC, clocks, exceptions, constraints
+and the SDC checks were still running, and the run had no verdict yet.
+
+::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in build/signoff/wragby_amc
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 56 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 117 s
+   PASS  design       14 of 14 items passed, 156 s
+   PASS  bench        15 of 15 items passed, 164 s
+   PASS  placement    4 of 4 items passed, 175 s
+   PASS  coverage     3 of 3 items passed, 217 s
+   PASS  crossings    2 of 2 items passed, 337 s
+   PASS  equiv        6 of 6 items passed, 351 s
+   PASS  grid         7 of 7 items passed, 411 s
+   PASS  rtl          6 of 6 items passed, 466 s
+   PASS  power        3 of 3 items passed, 1866 s
+   FAIL  gatesim      0 of 24 items passed, 1955 s
+           fail synth/test=workload,seed=1,macro_random_init=1,macro_upset=1: fails from seed2: %Error: amc_eviction_reader.sv:283: Assertion failed in wragby_amc_tb.dut.u_u_slice3.u_reader: flit credit 
+   PASS  macros       15 of 15 items passed, 1985 s
+   FAIL  electrical   13 of 19 items passed, 2309 s
+           fail slew/func/SS: 53 pins over; worst g_strip[3].u_strip.g_lane[1].lane_q[19]$_DFF_P_/D 0.6254 ns (at most 0.32), u_crossbar.g_slice[2].g_lane[1].lane_q[214]$_DFF_P_/SI 0.5579 ns (at most 0.3
+   PASS  parasitics   3 of 3 items passed, 2321 s
+   OPEN  slack        34 of 36 items passed, 2331 s
+           fail setup/func/SS: -0.10424 ns (at least 0), u_engine.g_buffer[0].u_buffer.read_select_q[0]$_DFFE_PP_/QN to g_egress[1].u_port.u_staging_high.u_macro/wd_in[11]; 1445 of 79299 endpoints miss, 
+           fail output_setup/func/SS: -0.08613 ns (at least 0), u_slice3/scan_out[5] to scan_out[37]; 7 of 1198 endpoints miss, by 0.1861 ns in all [open: -25.8 ps setup at placement after one repair pas
+   PASS  corners      11 of 11 items passed, 2331 s
+   PASS  mutants      2 of 2 items passed, 2605 s
+   FAIL  ir           0 of 2 items passed, 2609 s
+           fail drop/VDD: 2.4689 % (at most 2), 17.3 mV at u_slice2 (455.139, 247.407)
+           fail drop/VSS: 3.1846 % (at most 2), 22.3 mV at u_slice3 (627.219, 247.023)
+
 Earlier source-level runs
 -------------------------
 
