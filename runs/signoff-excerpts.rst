@@ -52,7 +52,7 @@ Whole run of the top
 
 ``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``d87e415`` (the
 top's GDS with the slice's own GDS put back). The lines below are those the run had printed
-43 minutes in, when this excerpt was taken; LVS, routing, DRC, clocks, exceptions, constraints
+89 minutes in, when this excerpt was taken; LVS, routing, clocks, exceptions, constraints
 and the SDC checks were still running, and the run had no verdict yet.
 
 ::
@@ -87,6 +87,8 @@ and the SDC checks were still running, and the run had no verdict yet.
    FAIL  ir           0 of 2 items passed, 2609 s
            fail drop/VDD: 2.4689 % (at most 2), 17.3 mV at u_slice2 (455.139, 247.407)
            fail drop/VSS: 3.1846 % (at most 2), 22.3 mV at u_slice3 (627.219, 247.023)
+   FAIL  drc          2 of 3 items passed, 5312 s
+           fail gds/wires: 25600 wires, vias or pins of the database are missing from the GDS: on M4 at 719.224 146.178 um, ...
 
 Earlier source-level runs
 -------------------------
