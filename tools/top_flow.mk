@@ -18,7 +18,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.v \
   -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-report top-picture top-final-picture top-sources top-congestion
+.PHONY: top-synth top-floorplan top-place top-place-repair top-cts top-report top-sources top-congestion
 
 # SYNTHESIS
 top-synth:
@@ -60,16 +60,6 @@ top-report:
 
 $(TOP_WORK)/wragby_amc_placed.def: $(TOP_RESULTS)/3_place.odb
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TOP_WORK)/write_def.log 2>&1
-
-top-picture: $(TOP_WORK)/wragby_amc_placed.def
-	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=$< IMAGE=$(abspath $(TOP_WORK))/wragby_amc_placed.png IMAGE_WIDTH=1500 \
-	  MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/common/picture.tcl > $(TOP_WORK)/picture.log 2>&1
-
-top-final-picture: $(TOP_WORK)/wragby_amc_final.def
-	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=$< IMAGE=$(abspath $(TOP_WORK))/wragby_amc_final.png IMAGE_WIDTH=1500 \
-	  MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/common/picture.tcl > $(TOP_WORK)/final_picture.log 2>&1
 
 top-sources: $(TOP_WORK)/wragby_amc_placed.def
 	DESIGN_DEF=$< SLICE_LEF=$(wragby_amc_SLICE_LEF) SOURCES=signoff/wragby_amc.power.toml \
