@@ -52,8 +52,8 @@ Whole run of the top
 
 ``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``d87e415`` (the
 top's GDS with the slice's own GDS put back). The lines below are those the run had printed
-89 minutes in, when this excerpt was taken; LVS, routing, clocks, exceptions, constraints
-and the SDC checks were still running, and the run had no verdict yet.
+104 minutes in, when this excerpt was taken; the routing check was still running, and the run
+had no verdict yet.
 
 ::
 
@@ -88,6 +88,13 @@ and the SDC checks were still running, and the run had no verdict yet.
            fail drop/VDD: 2.4689 % (at most 2), 17.3 mV at u_slice2 (455.139, 247.407)
            fail drop/VSS: 3.1846 % (at most 2), 22.3 mV at u_slice3 (627.219, 247.023)
    FAIL  drc          2 of 3 items passed, 5312 s
+           fail gds/wires: 25600 wires, vias or pins of the database are missing from the GDS: on M4 at 719.224 146.178 um, ...
+   ERROR sdc          0 of 1 items passed, 6015 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/wragby_amc/timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 6015 s
+   ERROR constrained  0 of 1 items passed, 6015 s
+   ERROR clocks       0 of 1 items passed, 6015 s
+   FAIL  lvs          6 of 7 items passed, 6230 s
            fail gds/wires: 25600 wires, vias or pins of the database are missing from the GDS: on M4 at 719.224 146.178 um, ...
 
 Earlier source-level runs

@@ -1,5 +1,7 @@
 include = ["signoff/wragby_amc.limits.toml", "signoff/wragby_amc.power.toml"]
 design = "design.json"
+# The top's timing audit at SS in func did not finish within the default time-out (60 minutes).
+patience = 6
 
 [files]
 synth = "build/synth/wragby_amc/wragby_amc.v"
