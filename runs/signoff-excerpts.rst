@@ -52,8 +52,7 @@ Whole run of the top
 
 ``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``d87e415`` (the
 top's GDS with the slice's own GDS put back). The lines below are those the run had printed
-104 minutes in, when this excerpt was taken; the routing check was still running, and the run
-had no verdict yet.
+ended after 120 minutes.
 
 ::
 
@@ -96,6 +95,12 @@ had no verdict yet.
    ERROR clocks       0 of 1 items passed, 6015 s
    FAIL  lvs          6 of 7 items passed, 6230 s
            fail gds/wires: 25600 wires, vias or pins of the database are missing from the GDS: on M4 at 719.224 146.178 um, ...
+   PASS  routing      6 of 6 items passed, 7223 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail amc_slice: build/signoff/amc_slice/report.json says PASS, but changed since: rtl/slice/amc_input_fifo.sv, ...
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL wragby_amc (not signed off): 18 passed; failed: gatesim, ir, drc, lvs, clocks, electrical, sdc, constrained, exceptions, levels; open: slack
 
 Earlier source-level runs
 -------------------------

@@ -15,3 +15,16 @@ amc_slice,setup_slack_ns,0.046774
 amc_slice,synth_cells,52922
 amc_slice,timed_endpoints,85638
 amc_slice,wire_length_um,920909
+wragby_amc,bench_egress_flits_per_kcycle,2000
+wragby_amc,bench_ingress_messages_per_kcycle,4000
+wragby_amc,bench_workload_window_end_ns,4043
+wragby_amc,bench_workload_window_start_ns,407
+wragby_amc,cell_area_um2,23786.4
+wragby_amc,core_area_um2,296003
+wragby_amc,die_area_um2,296834
+wragby_amc,hold_slack_ns,0.002318
+wragby_amc,period_ns,0.909
+wragby_amc,power_mw,514.03
+wragby_amc,setup_slack_ns,-0.104236
+wragby_amc,synth_cells,82465
+wragby_amc,wire_length_um,3.31471e+06

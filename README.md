@@ -21,7 +21,7 @@ Figures come from the runs of commit `67a8cac` (flow) and `5eaccaa` (bench), eac
 | target | limit | measured | run |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole `signoff` run, `runs/signoff-excerpts.rst` |
-| Sign-off, top | SIGNOFF PASS | not signed off: 16 checks pass, setup open; gatesim, electrical, IR, DRC and LVS fail; the SDC, exception, constraint and clock checks timed out | whole `signoff` run, `runs/signoff-excerpts.rst` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass, setup open; gatesim, electrical, IR, DRC, LVS and levels fail; the SDC, exception, constraint and clock checks timed out | whole `signoff` run, `runs/signoff-excerpts.rst` |
 | Ingress throughput, sustained workload | 3,960 messages per 1,000 cycles | 4,000 | bench `workload` |
 | Egress throughput, sustained workload | 1,980 flits per 1,000 cycles | 2,000 | bench `workload` |
 | Seal-to-egress latency | 18 cycles | 17 worst | bench `latency` |
@@ -67,8 +67,9 @@ Open, each with its figure above and, where sign-off judges it, a row in `signof
   overwrites the top's via cells with the slice's same-named ones; LVS fails on the same wires,
   though the slice cell now matches its own GDS. The SDC, exception, constraint and clock checks
   could not run: the timing audit at SS did not finish within 60 minutes, and the top's
-  configuration now sets patience = 6, not yet tried. The routing check had not finished when
-  this README was written.
+  configuration now sets patience = 6, not yet tried. Routing passed. The levels check fails
+  because the slice's PASS predates the change that makes the slice's RTL checks wait for reset
+  (commit `9e17530`, same netlists); the slice's whole run has not been repeated since.
 - Clock insertion is 764 ps against 650 ps. The trunk from the south-west pin reaches the slice
   ports at 428 to 434 ps after routing (347 ps estimated at the tree), and the slice adds 269 to
   336 ps. The tree was balanced on wire estimates that came out 60 to 100 ps short after routing.
