@@ -20,7 +20,7 @@ Figures come from the runs of commit `67a8cac` (flow) and `5eaccaa` (bench), eac
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole `signoff` run, `runs/signoff-excerpts.rst` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on commit `67a8cac`; not repeated after the RTL check change of `9e17530` | whole `signoff` run, `runs/signoff-excerpts.rst` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass, setup open; gatesim, electrical, IR, DRC, LVS and levels fail; the SDC, exception, constraint and clock checks timed out | whole `signoff` run, `runs/signoff-excerpts.rst` |
 | Ingress throughput, sustained workload | 3,960 messages per 1,000 cycles | 4,000 | bench `workload` |
 | Egress throughput, sustained workload | 1,980 flits per 1,000 cycles | 2,000 | bench `workload` |
