@@ -37,6 +37,8 @@ module amc_ingress_port
   logic skid_load;
   logic head_valid_next;
   logic skid_valid_next;
+  logic head_enable;
+  logic skid_enable;
   logic head_clock;
   logic skid_clock;
 
@@ -69,9 +71,16 @@ module amc_ingress_port
   end
 
   // ENTRY DATA
+  // The clock gates open on registered state and the crossbar's pop only, not on the arriving
+  // transfer: a gate's clock comes early, ahead of its branch of the tree, and the valid and kind
+  // bits arrive late from the pin. A register whose gate opens without a transfer takes the idle
+  // input, and its valid flag, which does follow the transfer, stays low.
+  assign head_enable = head_free;
+  assign skid_enable = !skid_valid_q || head_free;
+
   amc_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_enable),
     .test_enable(scan_en),
     .gated_clk(head_clock)
   );
@@ -82,7 +91,7 @@ module amc_ingress_port
 
   amc_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(skid_enable),
     .test_enable(scan_en),
     .gated_clk(skid_clock)
   );
