@@ -93,6 +93,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [lsort -integer -index 4 $ranked]
 
+  # The chain ends on the flop nearest its scan output pin, so that the last stage's path to the
+  # pin, timed at the functional period too, stays short. The flops of that flop's clock gate go
+  # last, that flop at their end, and the number of hops between clock gates stays as it was.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set pin [$out_port getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest [lindex $order 0]
+  set nearest_distance inf
+  foreach entry $order {
+    set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $entry
+      set nearest_distance $distance
+    }
+  }
+  set last_rank [lindex $nearest 4]
+  set others {}
+  set last_group {}
+  foreach entry $order {
+    if {$entry eq $nearest} {
+      continue
+    } elseif {[lindex $entry 4] == $last_rank} {
+      lappend last_group $entry
+    } else {
+      lappend others $entry
+    }
+  }
+  set order [concat $others $last_group [list $nearest]]
+
   # The scan input port feeds the first flop through a buffer.
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set in_net [$in_port getNet]
@@ -112,7 +142,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # The RTL ties the scan output low. The port leaves that net, which goes with its tie cells once
   # nothing else reads it, and the last flop drives the port through a buffer.
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect

@@ -102,15 +102,36 @@ place_pin_row $ports right $edge_margin [expr {$strip_top - $edge_margin}] {M4 M
 # CLOCK, RESET AND SCAN PINS
 # The clock enters at the south-west corner, where the trunk along the strip begins. The top's chains are
 # stitched in eight vertical strips of the strip from west to east, so chain k leaves the edge below the middle
-# of the k-th eighth of the die. The chains of each slice leave right below that slice.
+# of the k-th eighth of the die. The chains of each slice leave right below that slice's own scan pins, so
+# that the path from its last stage to the port runs straight down across the strip.
 place_pin_row {clk rst_n scan_en} bottom 3.0 5.0 {M5}
+set slice_rows {}
+set index 0
+foreach slice [instances_of amc_slice] {
+  set chains [concat [port_bits scan_in [expr {8 + 8 * $index}] [expr {15 + 8 * $index}]] \
+                     [port_bits scan_out [expr {8 + 8 * $index}] [expr {15 + 8 * $index}]]]
+  set pins_west inf
+  set pins_east -inf
+  foreach iterm [[$block findInst $slice] getITerms] {
+    if {[regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set pins_west [expr {min($pins_west, [$box xMin] / double($dbu))}]
+      set pins_east [expr {max($pins_east, [$box xMax] / double($dbu))}]
+    }
+  }
+  set x [expr {($pins_west + $pins_east) / 2 - 3.75}]
+  place_pin_row $chains bottom $x [expr {$x + 7.5}] {M5}
+  lappend slice_rows [list $x [expr {$x + 7.5}]]
+  incr index
+}
+# A top chain whose place falls on a slice's row moves just west of it.
 for {set chain 0} {$chain < 8} {incr chain} {
   set x [expr {($chain + 0.5) * $die_width / 8}]
+  foreach row $slice_rows {
+    lassign $row row_west row_east
+    if {$x + 0.5 > $row_west - 1.0 && $x - 0.5 < $row_east + 1.0} {
+      set x [expr {$row_west - 1.5}]
+    }
+  }
   place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] bottom [expr {$x - 0.5}] [expr {$x + 0.5}] {M5}
-}
-for {set slice 0} {$slice < [llength $slice_x]} {incr slice} {
-  set chains [concat [port_bits scan_in [expr {8 + 8 * $slice}] [expr {15 + 8 * $slice}]] \
-                     [port_bits scan_out [expr {8 + 8 * $slice}] [expr {15 + 8 * $slice}]]]
-  set x [expr {[lindex $slice_x $slice] + $slice_width / 2 - 12.0}]
-  place_pin_row $chains bottom $x [expr {$x + 7.5}] {M5}
 }
