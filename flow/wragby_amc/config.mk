@@ -29,9 +29,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
   $(MACRO_LIBS) $(SLICE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
   $(MACRO_LIBS) $(SLICE_FAST_LIB)
-export GDS_ALLOW_EMPTY = fake.*
-# The slice's layout is merged from its own GDS.
-export ADDITIONAL_GDS = $(REPOSITORY)/$(wragby_amc_SLICE_VIEWS)/6_final.gds
+# The merge leaves the slice's cell empty; its own GDS is copied in after the merge, with the via cells
+# that it names like the top's but draws differently kept apart (scripts/block_gds.py).
+export GDS_ALLOW_EMPTY = fake.*|amc_slice$$
 
 # FLOORPLAN
 # Die 770.418 x 385.290 um (14,267 sites by 1,427 rows). The core is inset by two rows on the west, east and
