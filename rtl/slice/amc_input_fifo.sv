@@ -162,11 +162,19 @@ module amc_input_fifo #(
   end
 
   // ORDER CHECKS
-  // The checks start once reset has been seen, since the state before it is arbitrary.
+  // The checks start once reset has been held for its minimum length of 8 cycles. The state before
+  // it is arbitrary, and so are the first outputs of the reset pipelines in front of this unit, which
+  // can show a cycle or two of reset while the top's side of an interface is not yet reset.
   logic checks_armed = 1'b0;
+  logic [3:0] reset_held = '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_held <= '0;
+    end else if (reset_held != 4'd8) begin
+      reset_held <= reset_held + 1'b1;
+    end
+    if (!rst_n && reset_held == 4'd7) begin
       checks_armed <= 1'b1;
     end
   end
