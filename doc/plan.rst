@@ -895,6 +895,11 @@ flops and stitches chains by location. Each slice has 8 chains that leave
 through its own scan ports, and the top has 8, which makes 40 chains at the
 die's south edge. Shift runs at 5.0 ns (200 MHz) with ``scan_en`` = 1.
 
+Each chain ends on the flop nearest its ``scan_out`` pin, since the last
+stage's path to the port is timed at the functional period as well (the ports
+carry the block's functional output budget). The top's ports of each slice's
+chains sit on the die edge straight below that slice's own scan pins.
+
 Timing budgets
 ==============
 
@@ -1153,3 +1158,18 @@ change. Fixed with it:
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The outlines are recorded with the run that
 measured them in the run records (RTL freeze).
+
+Changes since the freeze, each with its reason:
+
+* The slice's own checks (assertions, not synthesised) start only once reset has
+  been held for its minimum length of 8 cycles. The top's gate-level runs start
+  from random states, and the reset pipelines' first outputs then showed the
+  slice a cycle of reset while the top's side was not yet reset. Netlists are
+  unchanged.
+* The top's flit buffers hand out their head flit from a register of its own,
+  so the eviction engine's path to the egress staging starts at a flop instead
+  of behind the ten-way read select (the first routed top's worst path). The
+  latency is unchanged.
+* The clock gates of the top's ingress entry registers open on registered state
+  and the crossbar's pop only, not on the arriving transfer, whose valid and
+  kind bits came too late for a gate clocked ahead of its registers.

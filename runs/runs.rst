@@ -78,4 +78,21 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      - 2.8% of the die over 100% at global route
      - 2 after detailed route, 0 after the router ECO
      - 72% utilization, 137,376 cells
-
+   * - scan chains end next to their output pins (record 07)
+     - slice
+     - detailed route
+     - +23.6 placed, +33.3 after tree, +35.4 final
+     - 0
+     - +7.4 final
+     - none short of tracks
+     - 0
+     - 63% utilization, 64,302 cells
+   * - flit buffer head register, ingress gate enables, setup repair after placement (record 07)
+     - top
+     - GDS
+     - -181.0 placed, +74.2 after the placement repair, -0.8 after tree, -42.8 final
+     - -25,146 placed, 0 repaired, -0.8, -25,057
+     - -3.0 final (flow mode, SS)
+     - 0.4% of the die over 100% at global route
+     - 0
+     - 72% utilization, 141,594 cells
