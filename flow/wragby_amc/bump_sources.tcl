@@ -1,13 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_2048x39 fakeram7_64x256} {
-  read_lef $platform/lef/$macro.lef
-}
-read_lef $::env(SLICE_LEF)
-read_def $::env(DESIGN_DEF)
+source [file join [file dirname [info script]] .. common read_layout.tcl]
 
 # BUMPS
 # Each supply has bumps on a 50 um grid, the VSS grid shifted by half a pitch in x and y. A bump is a 16 um
