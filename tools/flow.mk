@@ -40,7 +40,8 @@ $(1)_SYNTH = build/synth/$(1)
 $(1)_WORK = build/flow/$(1)
 $(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
-$(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl write_def.tcl route_eco.tcl) \
+$(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
+  route_eco.tcl) \
   $$(addprefix flow/$(1)/,bump_sources.tcl clock_report.tcl congestion.tcl picture.tcl strip_report.tcl)
 $(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
   $$(wildcard flow/common/*.tcl))

@@ -62,13 +62,14 @@ $(TOP_WORK)/wragby_amc_placed.def: $(TOP_RESULTS)/3_place.odb
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/common/write_def.tcl > $(TOP_WORK)/write_def.log 2>&1
 
 top-sources: $(TOP_WORK)/wragby_amc_placed.def
-	DESIGN_DEF=$< SLICE_LEF=$(wragby_amc_SLICE_LEF) SOURCES=signoff/wragby_amc.power.toml \
+	DESIGN_DEF=$< MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) FLOW_HOME=$(FLOW_HOME) \
+	  SOURCES=signoff/wragby_amc.power.toml \
 	  $(OPENROAD) -exit flow/wragby_amc/bump_sources.tcl > $(TOP_WORK)/power_sources.log 2>&1 \
 	  || { tail -5 $(TOP_WORK)/power_sources.log; exit 1; }
 	tail -1 $(TOP_WORK)/power_sources.log
 
 top-congestion: $(TOP_WORK)/wragby_amc_placed.def
 	DESIGN_DEF=$< IMAGE=$(abspath $(TOP_WORK))/wragby_amc_congestion.png MACROS='$(wragby_amc_MACROS)' \
-	  SLICE_LEF=$(wragby_amc_SLICE_LEF) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  EXTRA_LEFS=$(wragby_amc_SLICE_LEF) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/wragby_amc/congestion.tcl > $(TOP_WORK)/congestion.log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/congestion.log; exit 1; }
