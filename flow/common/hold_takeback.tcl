@@ -1,0 +1,95 @@
+# HOLD BUFFER TAKE-BACK
+# The hold repairs of the tree step and of global routing put hold buffers on paths that the routed,
+# extracted layout shows with far more hold slack than they need, some of them on paths that now
+# miss setup (the top's ingress skid registers: nine buffers, about 330 ps at SS, and 117 ps of hold
+# slack at FF). On the routed database, with extracted parasitics at both corners, this takes back
+# hold buffers one at a time, on setup-failing paths first, while the hold slack through the buffer
+# at every corner stays above the buffer's own delay plus a margin; the nets that change are routed
+# again. It writes the routed database back and reports the slacks before and after.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+set margin [expr {[info exists ::env(HOLD_TAKEBACK_MARGIN)] ? $::env(HOLD_TAKEBACK_MARGIN) : 20.0}]
+puts "hold_takeback: before"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# CANDIDATES
+# Hold buffers (named hold* by the repair) whose input has negative setup slack, worst first.
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup < 0} {
+    lappend candidates [list [$inst getName] $setup]
+  }
+}
+set candidates [lsort -real -index 1 $candidates]
+puts "hold_takeback: [llength $candidates] hold buffers on paths that miss setup"
+
+# TAKE-BACK
+# A buffer goes when the hold slack through it, less its own delay, keeps the margin; slacks are
+# read again after each removal, so a chain loses only what its slack allows.
+set removed 0
+set touched {}
+foreach candidate $candidates {
+  set name [lindex $candidate 0]
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} continue
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $input slack_max] >= 0} continue
+  set hold [get_property $input slack_min]
+  if {![string is double -strict $hold]} continue
+  set delay 0.0
+  foreach arc [get_timing_edges -from $input -to $output] {
+    foreach value [get_property $arc delay_max_fall] { set delay [expr {max($delay, $value)}] }
+    foreach value [get_property $arc delay_max_rise] { set delay [expr {max($delay, $value)}] }
+  }
+  if {$hold - $delay < $margin} continue
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  remove_buffers [list $name]
+  incr removed
+}
+puts "hold_takeback: $removed hold buffers taken back (margin $margin ps)"
+
+# ROUTING
+# The nets that a removal joined lose their wires and are routed again; no cell moves.
+if {$removed > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$arguments
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  puts "hold_takeback: after"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
