@@ -41,7 +41,7 @@ $(1)_WORK = build/flow/$(1)
 $(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
 $(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
-  route_eco.tcl) \
+  route_eco.tcl hold_takeback.tcl) \
   $$(addprefix flow/$(1)/,bump_sources.tcl clock_report.tcl congestion.tcl picture.tcl strip_report.tcl)
 $(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
   $$(wildcard flow/common/*.tcl))
@@ -117,11 +117,13 @@ cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/$(1)_cts_timing.rpt
 
 # ROUTING
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
-	@scripts/stamp.sh $$@ $$< flow/common/route_eco.tcl
+	@scripts/stamp.sh $$@ $$< flow/common/route_eco.tcl $$(if $$($(1)_HOLD_TAKEBACK),flow/common/hold_takeback.tcl)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/route $$($(1)_RESULTS)/4_cts.odb
 	$$($(1)_FLOW) do-route
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco
+	$$(if $$($(1)_HOLD_TAKEBACK),$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/hold_takeback.tcl) \
+	  RUN_LOG_NAME_STEM=5_5_hold_takeback)
 
 $$($(1)_WORK)/$(1)_routed_timing.rpt: $$($(1)_RESULTS)/5_route.odb
 	$$(call timing_report,$(1),5_route,$$@)
