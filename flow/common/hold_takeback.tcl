@@ -38,6 +38,7 @@ puts "hold_takeback: [llength $candidates] hold buffers on paths that miss setup
 # A buffer goes when the hold slack through it, less its own delay, keeps the margin; slacks are
 # read again after each removal, so a chain loses only what its slack allows.
 set removed 0
+set kept 0
 set touched {}
 foreach candidate $candidates {
   set name [lindex $candidate 0]
@@ -54,15 +55,23 @@ foreach candidate $candidates {
     foreach value [get_property $arc delay_max_rise] { set delay [expr {max($delay, $value)}] }
   }
   if {$hold - $delay < $margin} continue
+  set nets {}
   foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-      lappend touched [[$iterm getNet] getName]
+      lappend nets [[$iterm getNet] getName]
     }
   }
+  # The resizer keeps a buffer that it counts as a port's feed-through or as held; such a buffer
+  # stays, and only a buffer that is gone counts.
   remove_buffers [list $name]
-  incr removed
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    lappend touched {*}$nets
+    incr removed
+  } else {
+    incr kept
+  }
 }
-puts "hold_takeback: $removed hold buffers taken back (margin $margin ps)"
+puts "hold_takeback: $removed hold buffers taken back, $kept kept by the resizer (margin $margin ps)"
 
 # ROUTING
 # The nets that a removal joined lose their wires and are routed again; no cell moves.
