@@ -90,9 +90,18 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
    * - flit buffer head register, ingress gate enables, setup repair after placement (record 07)
      - top
      - GDS
-     - -181.0 placed, +74.2 after the placement repair, -0.8 after tree, -42.8 final
-     - -25,146 placed, 0 repaired, -0.8, -25,057
-     - -3.0 final (flow mode, SS)
+     - -181.0 placed, +74.2 after the placement repair, -0.8 after tree, -42.8 final; sign-off -31.3 (layout of ``1c0d1f7``)
+     - -25,146 placed, 0 repaired, -0.8, -25,057; sign-off -7,678
+     - -3.0 final (flow mode, SS); sign-off hold met
      - 0.4% of the die over 100% at global route
      - 0
      - 72% utilization, 141,594 cells
+   * - hold take-back ECO on the routed top (record 07), commit ``f011999``
+     - top
+     - GDS
+     - -42.8 final
+     - -6,864
+     - -3.0 final (flow mode, SS)
+     - as above
+     - 0
+     - 72% utilization, 140,425 cells, hold buffers 7.6% of cell area
