@@ -51,72 +51,63 @@ figures went to ``runs/signoff.csv``. Notes of the checks are left out here.
 Whole run of the top
 --------------------
 
-``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``d87e415`` (the
-top's GDS with the slice's own GDS put back). The lines below are those the run had printed
-ended after 120 minutes.
+``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``1c0d1f7`` (before
+the hold take-back ECO), with the slice's run above; the record figures went to
+``runs/signoff.csv``. Notes are left out and long lines cut. The run took 4 h 27 min, most of it in
+the timing audit (patience 6). It ended SIGNOFF FAIL because seven checks that passed still had a
+pending row (gate-level simulation, DRC, LVS, sdc, constrained, exceptions, levels: "nothing fails
+under the pending row"); those rows are removed since. Setup, slew, IR drop and port skew are open
+and keep their rows in ``signoff/pending``.
 
 ::
 
    signoff 1.6d: wragby_amc (block, asap7); logs in build/signoff/wragby_amc
-   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 56 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    6 of 6 items passed, 117 s
-   PASS  design       14 of 14 items passed, 156 s
-   PASS  bench        15 of 15 items passed, 164 s
-   PASS  placement    4 of 4 items passed, 175 s
-   PASS  coverage     3 of 3 items passed, 217 s
-   PASS  crossings    2 of 2 items passed, 337 s
-   PASS  equiv        6 of 6 items passed, 351 s
-   PASS  grid         7 of 7 items passed, 411 s
-   PASS  rtl          6 of 6 items passed, 466 s
-   PASS  power        3 of 3 items passed, 1866 s
-   FAIL  gatesim      0 of 24 items passed, 1955 s
-           fail synth/test=workload,seed=1,macro_random_init=1,macro_upset=1: fails from seed2: %Error: amc_eviction_reader.sv:283: Assertion failed in wragby_amc_tb.dut.u_u_slice3.u_reader: flit credit 
-   PASS  macros       15 of 15 items passed, 1985 s
-   FAIL  electrical   13 of 19 items passed, 2309 s
-           fail slew/func/SS: 53 pins over; worst g_strip[3].u_strip.g_lane[1].lane_q[19]$_DFF_P_/D 0.6254 ns (at most 0.32), u_crossbar.g_slice[2].g_lane[1].lane_q[214]$_DFF_P_/SI 0.5579 ns (at most 0.3
-   PASS  parasitics   3 of 3 items passed, 2321 s
-   OPEN  slack        34 of 36 items passed, 2331 s
-           fail setup/func/SS: -0.10424 ns (at least 0), u_engine.g_buffer[0].u_buffer.read_select_q[0]$_DFFE_PP_/QN to g_egress[1].u_port.u_staging_high.u_macro/wd_in[11]; 1445 of 79299 endpoints miss, 
-           fail output_setup/func/SS: -0.08613 ns (at least 0), u_slice3/scan_out[5] to scan_out[37]; 7 of 1198 endpoints miss, by 0.1861 ns in all [open: -25.8 ps setup at placement after one repair pas
-   PASS  corners      11 of 11 items passed, 2331 s
-   PASS  mutants      2 of 2 items passed, 2605 s
-   FAIL  ir           0 of 2 items passed, 2609 s
-           fail drop/VDD: 2.4689 % (at most 2), 17.3 mV at u_slice2 (455.139, 247.407)
-           fail drop/VSS: 3.1846 % (at most 2), 22.3 mV at u_slice3 (627.219, 247.023)
-   FAIL  drc          2 of 3 items passed, 5312 s
-           fail gds/wires: 25600 wires, vias or pins of the database are missing from the GDS: on M4 at 719.224 146.178 um, ...
-   ERROR sdc          0 of 1 items passed, 6015 s
-           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/wragby_amc/timing/func/SS/audit.log
-   ERROR exceptions   0 of 1 items passed, 6015 s
-   ERROR constrained  0 of 1 items passed, 6015 s
-   ERROR clocks       0 of 1 items passed, 6015 s
-   FAIL  lvs          6 of 7 items passed, 6230 s
-           fail gds/wires: 25600 wires, vias or pins of the database are missing from the GDS: on M4 at 719.224 146.178 um, ...
-   PASS  routing      6 of 6 items passed, 7223 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail amc_slice: build/signoff/amc_slice/report.json says PASS, but changed since: rtl/slice/amc_input_fifo.sv, ...
+   PASS  structure    6 of 6 items passed, 107 s
+   PASS  bench        15 of 15 items passed, 134 s
+   PASS  design       14 of 14 items passed, 153 s
+   PASS  placement    4 of 4 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 247 s
+   PASS  crossings    2 of 2 items passed, 315 s
+   PASS  equiv        6 of 6 items passed, 339 s
+   PASS  grid         7 of 7 items passed, 393 s
+   PASS  rtl          6 of 6 items passed, 441 s
+   PASS  power        3 of 3 items passed, 1789 s
+   FAIL  gatesim      24 of 25 items passed, 1819 s
+           fail pending/*: nothing fails under the pending row wragby_amc:gatesim: remove the row
+   FAIL  lvs          7 of 8 items passed, 2138 s
+           fail pending/*: nothing fails under the pending row wragby_amc:lvs: remove the row
+   PASS  macros       15 of 15 items passed, 2230 s
+   OPEN  electrical   17 of 19 items passed, 2264 s
+           fail slew/func/SS: 7 pins over; worst rebuffer9212/A 0.342 ns (at most 0.32), g_strip[1].u_strip.flit_data_q[493]$_DFF_P_/D 0.3356 ns (at most 0.32) [open: 53 pins over the 320 ps slew limit at SS on the long strip wires into the slice strip and crossbar lane registers, worst 625 ps]
+           fail slew/shift/SS: 7 pins over; worst rebuffer9212/A 0.342 ns (at most 0.32), g_strip[1].u_strip.flit_data_q[493]$_DFF_P_/D 0.3356 ns (at most 0.32) [open: 53 pins over the 320 ps slew limit at SS on the long strip wires into the slice strip and crossbar lane registers, worst 625 ps]
+   PASS  parasitics   3 of 3 items passed, 2269 s
+   OPEN  slack        35 of 36 items passed, 2279 s
+           fail setup/func/SS: -0.031284 ns (at least 0), u_scheduler.g_queue[1].u_queue.complete_q[2]$_DFFE_PP_/QN to g_egress[1].u_port.u_staging_high.u_macro/wd_in[163]; 988 of 83399 endpoints miss, by 7.678 ns in all [open: setup -104.2 ps at SS in func (1,445 of 79,299 endpoints), almost all at th ...
+   PASS  corners      11 of 11 items passed, 2279 s
+   OPEN  ir           0 of 2 items passed, 2703 s
+           fail drop/VDD: 2.471 % (at most 2), 17.3 mV at u_slice2 (455.139, 247.407) [open: static drop 2.47% on VDD and 3.18% on VSS against 2%, worst inside slices 2 and 3, fed from the bumps on the 50 um grid of signoff/wragby_amc.power.toml]
+           fail drop/VSS: 3.1883 % (at most 2), 22.3 mV at u_slice3 (627.219, 247.023) [open: static drop 2.47% on VDD and 3.18% on VSS against 2%, worst inside slices 2 and 3, fed from the bumps on the 50 um grid of signoff/wragby_amc.power.toml]
+   PASS  mutants      2 of 2 items passed, 3156 s
+   FAIL  drc          3 of 4 items passed, 5337 s
+           fail pending/*: nothing fails under the pending row wragby_amc:drc: remove the row
+   FAIL  exceptions   3 of 4 items passed, 14899 s
+           fail pending/*: nothing fails under the pending row wragby_amc:exceptions: remove the row
+   FAIL  constrained  19 of 20 items passed, 14903 s
+           fail pending/*: nothing fails under the pending row wragby_amc:constrained: remove the row
+   OPEN  clocks       9 of 10 items passed, 14903 s
+           fail port_skew/func/FF/clk: 0.048178 ns (at most 0.04545), g_ingress[3].u_port.head_q[263]$_DFF_P_/CLK at 0.483, mean 0.4348; 8 of 4559 port registers over [open: not judged: the same timing audit time-out as under sdc; the project's clock check measures 764 ps of insertion flat against 650]
+   FAIL  sdc          20 of 21 items passed, 14905 s
+           fail pending/*: nothing fails under the pending row wragby_amc:sdc: remove the row
+   PASS  routing      6 of 6 items passed, 15968 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row wragby_amc:levels: remove the row
    PASS  goals        2 of 2 items passed, 0 s
-   N/A   record       13 figures were written to runs/signoff.csv, not compared
-   SIGNOFF FAIL wragby_amc (not signed off): 18 passed; failed: gatesim, ir, drc, lvs, clocks, electrical, sdc, constrained, exceptions, levels; open: slack
-
-Earlier source-level runs
--------------------------
-
-From the source-level runs of commit `49c50b7` (`signoff run ... --only coverage` and `--only mutants`).
-
-::
-
-   PASS  coverage     3 of 3 items passed, 54 s
-   SIGNOFF PARTIAL amc_slice (not signed off): 1 passed; not run: lock, design, bench, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, powe
-   PASS  coverage     3 of 3 items passed, 55 s
-   SIGNOFF PARTIAL wragby_amc (not signed off): 1 passed; not run: lock, design, bench, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, pow
-   FAIL  mutants      1 of 2 items passed, 290 s
-           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/wragby/build/signoff/amc_slice.mutants/mutants/mutants.csv
-   SIGNOFF FAIL amc_slice (not signed off): 0 passed; failed: mutants; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing
-   FAIL  mutants      1 of 2 items passed, 979 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside); see /var/cache/wragby/build/signoff/wragby_amc.mutants/mutants/mutants.csv
-   SIGNOFF FAIL wragby_amc (not signed off): 0 passed; failed: mutants; not run: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routin
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=86334 die_area_um2=2.9683e+05 core_area_um2=2.96e+05 cell_area_um2=24761 wire_length_um=3.1791e+06 power_mw=519.87 period_ns=0.909 setup ...
+   SIGNOFF FAIL wragby_amc (not signed off): 18 passed; failed: gatesim, drc, lvs, sdc, constrained, exceptions, levels; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record

@@ -15,73 +15,71 @@ top's last whole sign-off run). The routed slice alone is in `doc/images/amc_sli
 
 ## Targets and results
 
-Figures come from the runs of commit `67a8cac` (flow) and `5eaccaa` (bench), each named in
-`runs/`. The slice is signed off: its whole `signoff` run ends in SIGNOFF PASS. The top is not.
+Figures come from the runs named in the last column and in `runs/` (record 07 for this round).
+The slice is signed off: its whole `signoff` run on the layout of commit `6f09baf` ends in SIGNOFF
+PASS. The top is not: its whole run on the layout of commit `1c0d1f7` is summed up below and in
+`runs/signoff-excerpts.rst`. The project's own checks ran on the layout of commit `f011999`, which
+adds the hold take-back ECO to the top's route step.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on commit `67a8cac`; not repeated after the RTL check change of `9e17530` | whole `signoff` run, `runs/signoff-excerpts.rst` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass, setup open; gatesim, electrical, IR, DRC, LVS and levels fail; the SDC, exception, constraint and clock checks timed out | whole `signoff` run, `runs/signoff-excerpts.rst` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole `signoff` run, layout of `6f09baf` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; setup, slew, IR drop and port skew open; gate-level simulation, DRC, LVS, sdc, constrained, exceptions and levels passed every item but their stale pending rows, since removed | whole `signoff` run, layout of `1c0d1f7` |
 | Ingress throughput, sustained workload | 3,960 messages per 1,000 cycles | 4,000 | bench `workload` |
 | Egress throughput, sustained workload | 1,980 flits per 1,000 cycles | 2,000 | bench `workload` |
 | Seal-to-egress latency | 18 cycles | 17 worst | bench `latency` |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` |
 | Mutants, all modules | 85% | 26 of 30 (slice), 28 of 30 (top) | `signoff --only mutants` |
 | Slice utilization | 62% | 61.9% | floorplan check, placed slice |
-| Slice setup / hold at SS, signed off | 0 ps | +46.8 / +6.0 ps | slice sign-off |
-| Top setup / hold at SS, flow's final report | 0 ps | -124.1 / +6.1 ps | top, record 06 |
-| Setup / hold across the hierarchy (flat), SS and FF, func | 0 ps | SS -118.0 / +15.2, FF +84.8 / -26.4 ps | `make check-flat-timing` |
-| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,333 / +15.2, FF +2,560 / -26.4 ps | `make check-flat-timing` |
-| Router violations | 0 | 0 (slice), 0 after the router ECO (top) | flow, `route_eco.tcl` |
-| Insertion delay, pin to every flop and SRAM | 650 ps | 764 ps (SS, flat) | `make check-clock-flat` |
-| Skew within a slice | 60 ps | 67.2 ps SS, 58.1 ps FF | `make check-clock-amc_slice` |
-| Skew across the hierarchy | 120 ps | 93.5 ps SS, 74.3 ps FF | `make check-clock-flat` |
-| Slice clock taps at the top | 340 ps, within 20 ps | 428.4 to 434.4 ps (SS) | `make check-clock-wragby_amc` |
-| SLVT share | 28% | 4.8% slice, 17.7% top, 9.3% chip | `make check-slvt-*` |
-| Hold buffers, at the first tree and at the end | under 7% of cell area | slice 0.9% / 1.7%, top 2.5% / 5.4% | `make check-hold-*` |
+| Top placed setup at SS, after the placement repair | -45 ps | +74.2 ps (-181.0 before the repair) | top flow, record 07 |
+| Slice setup / hold at SS, signed off | 0 ps | +40.8 / +7.1 ps | slice sign-off |
+| Top setup / hold, signed off | 0 ps | -31.3 ps at SS (988 endpoints) / +0.9 ps | top sign-off, layout of `1c0d1f7` |
+| Top setup at SS, flow's final report | 0 ps | -42.8 ps, TNS -6,864 ps after the hold take-back (-25,057 before) | top flow, `f011999` |
+| Setup / hold across the hierarchy (flat), SS and FF, func | 0 ps | SS -42.8 / +21.6, FF +188.1 / +0.5 ps | `make check-flat-timing` |
+| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,434.8 / +21.6, FF +2,652.7 / +0.5 ps | `make check-flat-timing` |
+| Router violations | 0 | 0 at both levels | flow |
+| Insertion delay, pin to every flop and SRAM | 650 ps | 692.0 ps (SS, flat) | `make check-clock-flat` |
+| Skew within a slice | 60 ps | 61.8 ps SS, 48.8 ps FF | `make check-clock-amc_slice` |
+| Skew across the hierarchy | 120 ps | 79.3 ps SS, 76.1 ps FF | `make check-clock-flat` |
+| Slice clock taps at the top | 340 ps, within 20 ps | 362.4 to 375.9 ps (SS) | `make check-clock-wragby_amc` |
+| SLVT share | 28% | 5.7% slice, 12.3% top, 8.0% chip | `make check-slvt-*` |
+| Hold buffers, at the first tree and at the end | under 7% of cell area | slice 0.9% / 1.8%, top 2.9% / 6.8% | `make check-hold-*` |
 | Scan shift through all 40 chains of the routed netlists | every chain | all 40 | `make check-scan-shift` |
 | No control output unknown after reset (four-state) | none | none, RTL and netlists | `make check-xprop`, `check-xprop-gates` |
-| Equivalence, RTL to layout netlist | proved | proved at both levels | `make equiv-LEVEL` |
-| Cells | about 285,000 | 4 x 52,942 + 82,475 = 294,243 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
+| Equivalence, RTL to layout netlist | proved | proved at both levels | `make equiv-LEVEL`, sign-off `equiv` |
+| Cells | about 285,000 | 4 x 52,922 + 86,344 = 298,032 synthesized (the top grew by 3,869 with the flit buffers' head registers) | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification, design review table and protocol models;
-the full RTL of both levels at `LANES` = 2, frozen (`doc/plan.rst`, section RTL freeze, and
-`runs/05-rtl-freeze.rst` with the outlines); the testbench and reference model (twelve runs,
+the full RTL of both levels at `LANES` = 2, frozen, with the changes since the freeze and their
+reasons in `doc/plan.rst` (section RTL freeze); the testbench and reference model (twelve runs,
 coverage 100%, mutants over the bar at both levels); the slice, routed clean and signed off; the
-top, placed, clock-tree built, routed and written to GDS; scan at both levels with all 40 chains
-shifted on the routed netlists; equivalence of both levels' layout netlists with the RTL; the
-hand-off and sign-off targets in the Makefile.
+top, placed within the placed-timing target, routed with no router marker, written to GDS; at the
+top's sign-off, gate-level simulation, DRC and LVS now pass; scan at both levels with all 40
+chains shifted on the routed netlists; flat hold at both corners; equivalence of both levels'
+layout netlists with the RTL; the hand-off and sign-off targets in the Makefile.
 
 Open, each with its figure above and, where sign-off judges it, a row in `signoff/pending`:
 
-- The top's whole sign-off run (commit `d87e415`'s layout) fails; its failing checks stand in
-  `signoff/pending`: setup (-104.2 ps at SS, the egress staging's write data and a few slice scan
-  outputs), slew on long strip wires (53 pins over 320 ps), static IR drop (2.47% on VDD and
-  3.18% on VSS against 2%), and gate-level simulation, where one of three random starts stops on
-  the slice's flit credit check about 2,000 ns in (a top register that reset does not clear is
-  suspected, not found).
-  DRC fails too: 25,600 wires, vias and pins of the database are missing from the GDS, because
-  `scripts/block_gds.py`, which put the slice's own GDS back to mend LVS (record 06), also
-  overwrites the top's via cells with the slice's same-named ones; LVS fails on the same wires,
-  though the slice cell now matches its own GDS. The SDC, exception, constraint and clock checks
-  could not run: the timing audit at SS did not finish within 60 minutes, and the top's
-  configuration now sets patience = 6, not yet tried. Routing passed. The levels check fails
-  because the slice's PASS predates the change that makes the slice's RTL checks wait for reset
-  (commit `9e17530`, same netlists); the slice's whole run has not been repeated since.
-- Clock insertion is 764 ps against 650 ps. The trunk from the south-west pin reaches the slice
-  ports at 428 to 434 ps after routing (347 ps estimated at the tree), and the slice adds 269 to
-  336 ps. The tree was balanced on wire estimates that came out 60 to 100 ps short after routing.
-- Skew within the slice is 67.2 ps at SS against 60 ps, because the SRAM clock pins lead the
-  registers by up to 49 ps; giving them a lead on purpose kept the skew within 60 ps but cost
-  30 to 60 ps of insertion (record 04).
-- The top misses setup by 124 ps at SS, almost all at the egress staging's write data, whose
-  path from the eviction engine crosses up to 600 um of strip in one cycle (record 06). A register
-  stage in front of the staging write would serve, at a cycle of latency; it is not made.
-- Flat hold misses by 26.4 ps at FF.
+- Top setup: -31.3 ps at SS at sign-off (-42.8 ps in the flow), at the egress staging's write
+  data. The path runs from the header queues' flags through the eviction engine's arbitration and
+  port select across the strip; the staging SRAMs' clock comes about 110 ps before the launching
+  registers' at SS with the derates, of which about 30 ps is the SRAM lead that the tree gives on
+  purpose.
+- Slew: 7 pins over 320 ps at SS on long strip wires (worst 342 ps).
+- Static IR drop: 2.47% on VDD and 3.19% on VSS against 2%. The drop is read at the slices'
+  centres, where the drop analysis draws each slice's current.
+- Port skew at FF: 48.2 ps against 45.5 ps for 8 of 4,559 registers on port paths, the worst an
+  ingress head register clocked 48 ps after the mean.
+- Clock insertion 692 ps flat against 650 ps; slice taps at 362 to 376 ps against 340 ps; skew
+  within a slice 61.8 ps at SS against 60 ps, with two SRAMs of the slice clocked up to 8 ps after
+  their registers (the slice's check asks for a lead of 0 to 60 ps).
+- Hold buffers: the global-route repair adds hold buffers on ingress inputs that the extracted
+  layout does not need (record 07); the take-back ECO removes those on failing setup paths, but the
+  cause is not found.
 - Survivors left by the mutants: slice 2 (a double-error compare), 5 (equivalent), 17 and 18
-  (reset and initialisation, not visible at the ports); top 5, 13 and 101 (timing only).
+  (reset and initialisation, not visible at the ports); top 5, 13 and 101.
 - The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
   section Verification).
 
