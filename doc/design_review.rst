@@ -102,8 +102,9 @@ made since and were added later.
      - SLVT trunk and tree buffers, 340 ps to the slice port and 280 ps
        inside, and a trial slice clock tree before RTL freeze.
      - trial clock trees of the slice (run record Slice routing and clock
-       tree) and the flat clock check of the routed top, which misses: 764 ps
-       at SS, with the taps at 428 to 434 ps and 269 to 336 ps inside
+       tree) and the flat clock check of the routed top, which misses: 692 ps
+       at SS (764 ps on the first routed top), with the taps at 362 to 376 ps
+       and 264 to 326 ps inside
    * - L1
      - lesser
      - The latency table left out the slice input register, the top's

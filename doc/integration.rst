@@ -111,8 +111,9 @@ is:
 * SRAM clock pins about 30 ps ahead of the flops of their level.
 
 The slice's timing views carry the 340 ps as one latency budget, which all four
-taps must meet. On the first routed top (run record First routed top) the taps
-measure, with extracted wires:
+taps must meet. On the routed top of run record Top setup round (layout of
+commit ``f011999``, ``make check-clock-wragby_amc``) the taps measure, with
+extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -121,23 +122,22 @@ measure, with extracted wires:
      - SS (ps)
      - FF (ps)
    * - ``u_slice0``
-     - 429.0
-     - 329.1
+     - 362.8
+     - 269.9
    * - ``u_slice1``
-     - 428.4
-     - 328.4
+     - 362.4
+     - 269.5
    * - ``u_slice2``
-     - 433.3
-     - 332.1
+     - 374.8
+     - 280.1
    * - ``u_slice3``
-     - 434.4
-     - 333.0
+     - 375.9
+     - 281.1
 
-They lie within 6 ps of each other but miss the 340 ps budget: the tree was
-balanced on estimated wires, and every group below the trunk, the slice taps
-included, was delayed to the latest of them. With the slice's own insertion of
-269 to 336 ps, the latest slice registers see the edge about 764 ps after the
-die pin, over the 650 ps limit.
+They lie within 14 ps of each other but miss the 340 ps budget by up to 36 ps.
+With the slice's own insertion of 264 to 326 ps, the latest slice registers see
+the edge 692 ps after the die pin, over the 650 ps limit (764 ps on the first
+routed top, record First routed top).
 
 Reset
 =====
