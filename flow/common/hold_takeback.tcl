@@ -14,11 +14,15 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
+proc report_slacks {when} {
+  puts "hold_takeback: $when"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
 set margin [expr {[info exists ::env(HOLD_TAKEBACK_MARGIN)] ? $::env(HOLD_TAKEBACK_MARGIN) : 20.0}]
-puts "hold_takeback: before"
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
+report_slacks before
 
 # CANDIDATES
 # Hold buffers (named hold* by the repair) whose input has negative setup slack, worst first.
@@ -96,9 +100,6 @@ if {$removed > 0} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-  puts "hold_takeback: after"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
+  report_slacks after
 }
 write_db $::env(RESULTS_DIR)/5_route.odb
