@@ -10,8 +10,9 @@ packet on one of two 512-bit egress ports. It is built in ASAP7 at 1.1 GHz as on
 
 The routed top level in its 770.4 x 385.2 um die: the four slices along the north edge, the
 address tables in the east column, the staging macros at the east end of the south strip, and the
-strip's wiring below the slices' pin edges (layout of commit `1c0d1f7`, record 07, the layout of the
-top's last whole sign-off run). The routed slice alone is in `doc/images/amc_slice_routed.png`.
+strip's wiring below the slices' pin edges (layout of commit `dc482c3`, with the hold take-back ECO,
+record 07; the top's last whole sign-off run was of the layout before the ECO, commit `1c0d1f7`). The
+routed slice alone is in `doc/images/amc_slice_routed.png` (layout of commit `6f09baf`).
 
 ## Targets and results
 
