@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# The slice outline fixed at RTL freeze: 162.054 x 272.16 um, at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 44200

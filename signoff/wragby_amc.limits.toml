@@ -60,3 +60,9 @@ min = 3960
 [[goal]]
 figure = "bench_egress_flits_per_kcycle"
 min = 1980
+
+# The die outline fixed at RTL freeze: 770.418 x 385.29 um, twice as wide as tall,
+# from four slices at 62% utilization, their channels, the west and east columns and the south strip.
+[[goal]]
+figure = "die_area_um2"
+max = 297000
