@@ -2,7 +2,8 @@ SHELL := /bin/bash
 LEVELS := amc_slice wragby_amc
 SIGNOFF ?= signoff
 
-.PHONY: all test ci model model-bugs sim flow place route signoff-quick signoff-early signoff handoff checks
+.PHONY: all test ci model model-bugs sim flow place route signoff-quick signoff-early signoff handoff checks \
+  integration-table check-views-selftest
 
 all: place
 
@@ -14,6 +15,7 @@ wragby_amc_BLOCK_GDS = $(wragby_amc_SLICE_VIEWS)/6_final.gds
 # (flow/common/hold_takeback.tcl, runs/07-top-setup-round.rst).
 wragby_amc_HOLD_TAKEBACK = 1
 include tools/sim.mk
+include tools/handoff.mk
 -include tools/equiv.mk
 -include checks/checks.mk
 
@@ -71,22 +73,74 @@ checks:
 	done; exit $$failed
 
 # HAND-OFF
-# What chip integration takes of each level: GDS, netlist, SPEF, the SDC of each mode, and the
-# abstract (LEF and one Liberty view a corner).
-HANDOFF = build/handoff
+# What chip integration takes of each level: GDS, netlist, SPEF, the SDC of each mode, the abstract
+# (LEF and one Liberty view a corner) and a manifest. The views are written afresh from each final
+# database and must agree with the final DEF before the manifest is written. ASAP7's extraction
+# rules hold one RC set, so one SPEF a level serves every corner.
 handoff_sdc_amc_slice = constraints/amc_slice/amc_slice.sdc
 handoff_sdc_wragby_amc = constraints/wragby_amc/func.sdc constraints/wragby_amc/shift.sdc
+handoff_sdc_name = $(if $(filter amc_slice,$(1)),amc_slice.sdc,wragby_amc_$(notdir $(2)))
 
-handoff: final-amc_slice final-wragby_amc abstract-amc_slice abstract-wragby_amc
+handoff: final-amc_slice final-wragby_amc
+	rm -rf $(addprefix $(HANDOFF)/,$(LEVELS) steps.tsv MANIFEST.tsv)
+	mkdir -p $(HANDOFF)/logs
 	for level in $(LEVELS); do \
 	  results=build/flow/$$level/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$results/$$level.lef \
-	    $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib $(HANDOFF)/$$level/ || exit 1; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	  printf '%s\t%s\n' $$level/$$level.gds "make final-$$level (GDS merge), copy of $$results/6_final.gds" \
+	    $$level/$$level.spef "make final-$$level (extraction), copy of $$results/6_final.spef; ASAP7 has one RC set, so this SPEF serves SS, TT and FF" \
+	    >> $(HANDOFF)/steps.tsv; \
 	done
-	cp $(handoff_sdc_amc_slice) $(HANDOFF)/amc_slice/
-	cp $(handoff_sdc_wragby_amc) $(HANDOFF)/wragby_amc/
-	ls -l $(HANDOFF)/*
+	$(foreach level,$(LEVELS),$(foreach sdc,$(handoff_sdc_$(level)),\
+	  cp $(sdc) $(HANDOFF)/$(level)/$(call handoff_sdc_name,$(level),$(sdc)) && \
+	  printf '%s\t%s\n' $(level)/$(call handoff_sdc_name,$(level),$(sdc)) "source $(sdc)" >> $(HANDOFF)/steps.tsv;))
+	$(call handoff_views,amc_slice)
+	$(call handoff_views,wragby_amc)
+	for level in $(LEVELS); do \
+	  python3 scripts/check_views.py build/flow/$$level/$${level}_final.def $(HANDOFF)/$$level/$$level.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$$level/$${level}_$(corner).lib) \
+	    > $(HANDOFF)/logs/check_views_$$level.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|^check_views: ' $(HANDOFF)/logs/check_views_$$level.log | head -20; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(LEVELS)
+	cut -f 1,2,5 $(HANDOFF)/MANIFEST.tsv
+
+# The view check must fail on a copy of the slice's views with one LEF pin renamed, with the LEF's
+# width changed, and with one Liberty pin renamed.
+SELFTEST_VIEWS = $(HANDOFF)/selftest
+check-views-selftest:
+	mkdir -p $(SELFTEST_VIEWS)
+	sed -E 's/^(  (PIN|END) )clk$$/\1clock/' $(HANDOFF)/amc_slice/amc_slice.lef > $(SELFTEST_VIEWS)/pin.lef
+	sed -E 's/^(  SIZE )[0-9.]+ BY/\1160.000 BY/' $(HANDOFF)/amc_slice/amc_slice.lef > $(SELFTEST_VIEWS)/size.lef
+	sed -E 's/pin\("clk"\)/pin("clock")/' $(HANDOFF)/amc_slice/amc_slice_slow.lib > $(SELFTEST_VIEWS)/pin.lib
+	for case in pin.lef:amc_slice_slow.lib:'no pin clk' size.lef:amc_slice_slow.lib:'SIZE 160.0 BY' \
+	    amc_slice.lef:pin.lib:'no pin or bus clk'; do \
+	  IFS=: read lef lib message <<< "$$case"; \
+	  [ -f $(SELFTEST_VIEWS)/$$lef ] && lef=$(SELFTEST_VIEWS)/$$lef || lef=$(HANDOFF)/amc_slice/$$lef; \
+	  [ -f $(SELFTEST_VIEWS)/$$lib ] && lib=$(SELFTEST_VIEWS)/$$lib || lib=$(HANDOFF)/amc_slice/$$lib; \
+	  if python3 scripts/check_views.py build/flow/amc_slice/amc_slice_final.def $$lef $$lib \
+	      > $(SELFTEST_VIEWS)/$${lef##*/}_$${lib##*/}.log 2>&1; then \
+	    echo "selftest: the check passed $$lef with $$lib"; exit 1; fi; \
+	  grep -F "$$message" $(SELFTEST_VIEWS)/$${lef##*/}_$${lib##*/}.log || \
+	    { echo "selftest: $$lef with $$lib failed for another reason"; exit 1; }; \
+	done
+	@echo "selftest: the view check failed on every altered copy, as it must"
+
+# SLICE BUDGET TABLE
+# The generated section of the integration notes, from the routed top and the slice's own views.
+# The layout is named by the commit of the working tree unless LAYOUT_COMMIT names the one it was
+# built from.
+LAYOUT_COMMIT ?= $(shell git describe --always --dirty)
+
+integration-table: final-amc_slice final-wragby_amc
+	$(slice_budget_sessions)
+	$(slice_tap_sessions)
+	python3 scripts/slice_budget_table.py --commit $(LAYOUT_COMMIT) --spec doc/plan.rst --doc doc/integration.rst \
+	  $(foreach mode,$(TABLE_MODES),--budgets $(mode)=$(TABLE)/amc_slice_$(mode).sdc) \
+	  $(foreach corner,$(TABLE_CORNERS),$(foreach mode,$(TABLE_MODES),--taps $(HANDOFF_LOGS)/slice_taps_$(mode)_$(corner).log))
 
 # FLOW
 # The slice runs to its routed layout and its views, which the top reads; the top runs through its

@@ -25,7 +25,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driver, which write_timing_model would add to
+# every arc, the clock's included; the integrator's own cells drive these pins there.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 # The scan enable reaches 38,000 flops; its buffer tree is held to 64 loads a net, as every other net.
 set_max_fanout 64 [current_design]

@@ -22,6 +22,7 @@ export CORNERS = slow fast
 SLICE_LEF = $(REPOSITORY)/$(wragby_amc_SLICE_LEF)
 SLICE_LIB = $(REPOSITORY)/$(wragby_amc_SLICE_LIB)
 SLICE_FAST_LIB = $(REPOSITORY)/$(wragby_amc_SLICE_FAST_LIB)
+SLICE_TYPICAL_LIB = $(REPOSITORY)/$(wragby_amc_SLICE_TYPICAL_LIB)
 MACRO_LIBS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(wragby_amc_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
@@ -29,6 +30,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
   $(MACRO_LIBS) $(SLICE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
   $(MACRO_LIBS) $(SLICE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  $(MACRO_LIBS) $(SLICE_TYPICAL_LIB)
 # The merge leaves the slice's cell empty; its own GDS is copied in after the merge, with the via cells
 # that it names like the top's but draws differently kept apart (scripts/block_gds.py).
 export GDS_ALLOW_EMPTY = fake.*|amc_slice$$

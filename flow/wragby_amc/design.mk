@@ -12,6 +12,7 @@ wragby_amc_SLICE_VIEWS = build/flow/amc_slice/results/asap7/amc_slice/base
 wragby_amc_SLICE_LEF ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice.lef) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lef)
 wragby_amc_SLICE_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_slow.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
 wragby_amc_SLICE_FAST_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_fast.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
+wragby_amc_SLICE_TYPICAL_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_typical.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
 wragby_amc_LIBERTY = $(wragby_amc_SLICE_LIB)
 
 # Floorplan and scan targets that the placed top is held to. The strip has no utilization of its own in

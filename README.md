@@ -110,5 +110,6 @@ tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME` an
 | `make model` | the Murphi models (about three minutes, outside CI; needs Debian's `rumur`) |
 | `make place`, `make route` | the flow of both levels |
 | `make signoff` | both levels rebuilt to GDS, a whole sign-off run of the slice, then of the top, then the project's own target checks (`make checks`) |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF and one Liberty view a corner of each level in `build/handoff/` |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and one Liberty view a corner (SS, TT, FF) of each level in `build/handoff/`, held to the final DEF, with a manifest |
+| `make integration-table` | the slice budget and clock tap tables of `doc/integration.rst`, from the routed top |
 | `make doc-images` | the layout pictures of `doc/images/` |
