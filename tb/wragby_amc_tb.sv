@@ -19,6 +19,10 @@ module wragby_amc_tb;
   localparam int POOL_FILL_CHUNKS = 20;
   localparam int POOL_OPEN_LIMIT = 2 * POOL_CHUNKS + POOL_CHUNKS / 16;
   localparam int POOL_WAIT = 500;
+  localparam int YOUNG_STREAM = 800;
+  localparam int YOUNG_SLACK = 20;
+  localparam int SHARED_RUN = 12;
+  localparam int TURN_PACKETS = 200;
 
   // DESIGN
   logic clk;
@@ -109,6 +113,9 @@ module wragby_amc_tb;
   int accepted_messages;
   int held_cycles;
   int short_packets;
+  int port_held [PORTS_IN];
+  bit packet_times_kept;
+  int slice_packet_cycles [SLICES][$];     // first flit of each packet, while packet_times_kept
 
   bit destination_used [int];
 
@@ -142,6 +149,8 @@ module wragby_amc_tb;
     accepted_messages = 0;
     held_cycles = 0;
     short_packets = 0;
+    packet_times_kept = 1'b0;
+    foreach (port_held[port]) port_held[port] = 0;
     foreach (egress_stall[port]) begin
       egress_stall[port] = 1'b0;
       egress_ready_percent[port] = 100;
@@ -279,7 +288,10 @@ module wragby_amc_tb;
         assert (ingress_ready[port] === 1'b1)
         else model.error($sformatf("ingress %0d not ready during back-to-back appends", port));
       end
-      if (ingress_valid[port] && ingress_ready[port] !== 1'b1 && rst_n === 1'b1 && !in_init_window()) held_cycles++;
+      if (ingress_valid[port] && ingress_ready[port] !== 1'b1 && rst_n === 1'b1 && !in_init_window()) begin
+        held_cycles++;
+        port_held[port]++;
+      end
       if (ingress_valid[port] && ingress_ready[port] === 1'b1) begin
         item = driver[port].take(cycle);
         if (item.kind == KIND_MESSAGE) begin
@@ -309,6 +321,7 @@ module wragby_amc_tb;
         if (packet != null) begin
           model.check_packet(packet);
           if (packet.destination >= 0) slice_packets[packet.destination % SLICES]++;
+          if (packet.destination >= 0 && packet_times_kept) slice_packet_cycles[packet.destination % SLICES].push_back(packet.first_cycle);
           if (packet.header[55] === 1'b1) poisoned_packets++;
           if (packet.count < CHUNK_MESSAGES) short_packets++;
           if (latency_check && packet.latency >= 0) begin
@@ -385,13 +398,14 @@ module wragby_amc_tb;
     return payload;
   endfunction
 
-  function automatic void send_config(logic [3:0] register, int destination, logic [ADDRESS_BITS-1:0] value, int port = 0);
+  function automatic void send_config(logic [3:0] register, int destination, logic [ADDRESS_BITS-1:0] value, int port = 0,
+                                      int earliest = 0);
     item_t item;
     item.kind = KIND_CONFIG;
     item.destination = destination;
     item.serial = next_serial++;
     item.payload = config_payload(register, value);
-    item.earliest = 0;
+    item.earliest = earliest;
     driver[port].items.push_back(item);
   endfunction
 
@@ -664,6 +678,32 @@ module wragby_amc_tb;
       wait_accepted(200, $sformatf("distance %0d without fillers", distance));
       drain($sformatf("distance %0d without fillers", distance));
     end
+
+    // three ports to one slice, two of them to different destinations of one state macro
+    // Those two never share a row, so the third port, alone on its macro, gets a lane in
+    // every row and is never held.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int alone = 0; alone < PORTS_IN; alone++) begin
+        for (int idle = 0; idle < PORTS_IN; idle++) begin
+          if (idle != alone) shared_macro_rows(slice, alone, idle);
+        end
+      end
+    end
+  endtask
+
+  task automatic shared_macro_rows(int slice, int alone, int idle);
+    int macro = random.below(4);
+
+    every_cycle_check[alone] = 1'b1;
+    send_run(alone, fresh_destination(slice, (macro + 1 + random.below(3)) % 4), 2 * SHARED_RUN);
+    for (int port = 0; port < PORTS_IN; port++) begin
+      if (port != alone && port != idle) begin
+        send_run(port, fresh_destination(slice, macro), SHARED_RUN);
+      end
+    end
+    wait_accepted(100, "two destinations of one state macro beside a third port");
+    every_cycle_check[alone] = 1'b0;
+    wait_idle(300, "two destinations of one state macro beside a third port");
   endtask
 
   task automatic test_interleave();
@@ -933,6 +973,10 @@ module wragby_amc_tb;
     int macro;
 
     start();
+
+    // streams to young chunks in every slice and state macro, before any flush
+    for (macro = 0; macro < 4; macro++) young_streams(macro);
+
     set_config(REG_TIMEOUT, ADDRESS_BITS'(timeout_ticks));
 
     // streams on busy state macros
@@ -967,6 +1011,80 @@ module wragby_amc_tb;
     wait_delivered(flushed, FLUSH_DEADLINE + 200, "flush during the stream");
     wait_accepted(12000, "sweep");
     drain("sweep");
+  endtask
+
+  // Port p streams to both halves of 64 words of one state macro of slice p, so half the
+  // sweep reads find open chunks, none older than about 40 ticks. With TIMEOUT at 64 the
+  // sweep then seals nothing and must hold a stream no longer than with TIMEOUT at 0, which
+  // port 0 changes inside its own stream. Destination i first gets i mod 4 messages so that
+  // chunks fill in turn, and every chunk is filled at the end, so no flush is needed.
+  task automatic young_streams(int macro);
+    int stream [PORTS_IN][128];
+    int fill [PORTS_IN][128];
+    int first_taken;
+    int held [2][PORTS_IN];
+    int window;
+    int first_short;
+
+    set_config(REG_TIMEOUT, 0);
+    foreach (stream[port, target]) begin
+      stream[port][target] = destination_of(port, local_of(target % 2, target / 2, macro));
+      fill[port][target] = 0;
+    end
+    for (int round = 1; round < CHUNK_MESSAGES; round++) begin
+      foreach (stream[port, target]) begin
+        if (target % CHUNK_MESSAGES >= round) begin
+          void'(send(port, stream[port][target]));
+          fill[port][target]++;
+        end
+      end
+    end
+    first_taken = driver[0].accepted + driver[0].items.size();
+    for (int part = 0; part < 2; part++) begin
+      if (part == 1) send_config(REG_TIMEOUT, 0, TIMEOUT_RESET);
+      foreach (stream[port]) begin
+        for (int message = 0; message < YOUNG_STREAM; message++) begin
+          void'(send(port, stream[port][message % 128]));
+          fill[port][message % 128]++;
+        end
+      end
+    end
+
+    // window with TIMEOUT at 0, from the 100th message of port 0 to the write
+    while (driver[0].accepted < first_taken + 100) wait_cycles(1);
+    window = cycle;
+    foreach (held[0][port]) held[0][port] = port_held[port];
+    while (driver[0].accepted < first_taken + YOUNG_STREAM + 1) wait_cycles(1);
+    window = cycle - window;
+    foreach (held[0][port]) held[0][port] = port_held[port] - held[0][port];
+
+    // window with TIMEOUT at 64
+    wait_cycles(SETTING_DELAY + 10);
+    first_short = short_packets;
+    foreach (held[1][port]) held[1][port] = port_held[port];
+    wait_cycles(window);
+    foreach (held[1][port]) held[1][port] = port_held[port] - held[1][port];
+
+    foreach (stream[port]) begin
+      $display("young chunks: slice %0d, state macro %0d held %0d and %0d cycles in %0d with TIMEOUT at 0 and 64",
+               port, macro, held[0][port], held[1][port], window);
+      assert (driver[port].items.size() > 0)
+      else model.error($sformatf("stream to slice %0d, state macro %0d ended before the second window", port, macro));
+      assert (held[1][port] <= held[0][port] + YOUNG_SLACK)
+      else model.error($sformatf("stream to slice %0d, state macro %0d: held %0d cycles with TIMEOUT at 64 and nothing to seal, %0d with TIMEOUT at 0",
+                                 port, macro, held[1][port], held[0][port]));
+    end
+    assert (short_packets == first_short)
+    else model.error($sformatf("streams to state macro %0d: %0d chunks sealed short with none older than the timeout",
+                               macro, short_packets - first_short));
+
+    foreach (stream[port, target]) begin
+      while (fill[port][target] % CHUNK_MESSAGES != 0) begin
+        void'(send(port, stream[port][target]));
+        fill[port][target]++;
+      end
+    end
+    wait_idle(4000, "streams to young chunks");
   endtask
 
   // Chunks of one to three messages in every slice, state macro and half, opened 17 cycles
@@ -1149,7 +1267,52 @@ module wragby_amc_tb;
     egress_stall[0] = 1'b0;
     egress_stall[1] = 1'b0;
     wait_idle(SEAL_BOUND + 1000, "one-flit packets behind stalled ports");
+
+    // one-flit packets of the two slices of one address table behind stalled ports, then
+    // both ports ready while ADDRESS writes take two of every three cycles of that table,
+    // so that header reads rather than the ports set the pace
+    for (int slice = 0; slice < SLICES / 2; slice++) table_turns(slice, slice + 2);
     set_config(REG_PRESSURE, PRESSURE_RESET);
+  endtask
+
+  // An address table takes its two slices in turn, so until one of them has sent all its
+  // packets, the other has sent at least a third of the pair's.
+  task automatic table_turns(int slice, int partner);
+    int entries [8];
+    int last;
+    int sent;
+    int partner_sent;
+
+    egress_stall[0] = 1'b1;
+    egress_stall[1] = 1'b1;
+    for (int index = 0; index < 2 * TURN_PACKETS; index++) void'(send(1 + index % 3, fresh_destination(index % 2 ? partner : slice)));
+    wait_accepted(2000, "one-flit packets of two slices");
+    wait_cycles(1000);
+    foreach (entries[index]) entries[index] = fresh_destination(index % 2 ? partner : slice);
+    for (int index = 0; index < 3 * TURN_PACKETS; index++) begin
+      send_config(REG_ADDRESS, entries[index % 8], random_address(), 0, cycle + index + index / 2);
+    end
+    foreach (slice_packet_cycles[index]) slice_packet_cycles[index].delete();
+    packet_times_kept = 1'b1;
+    egress_stall[0] = 1'b0;
+    egress_stall[1] = 1'b0;
+    wait_idle(SEAL_BOUND + 1000, "one-flit packets of two slices");
+    packet_times_kept = 1'b0;
+    destination_used.delete();
+
+    if (slice_packet_cycles[slice].size() == 0 || slice_packet_cycles[partner].size() == 0) begin
+      model.error($sformatf("slices %0d and %0d: no packet after the ports became ready", slice, partner));
+      return;
+    end
+    last = slice_packet_cycles[slice][$] < slice_packet_cycles[partner][$] ? slice_packet_cycles[slice][$] : slice_packet_cycles[partner][$];
+    sent = 0;
+    partner_sent = 0;
+    foreach (slice_packet_cycles[slice][index]) sent += slice_packet_cycles[slice][index] <= last;
+    foreach (slice_packet_cycles[partner][index]) partner_sent += slice_packet_cycles[partner][index] <= last;
+    $display("address table turns: slices %0d and %0d sent %0d and %0d packets up to cycle %0d", slice, partner, sent, partner_sent, last);
+    assert (3 * sent >= sent + partner_sent && 3 * partner_sent >= sent + partner_sent)
+    else model.error($sformatf("slices %0d and %0d share an address table and sent %0d and %0d packets while both had some waiting",
+                               slice, partner, sent, partner_sent));
   endtask
 
   // INJECT changes only while the block holds no message, with port 0 clear.
