@@ -54,7 +54,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "port_buffers: $added ports given a buffer"
 
+# Supply ports are left out: every cell is on their nets.
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
