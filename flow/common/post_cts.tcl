@@ -4,6 +4,12 @@
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+
+# SCAN
+# The chains were stitched before the tree existed, so neighbours often hang on different branches and
+# hold repair pads the shift path against the skew between them. They are stitched again here over the
+# same flops, with the flops of each leaf net next to each other, before repair sees them.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
