@@ -74,6 +74,10 @@ export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts_balanced.tcl
 export CLOCK_SLICE_INSERTION = 285
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTING
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/global_route_repair.tcl
+
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/layer_resistance.tcl
