@@ -5,7 +5,8 @@
 # slack at FF). On the routed database, with extracted parasitics at both corners, this takes back
 # hold buffers one at a time, on setup-failing paths first, while the hold slack through the buffer
 # at every corner stays above the buffer's own delay plus a margin; the nets that change are routed
-# again. It writes the routed database back and reports the slacks before and after.
+# again. Hold misses that only extraction shows are then repaired. It writes the routed database back and
+# reports the slacks before and after.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -37,6 +38,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set candidates [lsort -real -index 1 $candidates]
 puts "hold_takeback: [llength $candidates] hold buffers on paths that miss setup"
+
+remove_fillers
+global_route -start_incremental
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
 
 # TAKE-BACK
 # A buffer goes when the hold slack through it, less its own delay, keeps the margin; slacks are
@@ -77,29 +86,41 @@ foreach candidate $candidates {
 }
 puts "hold_takeback: $removed hold buffers taken back, $kept kept by the resizer (margin $margin ps)"
 
-# ROUTING
-# The nets that a removal joined lose their wires and are routed again; no cell moves.
-if {$removed > 0} {
-  remove_fillers
-  global_route -start_incremental
-  set block [ord::get_db_block]
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# HOLD REPAIR
+# Some hold misses show only once the layout is extracted: shift links between branches of the tree
+# read up to 40 ps worse than at global routing. They are padded here, with the extracted parasitics.
+# The margin stays just under zero: at zero or above the repair also pads every endpoint that meets hold
+# narrowly, up to 3% of the area, which would send most of the block back to the router.
+repair_timing -hold -hold_margin -0.01 -verbose
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
     }
   }
-  global_route -end_incremental
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  detailed_route {*}$arguments
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-  report_slacks after
 }
+
+# ROUTING
+# The nets that a removal joined, and those of new or moved cells, lose their wires and are routed again.
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$arguments
+filler_placement $::env(FILL_CELLS)
+global_connect
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_slacks after
 write_db $::env(RESULTS_DIR)/5_route.odb
