@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import re
 import sys
+from pathlib import Path
 
 if len(sys.argv) < 4:
     sys.exit("usage: scan_chains.py TOP CHAIN_FILE NETLIST [NETLIST ...]")
@@ -14,6 +15,14 @@ def fail(text):
     print(f"scan_chains: {text}")
     print("FAIL scan_chains")
     sys.exit(1)
+
+
+# The layout scripts read the same buffer pattern.
+names = Path(__file__).resolve().parent.parent / "flow" / "common" / "names.tcl"
+buffer_pattern = re.search(r"^set ::buffer_pattern \{(.+)\}$", names.read_text(), re.M)
+if buffer_pattern is None:
+    fail(f"no buffer_pattern in {names}")
+buffer_pattern = buffer_pattern.group(1)
 
 
 # PARSING
@@ -183,7 +192,7 @@ def follow(module, net):
                 destinations.append(("flop", instance_name, inverted))
             elif cell in modules and pin.startswith("scan_in["):
                 destinations.append(("block", (cell, instance_name, pin), inverted))
-            elif re.match(r"^(BUF|HB|INV|CKINV)", cell) and pin == "A":
+            elif re.match(buffer_pattern, cell) and pin == "A":
                 output = module["outputs"].get((instance_name, "Y"))
                 if output is not None:
                     stack.append((output, inverted + cell.startswith(("INV", "CKINV"))))

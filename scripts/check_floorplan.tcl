@@ -9,6 +9,7 @@ proc pass {text} {
 }
 
 # INPUTS
+source [file join [file dirname [info script]] .. flow common names.tcl]
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -236,7 +237,7 @@ proc next_stage {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    if {[regexp $::buffer_pattern [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         set found [next_stage $output [expr {$depth + 1}]]
@@ -300,7 +301,7 @@ proc reaches {net wanted {depth 0}} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $wanted} { return 1 }
-    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    if {[regexp $::buffer_pattern [[$inst getMaster] getName]]} {
       if {[reaches [[$inst findITerm Y] getNet] $wanted [expr {$depth + 1}]]} { return 1 }
     }
   }
@@ -352,7 +353,7 @@ while {[llength $nets]} {
     if {![$iterm isInputSignal]} continue
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp $::buffer_pattern [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend nets $output

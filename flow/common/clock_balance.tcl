@@ -5,6 +5,7 @@
 # below). At the top a slice's clock pin is a group
 # of its own, aiming the slice's insertion (CLOCK_SLICE_INSERTION, in ps) ahead, so that the slices'
 # registers meet the top's.
+source [file join [file dirname [info script]] names.tcl]
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
@@ -37,7 +38,7 @@ proc clock_sinks {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {[regexp $::buffer_pattern [$master getName]]} {
       set output [[[$iterm getInst] findITerm Y] getNet]
       if {$output ne "NULL"} { lappend sinks {*}[clock_sinks $output] }
     } elseif {![string match ICG* [$master getName]]} {

@@ -2,6 +2,7 @@
 # repair can take such a buffer out again, and in one routed slice append_payload[460] reached a flop
 # directly. Each port whose net reaches anything but a buffer gets one beside it here, and every port
 # buffer is then held against repair.
+source [file join [file dirname [info script]] names.tcl]
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set added 0
@@ -12,7 +13,7 @@ foreach bterm [$block getBTerms] {
   set direction [$bterm getIoType]
   set others {}
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} { lappend others $iterm }
+    if {![regexp $::buffer_pattern [[[$iterm getInst] getMaster] getName]]} { lappend others $iterm }
   }
   if {![llength $others]} continue
   if {$direction eq "INPUT" && [$bterm getName] ne "clk"} {
@@ -30,7 +31,7 @@ foreach bterm [$block getBTerms] {
     # the driver and any other loads move to a new net, and the buffer drives the port alone
     set driven_by_buffer 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp $::buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
         set driven_by_buffer 1
       }
     }
@@ -61,6 +62,6 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    if {[regexp $::buffer_pattern [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
   }
 }
