@@ -11,9 +11,6 @@ include tools/flow.mk
 # The slice's own GDS is copied into the slice's cell, which the top's merge leaves empty
 # (scripts/block_gds.py).
 wragby_amc_BLOCK_GDS = $(wragby_amc_SLICE_VIEWS)/6_final.gds
-# The top's routed database gives back the hold buffers that its setup-failing paths can spare
-# (flow/common/hold_takeback.tcl, runs/07-top-setup-round.rst).
-wragby_amc_HOLD_TAKEBACK = 1
 include tools/sim.mk
 include tools/handoff.mk
 -include tools/equiv.mk

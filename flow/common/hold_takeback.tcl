@@ -5,10 +5,15 @@
 # slack at FF). On the routed database, with extracted parasitics at both corners, this takes back
 # hold buffers one at a time, on setup-failing paths first, while the hold slack through the buffer
 # at every corner stays above the buffer's own delay plus a margin; the nets that change are routed
-# again. Hold misses that only extraction shows are then repaired. It writes the routed database back and
-# reports the slacks before and after.
+# again. Hold misses that only extraction shows are then repaired. It reports the slacks before and after.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+# The router takes the arguments of the flow's own detailed route, which the level sets.
+if {![env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  error "hold_takeback: DETAILED_ROUTE_ARGS is not set"
+}
+
+load_design 5_4_route_eco.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
@@ -112,15 +117,11 @@ foreach name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$arguments
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_takeback_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
 filler_placement $::env(FILL_CELLS)
 global_connect
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_slacks after
-write_db $::env(RESULTS_DIR)/5_route.odb
+
+# The flow renames the database once the script has ended.
+write_db $::env(RESULTS_DIR)/5_5_hold_takeback.tmp.odb

@@ -78,6 +78,11 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/global_route_repair.tcl
 
+# ROUTING
+# Set here rather than left to the stock route script, so that the hold take-back routes its nets again
+# with the same arguments.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN_DIR)/layer_resistance.tcl

@@ -15,6 +15,10 @@ wragby_amc_SLICE_FAST_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/am
 wragby_amc_SLICE_TYPICAL_LIB ?= $(firstword $(wildcard $(wragby_amc_SLICE_VIEWS)/amc_slice_typical.lib) build/flow/wragby_amc/scratch/slice_abstract/amc_slice.lib)
 wragby_amc_LIBERTY = $(wragby_amc_SLICE_LIB)
 
+# The routed top gives back the hold buffers that its setup-failing paths can spare (run record Top
+# setup round).
+wragby_amc_HOLD_TAKEBACK = 1
+
 # Floorplan and scan targets that the placed top is held to. The strip has no utilization of its own in
 # the specification, so only a ceiling is set, at which the placer still spreads the egress logic.
 wragby_amc_TARGETS = TARGET_UTILIZATION=max:75 TARGET_TOLERANCE=0 \
