@@ -39,6 +39,7 @@ define flow_level
 $(1)_SYNTH = build/synth/$(1)
 $(1)_WORK = build/flow/$(1)
 $(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
+$(1)_REPORT_DIR = build/flow/$(1)/reports/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
 $(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
   route_eco.tcl hold_takeback.tcl) \
@@ -116,14 +117,46 @@ $$($(1)_WORK)/$(1)_cts_timing.rpt: $$($(1)_RESULTS)/4_cts.odb
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/$(1)_cts_timing.rpt
 
 # ROUTING
-$$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
-	@scripts/stamp.sh $$@ $$< flow/common/route_eco.tcl $$(if $$($(1)_HOLD_TAKEBACK),flow/common/hold_takeback.tcl)
+# Three steps, each with its own database and stamp: the stock route, the router's ECO on its markers
+# and, for a level with LEVEL_HOLD_TAKEBACK set, the hold take-back. The ECO steps write a temporary
+# database that is renamed only when the step has ended, so a failed step leaves nothing that counts
+# as made. The last step's database and marker report are then copied to 5_route.odb and
+# 5_route_drc.rpt, the names that the finish step and the reports read. LEVEL_HOLD_TAKEBACK must be
+# set in the level's design.mk, since the prerequisites below are expanded as this file is read.
+$(1)_ROUTE_LAST = $$(if $$($(1)_HOLD_TAKEBACK),5_5_hold_takeback,5_4_route_eco)
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/route $$($(1)_RESULTS)/4_cts.odb
-	$$($(1)_FLOW) do-route
+$$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
+	@scripts/stamp.sh $$@ $$<
+
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_STAMPS)/route $$($(1)_RESULTS)/4_cts.odb
+	$$($(1)_FLOW) do-5_1_grt do-5_2_route do-5_3_fillcell
+	cp $$($(1)_REPORT_DIR)/5_route_drc.rpt $$($(1)_REPORT_DIR)/5_2_route_drc.rpt
+
+$$($(1)_STAMPS)/route_eco: $$($(1)_STAMPS)/route FORCE
+	@scripts/stamp.sh $$@ $$< flow/common/route_eco.tcl
+
+$$($(1)_RESULTS)/5_4_route_eco.odb: $$($(1)_STAMPS)/route_eco $$($(1)_RESULTS)/5_3_fillcell.odb
+	rm -f $$(basename $$@).tmp.odb
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco
-	$$(if $$($(1)_HOLD_TAKEBACK),$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/hold_takeback.tcl) \
-	  RUN_LOG_NAME_STEM=5_5_hold_takeback)
+	mv $$(basename $$@).tmp.odb $$@
+
+$$($(1)_STAMPS)/hold_takeback: $$($(1)_STAMPS)/route_eco FORCE
+	@scripts/stamp.sh $$@ $$< flow/common/hold_takeback.tcl
+
+$$($(1)_RESULTS)/5_5_hold_takeback.odb: $$($(1)_STAMPS)/hold_takeback $$($(1)_RESULTS)/5_4_route_eco.odb
+	rm -f $$(basename $$@).tmp.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/hold_takeback.tcl) RUN_LOG_NAME_STEM=5_5_hold_takeback
+	mv $$(basename $$@).tmp.odb $$@
+
+# The stamp holds the last step's name, so that setting or clearing LEVEL_HOLD_TAKEBACK copies again.
+$$($(1)_STAMPS)/routed: FORCE
+	@scripts/stamp.sh $$@ -t $$($(1)_ROUTE_LAST)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/routed $$($(1)_RESULTS)/$$($(1)_ROUTE_LAST).odb
+	cp $$($(1)_REPORT_DIR)/$$($(1)_ROUTE_LAST)_drc.rpt $$($(1)_REPORT_DIR)/5_route_drc.rpt
+	cp $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_RESULTS)/5_route.sdc
+	cp $$($(1)_RESULTS)/$$($(1)_ROUTE_LAST).odb $$(basename $$@).tmp.odb
+	mv $$(basename $$@).tmp.odb $$@
 
 $$($(1)_WORK)/$(1)_routed_timing.rpt: $$($(1)_RESULTS)/5_route.odb
 	$$(call timing_report,$(1),5_route,$$@)
