@@ -19,6 +19,10 @@ wragby_amc_LIBERTY = $(wragby_amc_SLICE_LIB)
 # setup round).
 wragby_amc_HOLD_TAKEBACK = 1
 
+# Bump feed points of the drop analysis, and the top's own reports
+wragby_amc_BUMP_SOURCES = signoff/wragby_amc.power.toml
+wragby_amc_REPORT_TARGETS = congestion strip-report
+
 # Floorplan and scan targets that the placed top is held to. The strip has no utilization of its own in
 # the specification, so only a ceiling is set, at which the placer still spreads the egress logic.
 wragby_amc_TARGETS = TARGET_UTILIZATION=max:75 TARGET_TOLERANCE=0 \
