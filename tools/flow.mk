@@ -43,7 +43,7 @@ $(1)_REPORT_DIR = build/flow/$(1)/reports/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
 $(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
   route_eco.tcl hold_takeback.tcl) \
-  $$(addprefix flow/$(1)/,bump_sources.tcl clock_report.tcl congestion.tcl picture.tcl strip_report.tcl)
+  $$(addprefix flow/$(1)/,bump_sources.tcl congestion.tcl picture.tcl strip_report.tcl)
 $(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
   $$(wildcard flow/common/*.tcl))
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
@@ -230,6 +230,42 @@ check-floorplan-selftest-$(1): $$($(1)_WORK)/$(1)_placed.def
 	    { echo "selftest: the $$$$case case failed for another reason"; tail -5 $$($(1)_WORK)/selftest_$$$$case.log; exit 1; }; \
 	done
 	@echo "selftest: the check failed on both spoiled layouts, as it must"
+
+# LEVEL REPORTS
+# A level's design.mk can ask for these: LEVEL_BUMP_SOURCES names the file that sources-LEVEL writes
+# with the bump feed points of the drop analysis, and LEVEL_REPORT_TARGETS lists the targets of the
+# level's own report scripts (congestion, strip-report).
+ifneq ($$($(1)_BUMP_SOURCES),)
+.PHONY: sources-$(1)
+sources-$(1): $$($(1)_WORK)/$(1)_placed.def
+	DESIGN_DEF=$$< MACROS='$$($(1)_MACROS)' EXTRA_LEFS='$$($(1)_CHECK_LEFS)' FLOW_HOME=$$(FLOW_HOME) \
+	  SOURCES=$$($(1)_BUMP_SOURCES) $$(OPENROAD) -threads $$(FLOW_THREADS) -exit flow/$(1)/bump_sources.tcl \
+	  > $$($(1)_WORK)/power_sources.log 2>&1 || { tail -5 $$($(1)_WORK)/power_sources.log; exit 1; }
+	tail -1 $$($(1)_WORK)/power_sources.log
+endif
+
+# Global route congestion of the placed layout, as a picture
+ifneq ($$(filter congestion,$$($(1)_REPORT_TARGETS)),)
+.PHONY: congestion-$(1)
+congestion-$(1): $$($(1)_WORK)/$(1)_congestion.png
+
+$$($(1)_WORK)/$(1)_congestion.png: $$($(1)_WORK)/$(1)_placed.def
+	DESIGN_DEF=$$< IMAGE=$$(abspath $$@) MACROS='$$($(1)_MACROS)' EXTRA_LEFS='$$($(1)_CHECK_LEFS)' \
+	  FLOW_HOME=$$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -threads $$(FLOW_THREADS) -exit flow/$(1)/congestion.tcl > $$($(1)_WORK)/congestion.log 2>&1 \
+	  || { tail -20 $$($(1)_WORK)/congestion.log; exit 1; }
+endif
+
+# Cells, utilization and wires across the cuts of the placed top's strip
+ifneq ($$(filter strip-report,$$($(1)_REPORT_TARGETS)),)
+.PHONY: strip-report-$(1)
+strip-report-$(1): $$($(1)_WORK)/$(1)_strip.rpt
+
+$$($(1)_WORK)/$(1)_strip.rpt: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/$(1)/strip_report.tcl) RUN_LOG_NAME_STEM=3_strip > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; exit 1; }
+	mv $$@.log $$@
+endif
 endef
 
 .PHONY: check-floorplan-selftest
