@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] names.tcl]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -19,7 +20,7 @@ proc scan_reorder_follow {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list $inst 0]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
+    } elseif {[regexp $::buffer_pattern $master] && $pin eq "A"} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL"} continue
       set inverting [regexp {^(INV|CKINV)} $master]
@@ -69,7 +70,7 @@ proc scan_reorder_drop {net} {
     odb::dbNet_destroy $net
     return 0
   }
-  if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+  if {![regexp $::buffer_pattern [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
     return 0
   }
   set input [[$driver findITerm A] getNet]
@@ -114,7 +115,7 @@ proc scan_reorder_branch {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp $::buffer_pattern [[$driver getMaster] getName]]} {
       return [$net getName]
     }
     set input [[$driver findITerm A] getNet]
