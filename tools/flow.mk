@@ -42,7 +42,7 @@ $(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 $(1)_REPORT_DIR = build/flow/$(1)/reports/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
 $(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
-  route_eco.tcl hold_takeback.tcl) \
+  hold_takeback.tcl) \
   $$(addprefix flow/$(1)/,bump_sources.tcl congestion.tcl picture.tcl strip_report.tcl)
 $(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
   $$(wildcard flow/common/*.tcl))
@@ -133,11 +133,11 @@ $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_STAMPS)/route $$($(1)_RESULTS)/4_cts.
 	cp $$($(1)_REPORT_DIR)/5_route_drc.rpt $$($(1)_REPORT_DIR)/5_2_route_drc.rpt
 
 $$($(1)_STAMPS)/route_eco: $$($(1)_STAMPS)/route FORCE
-	@scripts/stamp.sh $$@ $$< flow/common/route_eco.tcl
+	@scripts/stamp.sh $$@ $$< tools/route_eco.tcl
 
 $$($(1)_RESULTS)/5_4_route_eco.odb: $$($(1)_STAMPS)/route_eco $$($(1)_RESULTS)/5_3_fillcell.odb
 	rm -f $$(basename $$@).tmp.odb
-	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath tools/route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco
 	mv $$(basename $$@).tmp.odb $$@
 
 $$($(1)_STAMPS)/hold_takeback: $$($(1)_STAMPS)/route_eco FORCE
