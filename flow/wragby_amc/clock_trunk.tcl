@@ -4,16 +4,26 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+# Repeaters and split buffers drive one wire and one input each. BUFx12f is quicker there than BUFx16f, whose
+# larger input slows the stage before it; the branch buffers keep BUFx16f for their heavier loads.
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+
+# TRUNK RULE
+# The trunk nets carry a rule of twice the width and spacing. The router still draws them at the least width,
+# so the rule acts only on global routing. Note that the estimate of the tree step prices these nets on the
+# upper layers and reads about 75 ps less at the slice taps than the routed layout.
+create_ndr -name clock_trunk -width *2 -spacing *2
 
 proc microns {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc clock_net {name} {
+proc clock_net {name {rule ""}} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
+  if {$rule ne ""} { assign_ndr -ndr $rule -net $name }
   return $net
 }
 
@@ -64,13 +74,16 @@ foreach sink [$pin_net getITerms] { $sink disconnect }
 
 # TRUNK
 # The trunk runs from the south-west pin up the west column and east along the top of the strip, 4 um below the
-# slices, with a repeater at least every 90 um. From the middle of the row it splits into a balanced tree:
+# slices, with a repeater at least every 120 um. From the middle of the row it splits into a balanced tree:
 # two branches halfway between slices 0 and 1 and between slices 2 and 3, then one tap below each slice's clock pin.
+# Every slice tap is about 730 um from the pin, so the tap budget rests on the delay per micron of this path.
+# With the wire estimated on M5, repeaters every 79 um gave 348 ps at the taps, every 118 um 322 ps and every
+# 157 um no less, with 90 ps of slew.
 set trunk_y [expr {$strip_top - 4.0}]
 set middle [expr {([lindex $centres 0] + [lindex $centres 3]) / 2}]
 set root_x 4.0
 set path_length [expr {($trunk_y - 2.0) + ($middle - $root_x)}]
-set repeaters [expr {int(ceil($path_length / 90.0))}]
+set repeaters [expr {int(ceil($path_length / 120.0))}]
 set input $pin_net
 for {set index 0} {$index < $repeaters} {incr index} {
   set along [expr {$index * $path_length / $repeaters}]
@@ -81,24 +94,26 @@ for {set index 0} {$index < $repeaters} {incr index} {
     set x [expr {$root_x + $along - ($trunk_y - 2.0)}]
     set y $trunk_y
   }
-  set output [clock_net clock_trunk_$index]
-  clock_buffer $trunk_master clock_trunk_buffer_$index $input $output $x $y
+  set output [clock_net clock_trunk_$index clock_trunk]
+  clock_buffer $repeater_master clock_trunk_buffer_$index $input $output $x $y
   set input $output
 }
-set split_net [clock_net clock_split]
-clock_buffer $trunk_master clock_split_buffer $input $split_net $middle $trunk_y
 
+# The split has one buffer for each 172 um leg, 6 ps quicker at the taps than one buffer for both.
 set branch_nets {}
 foreach branch {0 1} {
+  set split_net [clock_net clock_split_$branch clock_trunk]
+  clock_buffer $repeater_master clock_split_buffer_$branch $input $split_net $middle $trunk_y
   set x [expr {([lindex $centres [expr {2 * $branch}]] + [lindex $centres [expr {2 * $branch + 1}]]) / 2}]
-  set net [clock_net clock_branch_$branch]
+  set net [clock_net clock_branch_$branch clock_trunk]
   clock_buffer $trunk_master clock_branch_buffer_$branch $split_net $net $x $trunk_y
   lappend branch_nets $net
 }
 
 # TAPS
 # Each slice clock pin has a tap of its own, and each quarter has a gate tap, a register tap and, where it holds
-# SRAMs, a macro tap beside it. The tree builder grows a tree under each top tap and under every clock gate.
+# SRAMs, a macro tap beside it, behind one tee buffer that keeps their inputs off the branch. The tree builder
+# grows a tree under each top tap and under every clock gate.
 set tree_nets {}
 foreach slice $slices centre $centres index {0 1 2 3} {
   set branch_net [lindex $branch_nets [expr {$index / 2}]]
@@ -106,11 +121,13 @@ foreach slice $slices centre $centres index {0 1 2 3} {
   clock_buffer $tap_master clock_slice_tap_$index $branch_net $slice_net $centre $trunk_y
   [[lindex $slice 0] findITerm clk] connect $slice_net
 
-  set offset 2.0
+  set tee_net [clock_net clock_tee_$index]
+  clock_buffer $tap_master clock_tee_buffer_$index $branch_net $tee_net $centre [expr {$trunk_y - 2.0}]
+  set offset 4.0
   foreach kind {gate register macro} {
     if {![dict exists $groups $kind,$index]} continue
     set net [clock_net clock_${kind}_$index]
-    clock_buffer $tap_master clock_${kind}_tap_$index $branch_net $net $centre [expr {$trunk_y - $offset}]
+    clock_buffer $tap_master clock_${kind}_tap_$index $tee_net $net $centre [expr {$trunk_y - $offset}]
     foreach sink [dict get $groups $kind,$index] { $sink connect $net }
     lappend tree_nets [$net getName]
     set offset [expr {$offset + 2.0}]
