@@ -64,3 +64,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 # Hold inside a block read 4 to 6 ps worse in flat timing than alone, so 5 ps stay in hand.
 export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# Set here rather than left to the stock route script, so that the hold repair on the routed slice routes
+# its nets again with the same arguments.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
