@@ -3,6 +3,12 @@ design = "design.json"
 # The top's timing audit at SS in func did not finish within the default time-out (60 minutes).
 patience = 6
 
+# POWER
+# The specification gives each address table 4 mW, and its Liberty states 3.15 to 3.17 mW on the workload.
+# The slices count with their own run's power, and every other macro's Liberty meets its figure.
+[power]
+macro_mw.fakeram7_2048x39 = 0.85
+
 [files]
 synth = "build/synth/wragby_amc/wragby_amc.v"
 def = "build/flow/wragby_amc/wragby_amc_final.def"

@@ -6,23 +6,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 # Rails on M1 and M2 are fed from M7 straps; M8 and M9 form the mesh under the bumps and carry power only.
-# M9 straps of one net stand 10 um apart, so every 16 um bump pad covers two of them.
+# The M7 pitch of 10.755 um is a sixteenth of the slice pitch (172.08 um), which puts a VDD strap 0.4 um
+# west of every slice's middle. Each VSS strap stands a quarter pitch east of its VDD strap, so that the rows
+# that end at the slices' west sides and at the egress SRAMs have a strap of each net within 3.5 um.
+# M8 and M9 are at their widest (2 um, with the 1 um spacing that wide metal needs), and every 16 um bump
+# pad covers two or three M9 straps of its net.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -spacing 4.856 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -spacing 3.4 -offset 3.12 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -spacing 3.4 -offset 8.12 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.755 -spacing 2.145 -offset 2.489 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.0 -spacing 1.0 -offset 2.62 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.0 -spacing 1.0 -offset 2.62 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# The slices bring their own grid with supply pins on M6; the top's M7 straps cross them and drop vias onto it.
-# Via arrays between M6 and M7 keep 0.34 um between cuts, since the stock pitch breaks the V6 spacing rule.
+# The slices bring their own grid with supply pins on M6; M7 straps over them drop vias onto it. Over a slice
+# pdngen keeps only the slice grid's straps, so these repeat the core grid's VDD straps and put each VSS strap
+# beside its VDD strap, 0.4 um east of the middle for the middle pair: the drop analysis draws each slice's
+# current from its M6 pins at the slice's middle. Such pairs over the strip as well left the router 650
+# markers at their via stacks, so the strip keeps the core grid's quarter-pitch offset.
+# The cut pitch of 0.078 um keeps the V6 spacing rule, which the stock pitch breaks, with 28 cuts a via.
 define_pdn_grid -name slices -macro -cells {amc_slice} -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.256 -pitch 10.755 -offset 5.342 -number_of_straps 15 \
+  -starts_with POWER
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # SRAMS
 # The SRAM supply pins run on M4 across each macro. M5 and M6 straps over the macro lift them to the M7 straps,
