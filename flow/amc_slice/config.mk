@@ -55,10 +55,9 @@ export TNS_END_PERCENT = 100
 # a slew of 33 ps, which took ten levels to the gated registers (356 ps of insertion); a slew of 55 ps
 # at the slow corner stays within sign-off's 60 ps at the typical one. SRAM clock pins given 15 or 30 ps
 # of lead by -latency_as_skew took the whole tree 30 to 60 ps later, so the SRAMs keep the lead that
-# the tree gives them. A trunk from the pin feeds taps near the clock gates, the SRAMs and the other
-# registers (clock_trunk.tcl), which took the SRAM lead within 6 to 30 ps and the skew to 56 ps.
+# the tree gives them.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export PRE_CTS_TCL = $(FLOW_DESIGN_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL = $(FLOW_COMMON_DIR)/pre_cts.tcl
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 50 -max_slew 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
