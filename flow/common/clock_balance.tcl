@@ -1,8 +1,7 @@
 # The tree builder balances each root or tap net and each gated net on its own, so the groups below them
 # arrive at different times: in the first trials the gated registers came 100 to 280 ps after the ungated
 # ones. Here every group is delayed to the latest, by a chain of delay cells in front of its clock gate,
-# root or tap. SRAM clock pins aim 30 ps ahead of the registers, unless their writes are critical (see
-# below). At the top a slice's clock pin is a group
+# root or tap. SRAM clock pins aim 30 ps ahead of the registers. At the top a slice's clock pin is a group
 # of its own, aiming the slice's insertion (CLOCK_SLICE_INSERTION, in ps) ahead, so that the slices'
 # registers meet the top's.
 source [file join [file dirname [info script]] names.tcl]
@@ -122,40 +121,6 @@ foreach pass {first second} master {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} ste
   puts [format "clock_balance: %s pass, target %.1f ps, %d of %d groups delayed" $pass $target $early [dict size $groups]]
   estimate_parasitics -placement
 }
-
-# WRITE-CRITICAL SRAMS
-# An SRAM whose inputs have over 100 ps less setup slack at SS than its outputs is clocked later, by half that
-# difference at most and only as far as its inputs' hold slack at FF allows with 10 ps kept. Hold repair would
-# otherwise pad those same inputs, and a pad costs their setup at SS about twice what it gives at FF: a fixed
-# 40 ps lag of every top SRAM cost the staging SRAMs' write data 70 ps.
-proc worst_slack {kind corner args} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args]
-  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
-}
-
-dict for {name group} $groups {
-  if {![string match clock_macro_tap* $name]} continue
-  foreach sink [lindex $group 1] {
-    set inst [$sink getInst]
-    set clock [sta_pin $sink]
-    set inputs [lmap iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || $iterm eq $sink} continue
-      sta_pin $iterm
-    }]
-    set slack_in [worst_slack max slow -to $inputs]
-    set slack_out [worst_slack max slow -from $clock]
-    set hold_in [worst_slack min fast -to $inputs]
-    set ratio [expr {[get_property $clock arrival_min_rise] / [get_property $clock arrival_max_rise]}]
-    set room [expr {min(($slack_out - $slack_in) / 2.0, ($hold_in - 10.0) / $ratio)}]
-    set count [expr {$slack_out - $slack_in > 100.0 ? max(0, int(floor($room / 18.0))) : 0}]
-    if {$count > 0} {
-      incr inserted [delay_pin $sink [lrepeat $count BUFx2_ASAP7_75t_SL] clock_delay_write_[incr early]]
-    }
-    puts [format "clock_balance: %s setup in %.1f out %.1f, hold in %.1f ps, %d cells later" \
-      [$inst getName] $slack_in $slack_out $hold_in $count]
-  }
-}
-estimate_parasitics -placement
 
 # RESULT
 set means [group_means $groups]
