@@ -191,3 +191,6 @@ doc-images: build/flow/amc_slice/amc_slice_final.def build/flow/wragby_amc/wragb
 	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/flow/wragby_amc/wragby_amc_final.def IMAGE=doc/images/wragby_amc_routed.png \
 	  IMAGE_WIDTH=1000 MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl >> build/doc_images.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/flow/wragby_amc/wragby_amc_final.def IMAGE=doc/images/wragby_amc_small.png \
+	  IMAGE_WIDTH=600 MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/common/picture.tcl >> build/doc_images.log 2>&1
