@@ -105,3 +105,84 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      - as above
      - 0
      - 72% utilization, 140,425 cells, hold buffers 7.6% of cell area
+   * - trial m3: SRAM lag of 40 ps, slew margin 20%, split global-route repair (record 10)
+     - top
+     - GDS
+     - -118.3 at global route, -120.6 final
+     - -29,702
+     - +5.1 final
+     - as above
+     - 0
+     - 72% utilization
+   * - trial m5: slew margin 20%, single global-route repair (record 10)
+     - top
+     - global route
+     - -149.1 at global route
+     -
+     - 14,687 hold buffers at global route (10,870 with split repair, trial v2)
+     -
+     -
+     -
+   * - trial m7: scan order after the tree, port buffers freed, split repair, hold ECO (record 10)
+     - top
+     - GDS
+     - -86.6 at global route, -42.6 final
+     - -746
+     - +2.0 final
+     -
+     - 0
+     - 72% utilization
+   * - slice clock trunk, taken (record 08), trial
+     - slice
+     - GDS
+     - +36.3 final; sign-off +41.7
+     - 0
+     - +7.7 final; sign-off +4.0 at FF
+     -
+     - 0
+     - hold buffers 1.9% of cell area
+   * - top clock trunk A5 (record 09), trial
+     - top
+     - GDS
+     - -25.3 final
+     - -370.6
+     - -4.0 final (flow mode)
+     -
+     - 0
+     -
+   * - i1, commit ``7085af2`` (slice trunk, SRAM delays, scan order, hold ECO)
+     - top
+     - GDS
+     - -38.2 final
+     - -489.7
+     - +4.0 final
+     -
+     - 0
+     - 72% utilization
+   * - i2, commit ``5fa0127`` (i1 with the new power grid and bumps)
+     - top
+     - GDS
+     - +3.0 final
+     - 0
+     - +5.4 final
+     -
+     - 0
+     - 72% utilization
+   * - i3, commit ``13f296c`` (slice tree and SRAM leads as before), clean clone
+     - slice
+     - GDS
+     - +29.7 final
+     - 0
+     - +3.4 final (flow mode)
+     -
+     - 0
+     - 61.9% placed utilization
+   * - i3, commit ``13f296c``, clean clone
+     - top
+     - GDS
+     - +53.0 placed, +1.5 after tree, +8.1 final
+     - 0
+     - +5.4 final (75 hold buffers by the ECO)
+     -
+     - 0
+     - 72% utilization, hold buffers 4.59% of cell area

@@ -4,49 +4,57 @@ Sign-off excerpts
 Whole run of the slice
 ----------------------
 
-``signoff run signoff/amc_slice.toml -j 6 --record`` on the slice's layout of commit ``6f09baf``
-(chains ending next to their output pins) with the RTL checks of commit ``9e7f30a``; the record
-figures went to ``runs/signoff.csv``. Notes of the checks are left out here.
+``signoff run signoff/amc_slice.toml -j 4 --record`` on the slice's layout of commit ``13f296c``
+(run i3, a clean clone outside the project's workspace, where the lock check finds no locked copy to
+compare and is not applicable, as in CI; its line is left out). The record figures went
+to ``runs/signoff.csv``. Notes of the checks are left out, except the items quoted below.
 
 ::
 
    signoff 1.6d: amc_slice (block, asap7); logs in build/signoff/amc_slice
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 40 s
-   PASS  size         2 of 2 items passed, 42 s
-   PASS  structure    6 of 6 items passed, 48 s
-   PASS  grid         7 of 7 items passed, 62 s
-   PASS  design       14 of 14 items passed, 78 s
-   PASS  crossings    2 of 2 items passed, 126 s
-   PASS  equiv        6 of 6 items passed, 206 s
-   PASS  lvs          7 of 7 items passed, 279 s
-   PASS  parasitics   3 of 3 items passed, 580 s
-   PASS  electrical   13 of 13 items passed, 580 s
-   PASS  corners      11 of 11 items passed, 582 s
-   PASS  slack        36 of 36 items passed, 583 s
-   PASS  coverage     3 of 3 items passed, 693 s
-   PASS  bench        15 of 15 items passed, 1039 s
-   PASS  rtl          7 of 7 items passed, 1209 s
-   PASS  routing      6 of 6 items passed, 1232 s
-   PASS  macros       19 of 19 items passed, 1362 s
-   PASS  power        3 of 3 items passed, 1409 s
-   PASS  exceptions   3 of 3 items passed, 1569 s
-   PASS  constrained  19 of 19 items passed, 1570 s
-   PASS  clocks       10 of 10 items passed, 1570 s
-   PASS  sdc          20 of 20 items passed, 1571 s
-   PASS  gatesim      24 of 24 items passed, 1609 s
-   PASS  ir           2 of 2 items passed, 1655 s
-   PASS  drc          3 of 3 items passed, 1922 s
-   PASS  mutants      2 of 2 items passed, 1955 s
+   PASS  placement    4 of 4 items passed, 26 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    6 of 6 items passed, 35 s
+   PASS  grid         7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  lvs          7 of 7 items passed, 195 s
+   PASS  crossings    2 of 2 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 379 s
+   PASS  parasitics   3 of 3 items passed, 609 s
+   PASS  electrical   13 of 13 items passed, 610 s
+   PASS  slack        36 of 36 items passed, 611 s
+   PASS  corners      11 of 11 items passed, 611 s
+   PASS  coverage     3 of 3 items passed, 624 s
+   PASS  rtl          7 of 7 items passed, 794 s
+   PASS  macros       19 of 19 items passed, 1085 s
+   PASS  bench        15 of 15 items passed, 1187 s
+   PASS  routing      6 of 6 items passed, 1269 s
+   PASS  exceptions   3 of 3 items passed, 1346 s
+   PASS  constrained  19 of 19 items passed, 1346 s
+   PASS  clocks       10 of 10 items passed, 1347 s
+   PASS  sdc          20 of 20 items passed, 1347 s
+   PASS  power        3 of 3 items passed, 1448 s
+   PASS  ir           2 of 2 items passed, 1566 s
+   PASS  gatesim      24 of 24 items passed, 1787 s
+   PASS  drc          3 of 3 items passed, 2021 s
+   PASS  mutants      2 of 2 items passed, 2101 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
+   PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=52922 die_area_um2=44105 core_area_um2=43171 cell_area_um2=12289 wire_length_um=9.1775e+05 power_mw=105.27 period_ns=0.909 setup_slack_ns=0.040769 hold_slack_ns=0.007139 timed_endpoints=85638 exceptions=2 excepted_endpoints=0
-   SIGNOFF PASS amc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS amc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   slack setup/func/SS pass 0.039783 ns (at least 0), u_append.g_state[1].u_state.u_macro/rdata_out[43] to u_append.a2_state[0][1]$_DFF_P_/D
+   slack hold/func/SS pass 0.006438 ns (at least 0), append_destination[5] to input_destination[5]$_DFF_P_/D
+   clocks slew/func/TT pass 41.352 ps (at most 60)
+   clocks port_skew/func/FF/clk pass 0.022014 ns (at most 0.04545); 0 of 1097 port registers over
+   ir drop/VDD pass 0.82014 % (at most 1), 5.74 mV
+   ir drop/VSS pass 0.664 % (at most 1), 4.65 mV
+   mutants all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+   equiv note: not a full proof: 182 of 63122 compare points rest on 20000 random cycles
 
 Whole run of the top
 --------------------
