@@ -98,12 +98,13 @@ puts "hold_takeback: $removed hold buffers taken back, $kept kept by the resizer
 # narrowly, up to 3% of the area, which would send most of the block back to the router.
 repair_timing -hold -hold_margin -0.01 -verbose
 
-# Sign-off's own extraction read the ingress inputs' hold up to 2.1 ps under this one (run record
-# Closure round). Each endpoint within 3 ps of a hold miss at FF gets one BUFx2 in front of its pin,
-# where its setup slack at SS allows.
+# Sign-off read the ingress inputs' hold at least 7.5 ps under this session, which loads both corners
+# and so counts the port budgets from another register than sign-off's at FF (run record Closure
+# round). Each endpoint of an input port within 10 ps of a hold miss at FF gets one BUFx2 in front of
+# its pin, where its setup slack at SS allows.
 set padded 0
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max 3.0 -group_path_count 500 \
-    -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max 10.0 \
+    -group_path_count 500 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
   set setup [get_property $pin slack_max]
@@ -111,7 +112,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max 3.0 -gro
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
   incr padded
 }
-puts "hold_takeback: $padded endpoints within 3 ps of a hold miss given a buffer"
+puts "hold_takeback: $padded input endpoints within 10 ps of a hold miss given a buffer"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
