@@ -5,7 +5,9 @@ This round went after the top's misses class by class on the netlist of record 0
 clock trunks have records of their own (records 08 and 09). All figures are at SS in func mode from
 the flow's own reports unless named otherwise. Trial runs named m3 to m7 were full top runs from the
 floorplan in the main build; their settings are given with each, and none of them is a commit of its
-own. The integrated layout is that of commit ``INTEGRATED`` (run i1), built from a clean clone.
+own. The integrated runs i1 to i3 were built in clean clones of the commits named with them. Run i4
+reran only the route ECO step and the final step on a copy of i3, with the ECO script of commit
+``3e2a398`` (whose comment was reworded after the run), so its layouts are those of that commit.
 
 Hold repair and its view of the ports
 -------------------------------------
@@ -188,6 +190,11 @@ Results
      -
      - +8.1 / 0
      - +5.4
+   * - i4, ``3e2a398``
+     - i3 with input-port hold buffers in the route ECO
+     -
+     - +8.1 / 0; sign-off +17.0
+     - +5.4; sign-off +1.2
 
 Runs i1 to i3 were built in a clean clone of each commit. On i3 the route ECO found 51 hold misses in
 the extracted top and padded them with 75 buffers; the slice's ECO found none. Hold buffers are
@@ -205,9 +212,66 @@ ones, up to 23 um from a slice's middle. The top's grid now has M7 at a sixteent
 with a VDD and VSS pair on each slice's middle and 28-cut V6 arrays, M8 and M9 at 2 um every 6 um,
 and 119 bumps of each supply in alternating columns with each slice's middle between two of them
 (``5fa0127``). On a trial layout the drop was 1.83% on VDD and 1.32% on VSS, the worst node now a
-cell row above the egress SRAMs. The address tables count with the specification's 4 mW
+cell row above the egress SRAMs. On i4 sign-off read 1.15% on VDD and 1.06% on VSS, both at the middle
+of slice 2; with the slice's own 0.82% and 0.66% the sums are 1.97% and 1.72% against 3%. The address tables count with the specification's 4 mW
 (``macro_mw``), since their Liberty gives 3.15 to 3.17 mW on the workload; the slice's SRAMs and the
 staging SRAMs exceed their figures in Liberty already. The figures of i3 are in the README.
 
-Not run on i3: the top's whole sign-off (the clocks, sdc, constrained and exceptions audit takes about
+Mutants
+-------
+
+Three directed checks were added to the bench (``b36ceb7``): two ports sending into one state macro
+while a third sends alone must never hold the lone port (``backtoback``, catches top mutant 13); the
+held cycles of streams into one macro must not change by more than 20 in equal windows before and
+after TIMEOUT changes from 0 to 64, and no chunk may be sealed short (``sweep``, catches top 5); two
+slices sharing an address table, released together under ADDRESS writes, must each send a third of
+the pair's packets before the other finishes (``stall``, catches top 101). Each check was seen to fail
+on its mutant applied by hand to a scratch copy of the RTL and to pass on the design. The top's
+mutants are now 30 of 30. The slice's survivors are argued equivalent:
+
+* 2: the mutated compare belongs to data bit 13 alone and adds a correction only for syndrome 0x69,
+  of weight 4, which is always an uncorrectable double error, whose payload the interface
+  specification leaves undefined; the bench's upsets put at most one flip into a codeword.
+* 5: forcing bit 0 of ``prefetch_held + refill_pending`` low turns 1 into 0 or 3 into 2, which leaves
+  the compare ``< 2`` unchanged, and 3 needs ``refill_pending``, which blocks ``spill``.
+* 17: the bank's ``a1_valid`` keeps its value at the first reset edge only; from the second edge
+  ``init_active`` clears it, and every reader is in reset itself or overwritten before use. Only a
+  one-cycle reset could show it, and the specification asks for eight.
+* 18: the forced-idle stall can only toggle during initialisation and its first cycle after, while the
+  top delivers no row to A0 until about six cycles after initialisation ends.
+
+Sign-off's own mutant run of the slice lists 26 of 30 caught, 2 proved equivalent and 1 set aside, at
+the bar of 26. The bench also found that a stream into one state macro is held about one cycle in 5
+(174 held cycles in 875), where the interface specification gives one in 17; the new sweep check
+therefore compares the design with itself before and after the change of TIMEOUT, and the
+difference from the specification is listed as open.
+
+Sign-off groups on the top
+--------------------------
+
+On i3 the slack group passed setup but read hold -2.1 ps at FF on six ingress inputs (for example
+``ingress3_data[235]`` to ``g_ingress[3].u_port.skid_q[235]``), where the route ECO had read at least
++5.4 ps: sign-off times one corner at a time, and its input budgets at FF counted from another
+register (``u_engine.g_buffer[0].u_buffer.g_entry[3].data_q[399]``, 397.4 ps) than the flow's
+two-corner session (``g_egress[1].u_port.out_data_q[103]``, 382.3 ps). The route ECO now gives each
+input endpoint within 10 ps of a hold miss one buffer where setup allows (``3e2a398``, 57 buffers, run
+i4). On i4:
+
+::
+
+   FAIL  electrical   19 of 20 items passed, 1119 s
+           fail pending/*: nothing fails under the pending row wragby_amc:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 1123 s
+           fail pending/*: nothing fails under the pending row wragby_amc:slack: remove the row
+   PASS  power        3 of 3 items passed, 1175 s
+           note: each amc_slice counts with the 105.2 mW of its own run
+   FAIL  ir           2 of 3 items passed, 2099 s
+           fail pending/*: nothing fails under the pending row wragby_amc:ir: remove the row
+
+Setup +17.0 ps at SS and hold +1.2 ps at FF in both modes; worst slew 310.8 ps at SS against 320 ps.
+The three rows were removed from ``signoff/pending``. The same capture registers of ingress port 3 are
+clocked about 86 ps after the input budgets' reference register at FF, which the port-skew check
+(not run) may judge.
+
+Not run on i3 or i4: the top's whole sign-off (the clocks, sdc, constrained and exceptions audit takes about
 four hours), so port skew and the top's DRC and LVS are not judged on this layout.

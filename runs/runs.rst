@@ -186,3 +186,12 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - 72% utilization, hold buffers 4.59% of cell area
+   * - i4, commit ``3e2a398`` (i3 with input-port hold buffers in the route ECO), clean clone
+     - top
+     - GDS
+     - +8.1 final; sign-off +17.0
+     - 0
+     - +5.4 final; sign-off +1.2 at FF
+     -
+     - 0
+     - 72% utilization, hold buffers 4.59% of cell area

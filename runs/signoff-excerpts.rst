@@ -56,6 +56,29 @@ to ``runs/signoff.csv``. Notes of the checks are left out, except the items quot
    mutants all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
    equiv note: not a full proof: 182 of 63122 compare points rest on 20000 random cycles
 
+Sign-off groups of the top
+--------------------------
+
+``signoff run signoff/wragby_amc.toml --only slack,electrical,ir,power --out build/signoff/wragby_amc.groups -j 8``
+on the top's layout of commit ``3e2a398`` (run i4), with the slice's whole run of ``13f296c`` beside it
+for the slice's power. Every item passed but the stale pending rows, since removed::
+
+   FAIL  electrical   19 of 20 items passed, 1119 s
+           fail pending/*: nothing fails under the pending row wragby_amc:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 1123 s
+           fail pending/*: nothing fails under the pending row wragby_amc:slack: remove the row
+   PASS  power        3 of 3 items passed, 1175 s
+           note: each amc_slice counts with the 105.2 mW of its own run
+   FAIL  ir           2 of 3 items passed, 2099 s
+           fail pending/*: nothing fails under the pending row wragby_amc:ir: remove the row
+   figures: power_mw=516.07 period_ns=0.909 setup_slack_ns=0.016959 hold_slack_ns=0.00123
+
+   drop/VDD pass 1.1536 % (at most 2), 8.07 mV at u_slice2 (455.139, 247.407)
+   drop/VSS pass 1.057 % (at most 2), 7.4 mV at u_slice2 (455.139, 247.023)
+   setup func SS: 0.0170 ns, ingress1_data[38] to g_ingress[1].u_port.head_q[38]
+   hold func FF: 0.0012 ns, g_strip[1].u_strip.flit_data_q[340] to u_engine.g_buffer[1]...data_q[340]
+   max slew SS: g_strip[1].u_strip.flit_data_q[381]$_DFF_P_/D 0.3108 ns (limit 0.32)
+
 Whole run of the top
 --------------------
 
