@@ -105,13 +105,17 @@ Open, each with its figure above and, where sign-off judges it, a row in `signof
 - The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
   section Verification).
 - Release 1.0 is not made: `make handoff` and `make signoff` have not run from a clean checkout on
-  a signed-off commit, and `signoff run --release` has not been run (see Release below).
+  a signed-off commit, and `signoff run --release` has run at the slice only (see Release below).
 
 ## Release
 
-No release has been made. The hand-off (`make handoff`) was built and checked once on the layouts
-of commit `27c0d98` in a scratch clone (about 2 minutes); `doc/integration.rst` describes the views.
-Release 1.0 waits for a commit whose whole sign-off runs pass at both levels.
+No release has been made. `signoff run signoff/amc_slice.toml --release` on the slice's final layout
+ends in SIGNOFF PASS (28 checks, the recorded figures compared); an earlier try failed only its
+`record` check, against a figures table that had been reset in its scratch clone. The release run
+of the top has not been made, since its whole run has not. The hand-off (`make handoff`) was built
+and checked on the final layouts in a clean clone in 48 s (`runs/11-handoff.rst`), and
+`doc/integration.rst` describes the views. Release 1.0 waits for a commit whose whole sign-off
+runs pass at both levels.
 
 ## Layout of the repository
 
