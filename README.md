@@ -113,7 +113,8 @@ No release has been made. `signoff run signoff/amc_slice.toml --release` on the 
 ends in SIGNOFF PASS (28 checks, the recorded figures compared); an earlier try failed only its
 `record` check, against a figures table that had been reset in its scratch clone. The release run
 of the top has not been made, since its whole run has not. The hand-off (`make handoff`) was built
-and checked on the final layouts in a clean clone in 48 s (`runs/11-handoff.rst`), and
+and checked on the layouts of run i3 (before the last route ECO step) in a clean clone in 48 s
+(`runs/11-handoff.rst`), and
 `doc/integration.rst` describes the views. Release 1.0 waits for a commit whose whole sign-off
 runs pass at both levels.
 
