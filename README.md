@@ -8,7 +8,7 @@ packet on one of two 512-bit egress ports. It is built in ASAP7 at 1.1 GHz as on
 
 ![Routed top level](doc/images/wragby_amc_small.png)
 
-The routed top level in its 770.4 x 385.3 um die (layout of commit `13f296c`, run i3 of the run record
+The routed top level in its 770.4 x 385.3 um die (layout of commit `3e2a398`, run i4 of the run record
 Closure round): the four slices along the north edge, the address tables in the east column, the staging
 macros at the east end of the south strip, and the strip's wiring below the slices' pin edges. The
 standard cells are too small to draw at this width; the signal wiring marks where they stand. The
