@@ -58,28 +58,23 @@ if {$database ne ""} {
   puts "$check: copies of $block: $block_instances"
 }
 
-# CONSTRAINTS
-set sdc [setting CHECK_SDC]
-require_file $check $sdc
-set ::env(SIGNOFF_MODE) $mode
-set ::env(SIGNOFF_CORNER) $corner
-# Port budgets count from the clock's mean arrival at the registers once a tree exists, as sign-off
-# reads them; without this flag they counted from the ideal clock, 700 ps early at the top.
-if {[setting CHECK_CLOCK_TREE 1]} {
-  set ::clock_tree_built 1
-}
-read_sdc $sdc
-
 # PARASITICS
 # Only a clock-tree database without routing may take placement estimates, and only when asked to.
+# The wires are read before the SDC, since the SDC asks for the registers' mean clock arrival to
+# count the port budgets from, and that arrival must include the wires, as in sign-off's sessions.
+# They are read again after it, since the timer keeps the reduced wire models from that first call,
+# which set_load in the SDC does not reach.
+proc read_parasitics {check block_instances} {
+  require_file $check [setting CHECK_SPEF]
+  read_spef [setting CHECK_SPEF]
+  foreach instance $block_instances {
+    require_file $check [setting CHECK_BLOCK_SPEF]
+    read_spef -path $instance [setting CHECK_BLOCK_SPEF]
+  }
+}
 switch $parasitics {
   spef {
-    require_file $check [setting CHECK_SPEF]
-    read_spef [setting CHECK_SPEF]
-    foreach instance $block_instances {
-      require_file $check [setting CHECK_BLOCK_SPEF]
-      read_spef -path $instance [setting CHECK_BLOCK_SPEF]
-    }
+    read_parasitics $check $block_instances
   }
   placement {
     if {$database eq ""} {
@@ -97,5 +92,20 @@ switch $parasitics {
     puts "FAIL $check"
     exit 1
   }
+}
+# CONSTRAINTS
+set sdc [setting CHECK_SDC]
+require_file $check $sdc
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+# Port budgets count from the clock's mean arrival at the registers once a tree exists, as sign-off
+# reads them; without this flag they counted from the ideal clock, 700 ps early at the top.
+if {[setting CHECK_CLOCK_TREE 1]} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+
+if {$parasitics eq "spef"} {
+  read_parasitics $check $block_instances
 }
 set_propagated_clock [all_clocks]
