@@ -101,16 +101,20 @@ repair_timing -hold -hold_margin -0.01 -verbose
 # Sign-off read the ingress inputs' hold at least 7.5 ps under this session, which loads both corners
 # and so counts the port budgets from another register than sign-off's at FF (run record Closure
 # round). Each endpoint of an input port within 10 ps of a hold miss at FF gets one BUFx2 in front of
-# its pin, where its setup slack at SS allows.
+# its pin, where its setup slack at SS allows. Only a level that sets HOLD_TAKEBACK_PAD_INPUTS to 1
+# takes this pass: the top, whose ingress inputs sign-off read short; the slice meets hold at its
+# inputs at sign-off without it.
 set padded 0
-foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max 10.0 \
-    -group_path_count 500 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
-  set setup [get_property $pin slack_max]
-  if {![string is double -strict $setup] || $setup < 30.0} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
-  incr padded
+if {[env_var_equals HOLD_TAKEBACK_PAD_INPUTS 1]} {
+  foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max 10.0 \
+      -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 30.0} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+    incr padded
+  }
 }
 puts "hold_takeback: $padded input endpoints within 10 ps of a hold miss given a buffer"
 detailed_placement

@@ -82,6 +82,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/global_route_repair.tcl
 # Set here rather than left to the stock route script, so that the hold take-back routes its nets again
 # with the same arguments.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+# The hold take-back pads the ingress inputs that sign-off reads within 10 ps of a hold miss at FF
+# (run record Closure round).
+export HOLD_TAKEBACK_PAD_INPUTS = 1
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
