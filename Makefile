@@ -56,11 +56,18 @@ TARGET_CHECKS = check-slvt-amc_slice check-slvt-wragby_amc check-slvt-chip check
   check-hold-wragby_amc check-clock-amc_slice check-clock-wragby_amc check-clock-flat check-flat-timing \
   check-scan-shift check-xprop check-xprop-gates check-floorplan-amc_slice check-floorplan-wragby_amc
 
+# The layouts of the run records were built at eight threads, and a layout repeats exactly only at the
+# thread count that made it, so this target pins that count. RELEASE=1 applies the release bars, which
+# compare the figures with runs/signoff.csv, written by an earlier whole run with --record.
+LAYOUT_THREADS := 8
+SIGNOFF_ARGS = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff:
-	$(MAKE) --no-print-directory flow-slice
-	$(MAKE) --no-print-directory place-wragby_amc cts-wragby_amc route-wragby_amc final-wragby_amc
+	$(MAKE) --no-print-directory FLOW_THREADS=$(LAYOUT_THREADS) flow-slice
+	$(MAKE) --no-print-directory FLOW_THREADS=$(LAYOUT_THREADS) place-wragby_amc cts-wragby_amc \
+	  route-wragby_amc final-wragby_amc
 	status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(FLOW_THREADS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(LAYOUT_THREADS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
