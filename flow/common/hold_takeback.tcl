@@ -1,11 +1,13 @@
-# HOLD BUFFER TAKE-BACK
-# The hold repairs of the tree step and of global routing put hold buffers on paths that the routed,
-# extracted layout shows with far more hold slack than they need, some of them on paths that now
-# miss setup (the top's ingress skid registers: nine buffers, about 330 ps at SS, and 117 ps of hold
-# slack at FF). On the routed database, with extracted parasitics at both corners, this takes back
-# hold buffers one at a time, on setup-failing paths first, while the hold slack through the buffer
-# at every corner stays above the buffer's own delay plus a margin; the nets that change are routed
-# again. Hold misses that only extraction shows are then repaired. It reports the slacks before and after.
+# HOLD BUFFER TAKE-BACK AND LAST HOLD REPAIR
+# The last scripted stage of the route, on the routed database with extracted parasitics at both
+# corners. First, a hold buffer whose input misses setup goes, one at a time and worst first, while the
+# hold slack through it at every corner keeps the buffer's own delay plus a margin. This was written
+# for the buffers that global routing once put on the top's ingress inputs (run record Top setup
+# round); since the global-route repair was split into its setup and hold parts (run record Closure
+# round) it finds none at either level. Then the hold misses that only extraction shows are repaired,
+# and, at a level that asks for it, input endpoints near a hold miss at FF are padded (see below). The
+# nets that change are routed again; the slacks are reported before and after. The stage routes and
+# extracts again even when nothing changed.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The router takes the arguments of the flow's own detailed route, which the level sets.
