@@ -2,9 +2,9 @@
 Wragby-AMC design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it, and each finding below was shown with a concrete failing case and then
-fixed in the plan. Cases S1 to S6 come from a second review of the changes
+The plan's design review (Wragby-AMC design review) read only the requirements
+and the plan, in three independent passes, before any design work; each finding
+below was shown with a concrete failing case and then fixed in the plan. Cases S1 to S6 come from a second review of the changes
 made since and were added later.
 
 .. list-table::

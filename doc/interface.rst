@@ -176,7 +176,7 @@ When configuration takes effect
 A configuration write waits in port 0's buffer behind the words port 0
 accepted before it, and a FLUSH also waits until every slice can take its
 marker. The cycle counts in this document that start at a configuration write
-assume that the write did not wait. We say that port 0 is clear for a write when
+assume that the write did not wait. Port 0 is called clear for a write when
 every message that port 0 accepted before the write has left at egress, and port
 0 accepted no FLUSH after the last of those messages (or since reset, if there
 are none). Register writes and dropped words on port 0 do not matter, because

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-We model-check two parts of the slice in Murphi before their RTL is written.
+Two parts of the slice are model-checked in Murphi before their RTL is written.
 The chunk life model covers a chunk from the free list to the egress port and
 back, with the messages between the slice units and the top. The append
 pipeline model follows the append unit cycle by cycle, with the regfile's

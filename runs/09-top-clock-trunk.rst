@@ -134,7 +134,7 @@ Results
      - 0
      - 0
 
-Setup and hold are from the flow's final report. The port skew of the attempts is our own measure
+Setup and hold are from the flow's final report. The port skew of the attempts is the project's own measure
 (the registers that the data ports reach or are reached from, 4,548 of them, clock gates and SRAMs left
 out, on the flow's SPEF), not the sign-off figure. At SS attempt 5 gives 28.7 ps by the same measure.
 
@@ -150,7 +150,7 @@ What failed or was not checked
 * The port skew of the sign-off ``clocks`` group is not known for any attempt. On attempt 1 the run
   with ``--only clocks`` was still in the timing audit at SS after 80 minutes, as the whole run of
   record 07 was, and was stopped. On attempt 5 the machine ran out of memory after 24 minutes and
-  killed the timer of shift mode at SS, so the group stayed open. The port figures above are our own
+  killed the timer of shift mode at SS, so the group stayed open. The port figures above are the project's own
   measure.
 * The router keeps no wide wire on this kit, so the trunk rule of attempts 1, 4 and 5 is a rule in
   name. The tree step reads about 75 ps less at the taps than the routed layout because of it, and

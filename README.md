@@ -130,7 +130,7 @@ runs pass at both levels.
 | `checks/`, `scripts/` | the project's own checks of targets that the sign-off command does not measure |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
 | `runs/` | the run table and a record of each run that decided something |
-| `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools: see `tools/README.rst` |
+| `tools/` | everything that names the project's synthesis, place-and-route, simulation and equivalence tools: see `tools/README.rst` |
 
 ## Building and testing
 
