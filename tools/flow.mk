@@ -43,7 +43,8 @@ $(1)_REPORT_DIR = build/flow/$(1)/reports/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
 $(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
   hold_takeback.tcl) \
-  $$(addprefix flow/$(1)/,bump_sources.tcl congestion.tcl picture.tcl strip_report.tcl)
+  $$(addprefix flow/$(1)/,bump_sources.tcl congestion.tcl picture.tcl strip_report.tcl flat_export.tcl \
+  flat_hold_list.tcl flat_hold_pad.tcl)
 $(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
   $$(wildcard flow/common/*.tcl))
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
@@ -123,7 +124,8 @@ cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/$(1)_cts_timing.rpt
 # as made. The last step's database and marker report are then copied to 5_route.odb and
 # 5_route_drc.rpt, the names that the finish step and the reports read. LEVEL_HOLD_TAKEBACK must be
 # set in the level's design.mk, since the prerequisites below are expanded as this file is read.
-$(1)_ROUTE_LAST = $$(if $$($(1)_HOLD_TAKEBACK),5_5_hold_takeback,5_4_route_eco)
+$(1)_ROUTE_LAST = $$(if $$($(1)_FLAT_HOLD),5_6_flat_hold,$$(if $$($(1)_HOLD_TAKEBACK),5_5_hold_takeback,5_4_route_eco))
+$(1)_OBJECTS = build/flow/$(1)/objects/asap7/$(1)/base
 
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
 	@scripts/stamp.sh $$@ $$<
@@ -146,6 +148,36 @@ $$($(1)_STAMPS)/hold_takeback: $$($(1)_STAMPS)/route_eco FORCE
 $$($(1)_RESULTS)/5_5_hold_takeback.odb: $$($(1)_STAMPS)/hold_takeback $$($(1)_RESULTS)/5_4_route_eco.odb
 	rm -f $$(basename $$@).tmp.odb
 	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/hold_takeback.tcl) RUN_LOG_NAME_STEM=5_5_hold_takeback
+	mv $$(basename $$@).tmp.odb $$@
+
+# FLAT HOLD
+# For a level with LEVEL_FLAT_HOLD set (and LEVEL_HOLD_TAKEBACK), a fourth step pads the outputs that
+# the flat view reads short of hold at FF: the routed level is written out, timed flat at FF with its
+# block's own netlist and wires in each mode, and padded (flow/LEVEL/flat_export.tcl,
+# flat_hold_list.tcl, flat_hold_pad.tcl). The Liberty list is the flat timing check's.
+$(1)_FLAT_HOLD_FILES = flow/$(1)/flat_export.tcl flow/$(1)/flat_hold_list.tcl flow/$(1)/flat_hold_pad.tcl \
+  checks/read_design.tcl
+
+$$($(1)_STAMPS)/flat_hold: $$($(1)_STAMPS)/hold_takeback FORCE
+	@scripts/stamp.sh $$@ $$< -t '$$($(1)_FLAT_HOLD_MARGIN) $$($(1)_FLAT_MODES)' $$($(1)_FLAT_HOLD_FILES) \
+	  $$($(1)_FLAT_BLOCK_NETLIST) $$($(1)_FLAT_BLOCK_SPEF)
+
+$$($(1)_RESULTS)/5_6_flat_hold.odb: $$($(1)_STAMPS)/flat_hold $$($(1)_RESULTS)/5_5_hold_takeback.odb
+	rm -f $$(basename $$@).tmp.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/$(1)/flat_export.tcl) RUN_LOG_NAME_STEM=5_6_flat_export
+	for mode in $$($(1)_FLAT_MODES); do \
+	  CHECK_NAME=flat_hold_list CHECK_MODE=$$$$mode CHECK_CORNER=fast CHECK_LIBERTY='$$(call flat_libs,fast)' \
+	    CHECK_NETLISTS='$$($(1)_FLAT_BLOCK_NETLIST) $$($(1)_OBJECTS)/5_6_flat_top.v' CHECK_TOP=$(1) \
+	    CHECK_BLOCK=$$($(1)_FLAT_BLOCK) CHECK_SPEF=$$($(1)_OBJECTS)/5_6_flat_top.spef \
+	    CHECK_BLOCK_SPEF=$$($(1)_FLAT_BLOCK_SPEF) CHECK_SDC=constraints/$(1)/$$$$mode.sdc \
+	    FLAT_HOLD_MARGIN=$$($(1)_FLAT_HOLD_MARGIN) FLAT_HOLD_LIST=$$($(1)_OBJECTS)/5_6_flat_hold_$$$$mode.txt \
+	    $$(LAYPNR) -exit flow/$(1)/flat_hold_list.tcl > $$($(1)_WORK)/logs/asap7/$(1)/base/5_6_flat_hold_list_$$$$mode.log 2>&1 \
+	    || { tail -20 $$($(1)_WORK)/logs/asap7/$(1)/base/5_6_flat_hold_list_$$$$mode.log; exit 1; }; \
+	  grep '^flat_hold_list:' $$($(1)_WORK)/logs/asap7/$(1)/base/5_6_flat_hold_list_$$$$mode.log; \
+	done
+	FLAT_HOLD_MARGIN=$$($(1)_FLAT_HOLD_MARGIN) \
+	  FLAT_HOLD_LISTS='$$(foreach mode,$$($(1)_FLAT_MODES),$$(abspath $$($(1)_OBJECTS))/5_6_flat_hold_$$(mode).txt)' \
+	  $$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/$(1)/flat_hold_pad.tcl) RUN_LOG_NAME_STEM=5_6_flat_hold
 	mv $$(basename $$@).tmp.odb $$@
 
 # The stamp holds the last step's name, so that setting or clearing LEVEL_HOLD_TAKEBACK copies again.
