@@ -19,6 +19,16 @@ wragby_amc_LIBERTY = $(wragby_amc_SLICE_LIB)
 # setup round).
 wragby_amc_HOLD_TAKEBACK = 1
 
+# The routed top then pads the outputs that the flat view reads within 5 ps of a hold miss at FF, in
+# either mode, timed with the slice's own final netlist and wires (run record Sign-off of the final
+# layouts).
+wragby_amc_FLAT_HOLD = 1
+wragby_amc_FLAT_HOLD_MARGIN = 5
+wragby_amc_FLAT_MODES = func shift
+wragby_amc_FLAT_BLOCK = amc_slice
+wragby_amc_FLAT_BLOCK_NETLIST = $(wragby_amc_SLICE_VIEWS)/6_final.v
+wragby_amc_FLAT_BLOCK_SPEF = $(wragby_amc_SLICE_VIEWS)/6_final.spef
+
 # Bump feed points of the drop analysis, and the top's own reports
 wragby_amc_BUMP_SOURCES = signoff/wragby_amc.power.toml
 wragby_amc_REPORT_TARGETS = congestion strip-report

@@ -1,0 +1,22 @@
+# FLAT HOLD LIST
+# The top's outputs whose hold at FF, timed flat, falls under a margin. The flat view counts the output
+# budgets from the register nearest the mean clock arrival over all registers, the slices' among them,
+# which at FF comes later than the top's own (run record Sign-off of the final layouts); the top's
+# own sessions cannot see it. The design is read as checks/read_design.tcl reads it for the flat timing
+# check, with the check's derates, one corner and one mode a session. Each line of the list holds an
+# output and its slack in ps.
+source [file join [file dirname [info script]] .. .. checks read_design.tcl]
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+set margin $::env(FLAT_HOLD_MARGIN)
+set list [open $::env(FLAT_HOLD_LIST) w]
+set count 0
+foreach path [find_timing_paths -path_delay min -to [all_outputs] -slack_max $margin \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  puts $list [format "%s %.2f" [get_full_name [get_property $path endpoint]] $slack]
+  incr count
+}
+close $list
+puts "flat_hold_list: $count outputs under $margin ps of hold slack in $mode at $corner"
