@@ -189,7 +189,9 @@ test:
 ci: test
 
 # PICTURES
-# The layout pictures of doc/images, from the final DEF of each level.
+# The layout pictures of doc/images, from the final DEF of each level. The README's small picture of
+# the top is drawn without wires at 7,200 pixels, where the standard cells are large enough to draw,
+# and scaled to 600 by averaging (ImageMagick), so that the cells show as a texture beside the macros.
 .PHONY: doc-images
 doc-images: build/flow/amc_slice/amc_slice_final.def build/flow/wragby_amc/wragby_amc_final.def
 	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/flow/amc_slice/amc_slice_final.def IMAGE=doc/images/amc_slice_routed.png \
@@ -198,6 +200,7 @@ doc-images: build/flow/amc_slice/amc_slice_final.def build/flow/wragby_amc/wragb
 	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/flow/wragby_amc/wragby_amc_final.def IMAGE=doc/images/wragby_amc_routed.png \
 	  IMAGE_WIDTH=1000 MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/common/picture.tcl >> build/doc_images.log 2>&1
-	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/flow/wragby_amc/wragby_amc_final.def IMAGE=doc/images/wragby_amc_small.png \
-	  IMAGE_WIDTH=600 MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/common/picture.tcl >> build/doc_images.log 2>&1
+	FLOW_HOME=$(FLOW_HOME) DESIGN_DEF=build/flow/wragby_amc/wragby_amc_final.def IMAGE=build/wragby_amc_cells.png \
+	  IMAGE_WIDTH=7200 IMAGE_NETS=0 MACROS='$(wragby_amc_MACROS)' EXTRA_LEFS=$(wragby_amc_SLICE_LEF) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/common/picture.tcl >> build/doc_images.log 2>&1
+	convert build/wragby_amc_cells.png -filter Box -resize 600x doc/images/wragby_amc_small.png
