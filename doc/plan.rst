@@ -1020,20 +1020,34 @@ the registers' mean clock arrival once the tree is built:
   margin of 10 ps at the top and 5 ps in the slice;
 * after global routing, with its estimates, setup and hold in calls of their own
   (one call left about a third more hold buffers on the same top);
-* on the routed layout, with extracted parasitics: at the top, hold buffers on
-  setup-failing paths are taken back where hold keeps 20 ps, and at both levels
-  the hold misses that only extraction shows are padded, with a margin just
-  under zero so that met endpoints are not padded as well.
+* on the routed layout, with extracted parasitics: hold buffers on
+  setup-failing paths are taken back where hold keeps 20 ps (none are left
+  since the global-route repair was split), and at both levels the hold misses
+  that only extraction shows are padded, with a margin just under zero so that
+  met endpoints are not padded as well. At the top, each input endpoint within
+  10 ps of a hold miss at FF then gets one buffer where setup at SS keeps
+  30 ps (57 on the final layout): sign-off times one corner at a time and read
+  those inputs up to 9 ps tighter than the flow's two-corner session;
+* at the top, last, the routed top is timed flat at FF in each mode with the
+  slice's own netlist and wires, and each output that reads under 5 ps of hold
+  gets pads in front of its port buffer (13 outputs, 15 pads on the final
+  layout).
 
 The scan chains are stitched again after the tree, branch by branch and leaf net
 by leaf net, so that shift paths do not cross the skew between clock-gate
 branches where they can stay on one. On the layouts of commit ``13f296c`` the hold
 buffers are 0.86% of the slice's cell area after the tree and 1.66% at the end,
-and 2.16% and 4.59% at the top. Most of them stand on functional paths: on a
-trial top the scan order cut the hold buffers on scan inputs from 3,986 to 968
-of 20,754 and 12,105 (run record Closure round). Flat timing across the hierarchy reads hold -13.1 ps at FF on
-output ports in both modes, since the top balances its registers to the slices'
-arrival at SS only (README, run record Closure round).
+and 2.16% and 4.59% at the top (the same on the final layouts of ``90dabc3``). Most
+of them stand on functional paths: on a trial top the scan order cut the hold
+buffers on scan inputs from 3,986 to 968 of 20,754 and 12,105 (run record
+Closure round). Sign-off reads hold at FF +1.2 ps at the top in both modes, on a
+path between two of the top's registers, and +4.0 ps in the slice. The flat view
+counts the output budgets from the mean over the slices' registers too, which at
+FF comes later than the top's own, since the top balances its registers to the
+slices' arrival at SS only; before the output pads the project's flat timing
+check read hold -8.9 ps at FF on eleven outputs, and with them it reads +2.7 ps
+in both modes, on a path from the strip into a slice (run record Sign-off of the
+final layouts).
 
 Results so far
 ==============
@@ -1066,8 +1080,8 @@ Verification
 ============
 
 A transaction-level reference model comes first. The self-checking testbench is
-written from the interface specification and this plan by an author other than
-the RTL's. Its runs:
+written from the interface specification and this plan, not from the RTL. Its
+runs:
 
 .. list-table::
    :header-rows: 1

@@ -195,3 +195,21 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - 72% utilization, hold buffers 4.59% of cell area
+   * - i4 rebuilt from a clean clone of ``9286be8`` at eight threads (record 12)
+     - both
+     - GDS
+     - equal to i4 and to the slice of i3 by checksum
+     -
+     -
+     -
+     - 0
+     -
+   * - i5, commit ``2ef00cf`` (i4 with 15 output pads for the flat view's hold, record 12), clean clone
+     - top
+     - GDS
+     - +8.1 final; flat +4.1 at SS
+     - 0
+     - +5.4 final; flat +2.7 at FF (was -8.9)
+     -
+     - 0
+     - 72% utilization, 128,316 standard cells
