@@ -168,6 +168,53 @@ with ``scan_out[4]`` at +5.4 ps; setup +4.1 ps at SS, as before. The flow's fina
 setup and +5.4 ps hold, with no router marker. Sign-off's whole run below is of run i4; run i5 adds
 only the 15 pads and their nets.
 
+Where the slice taps' time goes
+------------------------------
+
+The clock checks fail as in record 10 (taps of slices 2 and 3 at 347.6 and 346.6 ps against 340 ps,
+flat insertion 656.4 ps against 650 ps, skew within the slice 61.0 ps against 60 ps); the output pads
+do not touch the clock. Stage by stage on i4 (late arrivals at SS, func mode, the project's one-corner
+session on the final wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wire (um)
+     - To slice 0 (ps)
+     - To slice 3 (ps)
+   * - pin and four trunk repeaters (BUFx12f, about 118 um apart)
+     - 117 to 130 each
+     - 157.8
+     - 157.8
+   * - split buffer (BUFx12f)
+     - 126
+     - 57.0
+     - 57.4
+   * - leg to the branch buffer (BUFx16f)
+     - 184 and 195
+     - 76.9
+     - 90.4
+   * - branch net to the slice tap (five loads)
+     - 185 and 183
+     - 41.2
+     - 40.2
+   * - tap buffer to the slice pin
+     - 5
+     - 0.8
+     - 0.8
+   * - at the slice pin
+     -
+     - 333.7
+     - 346.6
+
+Per micron of wire the unrepeated legs from the split buffers to the branch buffers (0.42 and
+0.46 ps/um) cost about what the repeated trunk does (0.32 to 0.45 ps/um a stage), so the taps follow
+the wire length from the south-west pin, about 880 um to each slice tap; slice 3's leg is 11 um longer
+and 13.5 ps slower than slice 0's. The slices' own trees add 308.8 ps to the latest register in the
+flat view. No further clock change was made here, since any change to the clock makes a new top layout
+that the whole sign-off run below would not cover.
+
 Hand-off from a clean checkout
 ------------------------------
 
