@@ -94,19 +94,20 @@ made since and were added later.
        770.4 x 385.2 um, with the strip kept at 113 um.
      - first global route of the top (run record First routed top): 2.8% of
        the die over 100% in a band under the slices' pin edges, routed with
-       no marker left after the router ECO; the routed top of commit
-       ``13f296c`` (run record Closure round) routes with no marker
+       no marker left after the router ECO; the routed top of run i5
+       (commit ``2ef00cf``, run record Sign-off of the final layouts) routes
+       with no marker
    * - R10
      - serious
      - An LVT clock path costs about 335 ps to slice 3's port and about 300 ps
        inside a slice, 635 ps against the 650 ps limit.
      - SLVT trunk and tree buffers, 340 ps to the slice port and 280 ps
        inside, and a trial slice clock tree before RTL freeze.
-     - the flat clock check of the routed top of commit ``13f296c`` (run
-       record Closure round), which misses: 656 ps at SS (692 ps in record
-       07, 764 ps on the first routed top), with the taps at 333 to 348 ps and
-       258 to 319 ps inside; the trunk trials are in the run records Slice
-       clock tree and Top clock trunk
+     - the flat clock check of the routed top of run i5 (commit ``2ef00cf``,
+       run record Sign-off of the final layouts), which misses: 656.4 ps at SS
+       (692 ps in record 07, 764 ps on the first routed top), with the taps at
+       332.5 to 347.6 ps and 258 to 319 ps inside; the trunk trials are in the
+       run records Slice clock tree and Top clock trunk
    * - L1
      - lesser
      - The latency table left out the slice input register, the top's
