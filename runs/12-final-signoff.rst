@@ -137,6 +137,11 @@ the final layout:
      - ``u_slice0/u_input_fifo.g_row[1].stored_payload[275]``, near the mean over all 120,343 registers
      - -8.9
      - (met)
+   * - OpenROAD's timer (which sign-off's sessions run), top only, one corner, the same libraries,
+       final DEF, SPEF, SDC and derates as the project's top-only session
+     - ``u_engine.g_buffer[2].u_buffer.g_entry[8].data_q[350]`` (mean 409.6 ps)
+     - +46.1
+     - +10.7
 
 The flat view's reference lies later at FF than the top's, since the slices' registers, two thirds of
 all, arrive later there than the top's own (the flow's session puts the flat mean 12.1 ps after the
@@ -144,8 +149,15 @@ top's at FF and 3.7 ps after it at SS). The flat check reads ``scan_out[6]`` 27.
 top-only session: its reference arrives 14.2 ps later (450.6 against 436.4 ps, late arrivals) and earns
 13.7 ps less reconvergence credit (13.6 against 27.3 ps), since its clock path shares less with the
 launching register's. Between the top-only session and sign-off the output differs by a further
-27.6 ps and the input by 9.0 ps in the other direction, and sign-off's register clock arrivals at FF
-average 15.1 ps later than the project's; the cause of that difference was not found.
+27.6 ps. The last row shows where: on the same inputs, with the same mean arrival, the two timers pick
+different reference registers and time the output's hold against them differently. OpenROAD's counts
+from the reference register's early arrival (382.0 ps) with no reconvergence credit; the project's
+timer counts from its late arrival (436.4 ps) less 27.3 ps of credit, and so reads the output 27.1 ps
+tighter. The input reads alike in both (10.7 and 11.4 ps). Sign-off itself reads the input 8.3 ps
+tighter still and puts the mean register arrival at FF 15.1 ps later (424.7 ps); its sessions
+annotate wires of their own (its ``parasitics`` check), and that part was not examined further. The
+project's flat check, which runs on the project's timer, is therefore stricter on outputs than sign-off
+would be on the same view.
 
 Three attempts at the flat hold miss were made:
 
