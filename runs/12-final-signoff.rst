@@ -227,6 +227,20 @@ and 13.5 ps slower than slice 0's. The slices' own trees add 308.8 ps to the lat
 flat view. No further clock change was made here, since any change to the clock makes a new top layout
 that the whole sign-off run below would not cover.
 
+Sign-off groups on run i5
+-------------------------
+
+``signoff run signoff/wragby_amc.toml --only slack,electrical -j 2`` in the clean clone of ``93cacba``
+(layout of run i5), with its own output folder::
+
+   PASS  electrical   19 of 19 items passed, 1521 s
+   PASS  slack        36 of 36 items passed, 1524 s
+   figures: period_ns=0.909 setup_slack_ns=0.016959 hold_slack_ns=0.00123
+
+Setup +17.0 ps at SS (``ingress1_data[38]`` to ``g_ingress[1].u_port.head_q[38]``) and hold +1.2 ps
+at FF, as on i4; the worst output hold at FF is now +58.1 ps (``scan_out[4]``, was +46.6 ps on
+``scan_out[6]``); worst slew 310.8 ps at SS against 320 ps. The other groups were not run on i5.
+
 Hand-off from a clean checkout
 ------------------------------
 
