@@ -268,3 +268,44 @@ top files as the copy of i4 that the flat hold step was first run on (``5_5_hold
 ``5_6_flat_hold.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef`` and the final DEF by checksum,
 the GDS but for its time stamps). The project's checks above were run on that copy. The later commits
 up to this record change documents, pictures and ``make`` targets that make no layout.
+
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/wragby_amc.toml --record -j 10`` ran on run i4 in a clean clone of ``b8ac42b``
+(whose build held the layouts of i4, the same files as the clean build of ``9286be8``), with the slice's
+whole run of record 10 beside it for ``levels``. It took 3 h 44 min and ended in **SIGNOFF PASS**
+(28 checks passed; lock, frozen, antenna, rebuilt, faults and record not applicable; the lock is
+compared only inside the project's workspace). The excerpt is in ``runs/signoff-excerpts.rst``; the
+figures went to ``runs/signoff.csv``. The main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, worst, SS func
+     - +17.0 ps, ``ingress1_data[38]`` to ``g_ingress[1].u_port.head_q[38]``
+   * - Hold, worst, FF func and shift
+     - +1.2 ps, ``g_strip[1].u_strip.flit_data_q[340]`` to ``u_engine.g_buffer[1]...data_q[340]``
+   * - Port skew at FF (45.5 ps allowed)
+     - 31.4 ps, ``g_ingress[3].u_port.head_q[258]`` at 456.0 ps against the mean 424.7 ps; 0 of 4,560
+       port registers over (48.2 ps on the layout of record 07)
+   * - Clock slew at TT (60 ps allowed)
+     - 42.6 ps
+   * - Signal slew at SS (320 ps allowed)
+     - 310.8 ps
+   * - Static drop (2% allowed)
+     - 1.15% on VDD, 1.06% on VSS, both at the middle of slice 2
+   * - Power on the workload at TT
+     - 516.1 mW
+   * - DRC, LVS, routing, antenna
+     - pass (DRC on 609 of 3,042 windows; LVS traces metal to the cells' pins, the kit has no deck;
+       the kit has no antenna rules)
+   * - Gate-level simulation, equivalence, mutants, coverage
+     - pass (equivalence with ``scan_en`` = 0; mutants 30 of 30)
+
+With the slice's whole run of the same slice (SIGNOFF PASS, record 10), both levels of run i4 are
+signed off. Run i5, which the later commits build, adds the 15 output pads; sign-off's slack and
+electrical groups pass on it (above), and the other checks were not run on it.
+

@@ -213,3 +213,12 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - 72% utilization, 128,316 standard cells
+   * - whole sign-off of i4, top (record 12)
+     - top
+     - sign-off
+     - +17.0 at SS, SIGNOFF PASS
+     - 0
+     - +1.2 at FF
+     -
+     - 0
+     - port skew 31.4 ps at FF, drop 1.15% / 1.06%

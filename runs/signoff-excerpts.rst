@@ -79,8 +79,62 @@ for the slice's power. Every item passed but the stale pending rows, since remov
    hold func FF: 0.0012 ns, g_strip[1].u_strip.flit_data_q[340] to u_engine.g_buffer[1]...data_q[340]
    max slew SS: g_strip[1].u_strip.flit_data_q[381]$_DFF_P_/D 0.3108 ns (limit 0.32)
 
-Whole run of the top
---------------------
+Whole run of the top, final layout
+----------------------------------
+
+``signoff run signoff/wragby_amc.toml --record -j 10`` on the top's layout of run i4 (the layout that
+every commit from ``9286be8`` to ``83c79ee`` builds; run record Sign-off of the final layouts), in a
+clean clone outside the project's workspace, where the lock check finds no locked copy to compare and
+is not applicable, as in CI (its line is left out), with the slice's whole run above beside it. The
+record figures went to ``runs/signoff.csv``. Notes are left out. The run took 3 h 44 min, most of it in
+the timing audit at SS (patience 6).
+
+::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in build/signoff/wragby_amc
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 49 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 91 s
+   PASS  bench        15 of 15 items passed, 127 s
+   PASS  placement    4 of 4 items passed, 153 s
+   PASS  design       14 of 14 items passed, 158 s
+   PASS  crossings    2 of 2 items passed, 237 s
+   PASS  coverage     3 of 3 items passed, 272 s
+   PASS  equiv        6 of 6 items passed, 303 s
+   PASS  rtl          6 of 6 items passed, 443 s
+   PASS  grid         7 of 7 items passed, 1046 s
+   PASS  macros       15 of 15 items passed, 1231 s
+   PASS  electrical   19 of 19 items passed, 1582 s
+   PASS  parasitics   3 of 3 items passed, 1586 s
+   PASS  slack        36 of 36 items passed, 1599 s
+   PASS  power        3 of 3 items passed, 1599 s
+   PASS  corners      11 of 11 items passed, 1600 s
+   PASS  gatesim      24 of 24 items passed, 1685 s
+   PASS  lvs          7 of 7 items passed, 1999 s
+   PASS  mutants      2 of 2 items passed, 2453 s
+   PASS  ir           2 of 2 items passed, 3093 s
+   PASS  routing      6 of 6 items passed, 5108 s
+   PASS  drc          3 of 3 items passed, 5358 s
+   PASS  exceptions   3 of 3 items passed, 13454 s
+   PASS  clocks       10 of 10 items passed, 13456 s
+   PASS  constrained  19 of 19 items passed, 13457 s
+   PASS  sdc          20 of 20 items passed, 13458 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wragby_amc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   port_skew/func/FF/clk pass 0.031369 ns (at most 0.04545), g_ingress[3].u_port.head_q[258]$_DFF_P_/CLK at 0.456, mean 0.4247
+   slew/func/TT pass 42.573 ps (at most 60), u_engine.g_buffer[2].u_buffer.g_entry[5].data_q[482]$_DFF_P_/CLK
+   drop/VDD pass 1.1536 % (at most 2), 8.07 mV at u_slice2 (455.139, 247.407)
+   drop/VSS pass 1.057 % (at most 2), 7.4 mV at u_slice2 (455.139, 247.023)
+   figures: setup_slack_ns=0.016959 hold_slack_ns=0.00123 power_mw=516.07 wire_length_um=2.7077e+06
+
+Earlier whole run of the top
+----------------------------
 
 ``signoff run signoff/wragby_amc.toml -j 8 --record`` on the layout of commit ``1c0d1f7`` (before
 the hold take-back ECO), with the slice's run above; the record figures went to
