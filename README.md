@@ -16,9 +16,10 @@ is `doc/images/wragby_amc_routed.png`, and the routed slice alone is `doc/images
 
 ## Targets and results
 
-Both levels of run i4 end in SIGNOFF PASS in whole `signoff` runs; the project's own clock checks
-still fail on it (listed below), and no release has been made. The figures below are of two layouts, both rebuilt from clean checkouts
-at eight threads (run record Sign-off of the final layouts):
+Both levels of run i4 end in SIGNOFF PASS in whole `signoff` runs. The project's own clock checks
+still fail on it, and so does its flat hold check, which passes on run i5 (listed below); no release
+has been made. The figures below are of two layouts, both rebuilt from clean checkouts at eight
+threads (run record Sign-off of the final layouts):
 
 - run i4: the slice of commit `13f296c` and the top of commit `3e2a398`, which every commit from
   `9286be8` to `83c79ee` builds. The whole `signoff` runs of both levels are of this layout
@@ -68,8 +69,9 @@ the full RTL of both levels at `LANES` = 2, frozen, with the changes since the f
 reasons in `doc/plan.rst` (section RTL freeze); the testbench and reference model (twelve runs,
 coverage 100%, mutants over the bar at both levels, every top survivor caught); both levels routed
 with no router marker and written to GDS, rebuilt exactly from clean checkouts; the slice's whole
-sign-off (SIGNOFF PASS, and PASS under the release bars); the top's whole sign-off on run i4 (SIGNOFF PASS), so that both levels of i4 are signed off; the top's setup and hold met at
-the end of its flow; hold closed by scripted ECOs on the routed layout of each level, and the flat
+sign-off (SIGNOFF PASS, and PASS under the release bars); the top's whole sign-off on run i4
+(SIGNOFF PASS), so that both levels of i4 are signed off; the top's setup and hold met at the end of
+its flow; hold closed by scripted ECOs on the routed layout of each level, and the flat
 view's hold at FF by pads on 13 outputs; the scan chains stitched again after the tree; the top's power
 grid and bumps designed to the slices' current; the hand-off views and their check (`make handoff`,
 run from clean checkouts), and the slice budget and tap table of the integration notes, generated from
