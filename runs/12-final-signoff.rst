@@ -181,7 +181,7 @@ setup and +5.4 ps hold, with no router marker. Sign-off's whole run below is of 
 only the 15 pads and their nets.
 
 Where the slice taps' time goes
-------------------------------
+-------------------------------
 
 The clock checks fail as in record 10 (taps of slices 2 and 3 at 347.6 and 346.6 ps against 340 ps,
 flat insertion 656.4 ps against 650 ps, skew within the slice 61.0 ps against 60 ps); the output pads
