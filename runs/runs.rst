@@ -204,6 +204,15 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      -
+   * - trial: route ECO padding port paths by the views' reference offsets (record 12, not committed)
+     - top
+     - route ECO on i4
+     - +8.1 final
+     - 0
+     - no port found short, nothing padded; flat hold stayed -8.9 at FF
+     -
+     - 0
+     -
    * - i5, commit ``2ef00cf`` (i4 with 15 output pads for the flat view's hold, record 12), clean clone
      - top
      - GDS
@@ -222,3 +231,12 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - port skew 31.4 ps at FF, drop 1.15% / 1.06%
+   * - sign-off groups slack and electrical on i5 (record 12)
+     - top
+     - sign-off
+     - +17.0 at SS
+     - 0
+     - +1.2 at FF; output hold +58.1
+     -
+     - 0
+     - worst slew 310.8 ps

@@ -133,6 +133,18 @@ the timing audit at SS (patience 6).
    drop/VSS pass 1.057 % (at most 2), 7.4 mV at u_slice2 (455.139, 247.023)
    figures: setup_slack_ns=0.016959 hold_slack_ns=0.00123 power_mw=516.07 wire_length_um=2.7077e+06
 
+Sign-off groups of the top on run i5
+------------------------------------
+
+``signoff run signoff/wragby_amc.toml --only slack,electrical --out build/signoff/wragby_amc.i5 -j 2``
+on the layout of run i5 (commit ``2ef00cf``, built in a clean clone of ``93cacba``)::
+
+   PASS  electrical   19 of 19 items passed, 1521 s
+   PASS  slack        36 of 36 items passed, 1524 s
+   figures: period_ns=0.909 setup_slack_ns=0.016959 hold_slack_ns=0.00123
+   output_hold/func/FF pass 0.05812 ns (at least 0), u_engine.g_buffer[2].u_buffer.g_entry[8].data_q[97]$_DFF_P_/QN to scan_out[4]
+   slew/func/SS pass 0 pins over; worst g_strip[1].u_strip.flit_data_q[381]$_DFF_P_/D 0.3108 ns (at most 0.32)
+
 Earlier whole run of the top
 ----------------------------
 

@@ -77,7 +77,7 @@ grid and bumps designed to the slices' current; the hand-off views and their che
 run from clean checkouts), and the slice budget and tap table of the integration notes, generated from
 the routed top.
 
-Open, each with its figure above; the clock misses also stand in `signoff/pending`:
+Open, each with its figure above; the clock misses and the stream hold that differs from the specification also stand in `signoff/pending`:
 
 - Clock: flat insertion 656.4 ps against 650 ps; the taps of slices 2 and 3 at 347.6 and 346.6 ps
   against 340 ps; skew within a slice 61.0 ps against 60 ps, with two slice SRAMs clocked up to 4.4 ps
