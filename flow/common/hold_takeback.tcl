@@ -46,13 +46,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 set candidates [lsort -real -index 1 $candidates]
 puts "hold_takeback: [llength $candidates] hold buffers on paths that miss setup"
 
-remove_fillers
-global_route -start_incremental
+source [file join [file dirname [info script]] eco_route.tcl]
+set placed [eco_route_begin]
 set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-}
 
 # TAKE-BACK
 # A buffer goes when the hold slack through it, less its own delay, keeps the margin; slacks are
@@ -119,30 +115,10 @@ if {[env_var_equals HOLD_TAKEBACK_PAD_INPUTS 1]} {
   }
 }
 puts "hold_takeback: $padded input endpoints within 10 ps of a hold miss given a buffer"
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-      lappend touched [[$iterm getNet] getName]
-    }
-  }
-}
 
 # ROUTING
 # The nets that a removal joined, and those of new or moved cells, lose their wires and are routed again.
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_5_hold_takeback_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-filler_placement $::env(FILL_CELLS)
-global_connect
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+eco_route_end $placed $touched $::env(REPORTS_DIR)/5_5_hold_takeback_drc.rpt
 report_slacks after
 
 # The flow renames the database once the script has ended.

@@ -35,13 +35,9 @@ proc output_slack {port limit corner} {
   return [get_property [lindex $paths 0] slack]
 }
 
-remove_fillers
-global_route -start_incremental
+source [file join [file dirname [info script]] .. common eco_route.tcl]
+set placed [eco_route_begin]
 set block [ord::get_db_block]
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-}
 
 set padded 0
 dict for {port flat} $short {
@@ -77,28 +73,7 @@ dict for {port flat} $short {
 }
 puts "flat_hold_pad: $padded pads"
 
-detailed_placement
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-      lappend touched [[$iterm getNet] getName]
-    }
-  }
-}
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_flat_hold_drc.rpt {*}$::env(DETAILED_ROUTE_ARGS)
-filler_placement $::env(FILL_CELLS)
-global_connect
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+eco_route_end $placed {} $::env(REPORTS_DIR)/5_6_flat_hold_drc.rpt
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

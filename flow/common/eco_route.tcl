@@ -1,0 +1,39 @@
+# ECO ROUTING
+# Shared by the route ECO steps that edit a routed database (hold_takeback.tcl, flow/LEVEL/
+# flat_hold_pad.tcl): eco_route_begin opens an incremental global route and notes where every cell
+# stands; eco_route_end legalises, strips the wires of the nets given and of every net on a new or moved
+# cell, routes them again with the level's DETAILED_ROUTE_ARGS, fills and extracts.
+proc eco_route_begin {} {
+  remove_fillers
+  global_route -start_incremental
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  return $placed
+}
+
+proc eco_route_end {placed touched drc_report} {
+  set block [ord::get_db_block]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report {*}$::env(DETAILED_ROUTE_ARGS)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
