@@ -42,7 +42,7 @@ $(1)_RESULTS = build/flow/$(1)/results/asap7/$(1)/base
 $(1)_REPORT_DIR = build/flow/$(1)/reports/asap7/$(1)/base
 $(1)_STAMPS = build/flow/$(1)/stamps
 $(1)_REPORTS = $$(addprefix flow/common/,report_timing.tcl abstract.tcl picture.tcl read_layout.tcl write_def.tcl \
-  hold_takeback.tcl) \
+  hold_takeback.tcl eco_route.tcl) \
   $$(addprefix flow/$(1)/,bump_sources.tcl congestion.tcl picture.tcl strip_report.tcl flat_export.tcl \
   flat_hold_list.tcl flat_hold_pad.tcl)
 $(1)_HOOKS = flow/$(1)/config.mk flow/$(1)/design.mk $$(filter-out $$($(1)_REPORTS),$$(wildcard flow/$(1)/*.tcl) \
@@ -143,7 +143,7 @@ $$($(1)_RESULTS)/5_4_route_eco.odb: $$($(1)_STAMPS)/route_eco $$($(1)_RESULTS)/5
 	mv $$(basename $$@).tmp.odb $$@
 
 $$($(1)_STAMPS)/hold_takeback: $$($(1)_STAMPS)/route_eco FORCE
-	@scripts/stamp.sh $$@ $$< flow/common/hold_takeback.tcl
+	@scripts/stamp.sh $$@ $$< flow/common/hold_takeback.tcl flow/common/eco_route.tcl
 
 $$($(1)_RESULTS)/5_5_hold_takeback.odb: $$($(1)_STAMPS)/hold_takeback $$($(1)_RESULTS)/5_4_route_eco.odb
 	rm -f $$(basename $$@).tmp.odb
@@ -156,7 +156,7 @@ $$($(1)_RESULTS)/5_5_hold_takeback.odb: $$($(1)_STAMPS)/hold_takeback $$($(1)_RE
 # block's own netlist and wires in each mode, and padded (flow/LEVEL/flat_export.tcl,
 # flat_hold_list.tcl, flat_hold_pad.tcl). The Liberty list is the flat timing check's.
 $(1)_FLAT_HOLD_FILES = flow/$(1)/flat_export.tcl flow/$(1)/flat_hold_list.tcl flow/$(1)/flat_hold_pad.tcl \
-  checks/read_design.tcl
+  flow/common/eco_route.tcl checks/read_design.tcl
 
 $$($(1)_STAMPS)/flat_hold: $$($(1)_STAMPS)/hold_takeback FORCE
 	@scripts/stamp.sh $$@ $$< -t '$$($(1)_FLAT_HOLD_MARGIN) $$($(1)_FLAT_MODES)' $$($(1)_FLAT_HOLD_FILES) \
