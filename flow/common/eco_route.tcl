@@ -1,8 +1,22 @@
 # ECO ROUTING
 # Shared by the route ECO steps that edit a routed database (hold_takeback.tcl, flow/LEVEL/
-# flat_hold_pad.tcl): eco_route_begin opens an incremental global route and notes where every cell
-# stands; eco_route_end legalises, strips the wires of the nets given and of every net on a new or moved
+# flat_hold_pad.tcl): eco_route_open loads the step's database with the committed SDC read afresh, so
+# that the port budgets follow the built tree, and the extracted wires; eco_route_begin opens an
+# incremental global route and notes where every cell stands; eco_route_end legalises, strips the wires of the nets given and of every net on a new or moved
 # cell, routes them again with the level's DETAILED_ROUTE_ARGS, fills and extracts.
+proc eco_route_open {step database} {
+  # The router takes the arguments of the flow's own detailed route, which the level sets.
+  if {![env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    error "$step: DETAILED_ROUTE_ARGS is not set"
+  }
+  load_design $database 5_1_grt.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
+
 proc eco_route_begin {} {
   remove_fillers
   global_route -start_incremental

@@ -9,18 +9,8 @@
 # nets that change are routed again; the slacks are reported before and after. The stage routes and
 # extracts again even when nothing changed.
 source $::env(SCRIPTS_DIR)/load.tcl
-
-# The router takes the arguments of the flow's own detailed route, which the level sets.
-if {![env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  error "hold_takeback: DETAILED_ROUTE_ARGS is not set"
-}
-
-load_design 5_4_route_eco.odb 5_1_grt.sdc
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route_open hold_takeback 5_4_route_eco.odb
 
 proc report_slacks {when} {
   puts "hold_takeback: $when"
@@ -46,7 +36,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set candidates [lsort -real -index 1 $candidates]
 puts "hold_takeback: [llength $candidates] hold buffers on paths that miss setup"
 
-source [file join [file dirname [info script]] eco_route.tcl]
 set placed [eco_route_begin]
 set block [ord::get_db_block]
 

@@ -4,15 +4,8 @@
 # shortfall, at most three, while setup at SS keeps 30 ps. The growth is read in this session, where
 # the pad's delay is the same as in the flat view. The nets that change are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-if {![env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-  error "flat_hold_pad: DETAILED_ROUTE_ARGS is not set"
-}
-load_design 5_5_hold_takeback.odb 5_1_grt.sdc
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+source [file join [file dirname [info script]] .. common eco_route.tcl]
+eco_route_open flat_hold_pad 5_5_hold_takeback.odb
 
 set margin $::env(FLAT_HOLD_MARGIN)
 set short [dict create]
@@ -35,7 +28,6 @@ proc output_slack {port limit corner} {
   return [get_property [lindex $paths 0] slack]
 }
 
-source [file join [file dirname [info script]] .. common eco_route.tcl]
 set placed [eco_route_begin]
 set block [ord::get_db_block]
 
