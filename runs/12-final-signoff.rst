@@ -267,7 +267,10 @@ A clean clone of ``2ef00cf`` built at eight threads gave the same slice files as
 top files as the copy of i4 that the flat hold step was first run on (``5_5_hold_takeback.odb``,
 ``5_6_flat_hold.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef`` and the final DEF by checksum,
 the GDS but for its time stamps). The project's checks above were run on that copy. The later commits
-up to this record change documents, pictures and ``make`` targets that make no layout.
+up to this record change documents, pictures and ``make`` targets that make no layout, except
+``0bf02d8`` and ``10914f1``, which move the opening and the routing tail that the two route ECO steps
+shared into ``flow/common/eco_route.tcl``: the top rebuilt with them, and both steps rerun, gave
+byte-identical ``5_5_hold_takeback.odb``, ``5_6_flat_hold.odb`` and final files.
 
 Whole sign-off run of the top
 -----------------------------
