@@ -16,10 +16,10 @@ SIM_VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \
   --x-initial unique --x-assign unique --top-module wragby_amc_tb \
   -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
 
-# A run passes when its last line, Verilator's closing lines and FIGURE lines aside, is
-# BENCH PASS and nothing reports an error. Poppy's exit status counts too, since it gives 1
-# for a failed assertion of the design.
-SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -qx 'BENCH PASS' \
+# A run passes when its last line, Verilator's closing lines, Poppy's warning counts and FIGURE
+# lines aside, is BENCH PASS and nothing reports an error. Poppy's exit status counts too, since
+# it gives 1 for a failed assertion of the design.
+SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: warning: [0-9]* more like ' $(1) | grep -v '^ *$$' | tail -n 1 | grep -qx 'BENCH PASS' \
   && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1)
 
 # Each run takes the plusargs that sign-off gives it in design.json (seeds, power-up contents and
@@ -60,7 +60,7 @@ sim-sources:
 
 $(addprefix sim-poppy-,$(SIM_TESTS)): sim-poppy-%: sim-sources
 	poppy sim -f $(SIM_BUILD)/poppy/sources.f --top wragby_amc_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
-	  --seed $(SIM_SEED) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.$*.log 2>&1; \
+	  --seed $(SIM_SEED) $$($(call sim_plusargs,$*)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.$*.log 2>&1; \
 	status=$$?; tail -n 6 $(SIM_BUILD)/poppy/run.$*.log; $(call SIM_VERDICT,$(SIM_BUILD)/poppy/run.$*.log) && test $$status -eq 0
 
 # From a random start the design's own assertions see state that no reset has cleared yet (the
@@ -69,5 +69,5 @@ $(addprefix sim-poppy-,$(SIM_TESTS)): sim-poppy-%: sim-sources
 $(addprefix sim-poppy-random-,$(SIM_TESTS)): sim-poppy-random-%: sim-sources
 	poppy sim -f $(SIM_BUILD)/poppy/sources.f --top wragby_amc_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	  --two-state=random:$(SIM_START) --two-state-module wragby_amc --two-state-no-assert \
-	  --seed $(SIM_SEED) +test=$* +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.random.$*.log 2>&1; \
+	  --seed $(SIM_SEED) $$($(call sim_plusargs,$*)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.random.$*.log 2>&1; \
 	status=$$?; tail -n 6 $(SIM_BUILD)/poppy/run.random.$*.log; $(call SIM_VERDICT,$(SIM_BUILD)/poppy/run.random.$*.log) && test $$status -eq 0
