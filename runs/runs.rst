@@ -240,3 +240,21 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - worst slew 310.8 ps
+   * - release 1.0, commit ``50d6973`` (run i5), clean clone, ``make signoff RELEASE=1`` (record 13)
+     - slice
+     - sign-off, release bars
+     - +39.8 at SS, SIGNOFF PASS
+     - 0
+     - +4.0 at FF
+     -
+     - 0
+     - 12,292.5 um2 of cells, drop 0.82% / 0.66%
+   * - release 1.0, the same run (record 13)
+     - top
+     - sign-off, release bars
+     - +17.0 at SS, SIGNOFF PASS; flat +4.1
+     - 0
+     - +1.2 at FF; flat +2.7; output hold +58.1
+     -
+     - 0
+     - port skew 31.4 ps at FF, drop 1.15% / 1.06%

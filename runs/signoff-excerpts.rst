@@ -208,3 +208,95 @@ and keep their rows in ``signoff/pending``.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=86334 die_area_um2=2.9683e+05 core_area_um2=2.96e+05 cell_area_um2=24761 wire_length_um=3.1791e+06 power_mw=519.87 period_ns=0.909 setup ...
    SIGNOFF FAIL wragby_amc (not signed off): 18 passed; failed: gatesim, drc, lvs, sdc, constrained, exceptions, levels; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release runs
+------------
+
+``make signoff RELEASE=1`` in a clean clone of ``50d6973`` (release 1.0, run i5) inside the project's
+workspace, so that the lock is compared. Notes are left out. Slice::
+
+   signoff 1.6d: amc_slice (block, asap7); logs in build/signoff/amc_slice
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 29 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 37 s
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 90 s
+   PASS  crossings    2 of 2 items passed, 93 s
+   PASS  equiv        6 of 6 items passed, 202 s
+   PASS  lvs          7 of 7 items passed, 220 s
+   PASS  parasitics   3 of 3 items passed, 226 s
+   PASS  electrical   13 of 13 items passed, 226 s
+   PASS  slack        36 of 36 items passed, 228 s
+   PASS  corners      11 of 11 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 321 s
+   PASS  bench        15 of 15 items passed, 484 s
+   PASS  routing      6 of 6 items passed, 724 s
+   PASS  rtl          7 of 7 items passed, 877 s
+   PASS  power        3 of 3 items passed, 878 s
+   PASS  macros       19 of 19 items passed, 949 s
+   PASS  ir           2 of 2 items passed, 1017 s
+   PASS  exceptions   3 of 3 items passed, 1022 s
+   PASS  clocks       10 of 10 items passed, 1023 s
+   PASS  constrained  19 of 19 items passed, 1023 s
+   PASS  sdc          20 of 20 items passed, 1024 s
+   PASS  gatesim      24 of 24 items passed, 1065 s
+   PASS  drc          3 of 3 items passed, 1149 s
+   PASS  mutants      2 of 2 items passed, 1215 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS amc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in build/signoff/wragby_amc
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 35 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 72 s
+   PASS  placement    4 of 4 items passed, 99 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  bench        15 of 15 items passed, 116 s
+   PASS  crossings    2 of 2 items passed, 176 s
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  rtl          6 of 6 items passed, 292 s
+   PASS  grid         7 of 7 items passed, 829 s
+   PASS  electrical   19 of 19 items passed, 972 s
+   PASS  parasitics   3 of 3 items passed, 975 s
+   PASS  slack        36 of 36 items passed, 980 s
+   PASS  corners      11 of 11 items passed, 980 s
+   PASS  power        3 of 3 items passed, 1072 s
+   PASS  macros       15 of 15 items passed, 1152 s
+   PASS  gatesim      24 of 24 items passed, 1587 s
+   PASS  lvs          7 of 7 items passed, 1891 s
+   PASS  ir           2 of 2 items passed, 2140 s
+   PASS  mutants      2 of 2 items passed, 3584 s
+   PASS  routing      6 of 6 items passed, 3938 s
+   PASS  drc          3 of 3 items passed, 5010 s
+   PASS  exceptions   3 of 3 items passed, 10653 s
+   PASS  constrained  19 of 19 items passed, 10655 s
+   PASS  clocks       10 of 10 items passed, 10656 s
+   PASS  sdc          20 of 20 items passed, 10657 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wragby_amc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   slack setup/func/SS pass 0.016959 ns (at least 0), ingress1_data[38] to g_ingress[1].u_port.head_q[38]$_DFF_P_/D
+   slack hold/func/FF pass 0.00123 ns (at least 0), g_strip[1].u_strip.flit_data_q[340]$_DFF_P_/QN to u_engine.g_buffer[1].u_buffer.g_entry[0].data_q[340]$_DFF_P_/D
+   slack output_hold/func/FF pass 0.05812 ns (at least 0), u_engine.g_buffer[2].u_buffer.g_entry[8].data_q[97]$_DFF_P_/QN to scan_out[4]
+   clocks port_skew/func/FF/clk pass 0.031369 ns (at most 0.04545), g_ingress[3].u_port.head_q[258]$_DFF_P_/CLK at 0.456, mean 0.4247; 0 of 4560 port registers over
+   ir drop/VDD pass 1.1536 % (at most 2), 8.07 mV at u_slice2 (455.139, 247.407)
+   ir drop/VSS pass 1.057 % (at most 2), 7.4 mV at u_slice2 (455.139, 247.023)
+   levels amc_slice pass build/signoff/amc_slice/report.json says PASS
+   record setup_slack_ns pass 0.016959, recorded as 0.016959 (within 0.0182)
+   lock files pass 0 of 2 locked files are missing or changed
