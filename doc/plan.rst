@@ -1037,7 +1037,7 @@ The scan chains are stitched again after the tree, branch by branch and leaf net
 by leaf net, so that shift paths do not cross the skew between clock-gate
 branches where they can stay on one. On the layouts of commit ``13f296c`` the hold
 buffers are 0.86% of the slice's cell area after the tree and 1.66% at the end,
-and 2.16% and 4.59% at the top (the same on the final layouts of ``90dabc3``). Most
+and 2.16% and 4.59% at the top (the same on the final layouts of ``90dabc3`` and of release 1.0). Most
 of them stand on functional paths: on a trial top the scan order cut the hold
 buffers on scan inputs from 3,986 to 968 of 20,754 and 12,105 (run record
 Closure round). Sign-off reads hold at FF +1.2 ps at the top in both modes, on a

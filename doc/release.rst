@@ -1,0 +1,106 @@
+======================
+Wragby-AMC release 1.0
+======================
+
+Release 1.0 of Wragby-AMC is commit ``50d6973``. Its layouts are those of run i5: the slice of commit
+``13f296c`` and the top of commit ``2ef00cf``, which every later commit builds. It holds the RTL of
+both levels at ``LANES`` = 2, the testbench and reference model, the constraints, the flow, and the
+hand-off views that ``make handoff`` writes from the final layouts. Both levels and the hand-off were
+built for the release from a clean checkout of ``50d6973`` (run record Release 1.0).
+
+Sign-off
+========
+
+Both levels were signed off with the release bars (``make signoff RELEASE=1``, which runs
+``signoff run --release`` on each). Those bars also hold the main figures to the recorded whole runs
+(``runs/signoff.csv``) and the limits to their locked copy, and both passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``amc_slice``
+     - SIGNOFF PASS, 29 checks
+     - Setup +39.8 ps at SS, hold +4.0 ps at FF, port skew 22.0 ps at FF (45.5 ps), clock slew
+       41.4 ps at TT (60 ps), drop 0.82% on VDD and 0.66% on VSS (1%), 105.2 mW, mutants 26 of 30
+   * - ``wragby_amc``
+     - SIGNOFF PASS, 30 checks
+     - Setup +17.0 ps at SS, hold +1.2 ps and output hold +58.1 ps at FF, port skew 31.4 ps at FF
+       (45.5 ps), slew 310.8 ps at SS (320 ps), clock slew 42.6 ps at TT, drop 1.15% on VDD and
+       1.06% on VSS (2%), 1.97% and 1.72% with the slice's (3%), 516.1 mW, mutants 30 of 30
+   * - Flat, both netlists
+     - own check passes
+     - Setup +4.1 ps at SS and hold +2.7 ps at FF, in ``func`` and in ``shift``
+
+Sign-off has no flat timing check, so the project's own check (``make check-flat-timing``) stands in
+for it. It runs on the project's timer, which reads output hold more tightly than sign-off's timer
+does (see the open items).
+
+Hand-off views
+==============
+
+``make handoff`` writes 17 files into ``build/handoff/``. For each level these are the GDS (the top's
+holds the slice's own), the LEF abstract, Liberty at SS, TT and FF (one session a corner, from the SDC
+without its port driver), the gate-level netlist, the SPEF (one RC set serves every corner) and the
+SDC of each mode. A manifest gives each file's size, SHA-256, commit and step. On the release commit
+the target took 47 s, and its view check passed at both levels. ``doc/integration.rst`` describes the
+views together with the slice budgets, the per-tap clock latencies, the pins, power, reset and scan.
+
+Open items
+==========
+
+Every item below also stands in the README with its figure. The clock and stream items stand in
+``signoff/pending`` too. The figures are from the release run, at SS unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Item
+     - Figure (limit)
+     - Reason
+   * - Flat clock insertion
+     - 656.4 ps (650 ps)
+     - The trunk reaches each slice tap over about 880 um of wire from the south-west pin, and the
+       slice's own tree adds up to 309 ps after the tap. Three trunk attempts are in the run records
+       Slice clock tree and Top clock trunk.
+   * - Slice clock taps
+     - 347.6 and 346.6 ps for slices 2 and 3 (340 ps)
+     - The taps follow the wire length from the pin, and slice 3's leg is 11 um longer than slice
+       0's (run record Sign-off of the final layouts).
+   * - Skew within a slice
+     - 61.0 ps, 49.6 ps at FF (60 ps)
+     - A scripted trunk inside the slice reached 54 ps, but it broke sign-off's clock slew limit and
+       was taken back.
+   * - Slice SRAM clock lead
+     - 8 of 48 SRAM clock pins clocked up to 4.4 ps after their registers (a lead of 0 to 60 ps)
+     - Sign-off's timing passes with them.
+   * - Stream into one state macro
+     - about 1 held cycle in 5 (1 in 17)
+     - Each idle cycle that the sweep forces on A0 makes the hold loop stop grants for about six
+       cycles. The interface specification's figure (section Throughput and latency) counts the idle
+       cycle alone, so either that figure or the hold loop must change.
+   * - Sweep idle cycle
+     - in the 18th cycle after a read (the 17th)
+     - The idle request is registered one cycle after the starvation count reaches 16. A pass still
+       ends well within the 4,096 cycles that the age allows.
+   * - Output hold in the project's flat view
+     - met by 15 pads on 13 outputs
+     - The project's timer counts an output's hold from the reference register's late arrival, less
+       reconvergence credit. OpenROAD's timer, which sign-off runs, counts it from the early arrival.
+       The pads therefore mend a miss that only the project's check reads.
+   * - Clock arrivals in sign-off's sessions
+     - 15 ps later at FF than in the project's
+     - Sign-off annotates wires of its own. This was not examined.
+   * - Egress staging write path
+     - met, with no planned margin
+     - The RTL has no register for the write data beside each staging SRAM.
+   * - Slice mutants
+     - 26 of 30 (26 needed)
+     - Survivors 2, 5, 17 and 18 are argued equivalent in run record Closure round, not killed.
+   * - Slice equivalence
+     - 182 of 63,122 compare points by 20,000 random cycles
+     - Sign-off's proof did not close on them, so its note says that this is not a full proof.

@@ -8,31 +8,26 @@ packet on one of two 512-bit egress ports. It is built in ASAP7 at 1.1 GHz as on
 
 ![Routed top level](doc/images/wragby_amc_small.png)
 
-The routed top level in its 770.4 x 385.3 um die (run i5, commit `2ef00cf`, run record Sign-off of
-the final layouts), drawn without wires: the four slices along the north edge, the two address tables
-in the east column, the four egress staging macros at the east end of the south strip, and the top's
-standard cells in the strip below the slices (grey). The same layout with its wiring at 1,000 pixels
-is `doc/images/wragby_amc_routed.png`, and the routed slice alone is `doc/images/amc_slice_routed.png`.
+The routed top level in its 770.4 x 385.3 um die (release 1.0, run i5, run record Release 1.0),
+drawn without wires: the four slices along the north edge, the two address tables in the east column,
+the four egress staging macros at the east end of the south strip, and the top's standard cells in the
+strip below the slices (grey). The same layout with its wiring at 1,000 pixels is
+`doc/images/wragby_amc_routed.png`, and the routed slice alone is `doc/images/amc_slice_routed.png`.
 
 ## Targets and results
 
-Both levels of run i4 end in SIGNOFF PASS in whole `signoff` runs. The project's own clock checks
-still fail on it, and so does its flat hold check, which passes on run i5 (listed below); no release
-has been made. The figures below are of two layouts, both rebuilt from clean checkouts at eight
-threads (run record Sign-off of the final layouts):
-
-- run i4: the slice of commit `13f296c` and the top of commit `3e2a398`, which every commit from
-  `9286be8` to `83c79ee` builds. The whole `signoff` runs of both levels are of this layout
-  (`runs/signoff-excerpts.rst`).
-- run i5, commit `2ef00cf` and later: i4 with 15 pads on 13 of the top's outputs for the flat view's
-  hold at FF; the slice is unchanged. The flow's figures and the project's own checks are of i5; they
-  equal i4's but for the flat hold and the cell count. On i5 only sign-off's slack and electrical
-  groups were run (both pass); its whole run is the next step.
+Release 1.0 is commit `50d6973`. Both of its levels end in SIGNOFF PASS under the release bars
+(`make signoff RELEASE=1` from a clean checkout, run record Release 1.0), and the project's own checks
+pass on it but for the clock figures listed below. Its layouts are those of run i5: the slice of
+commit `13f296c` and the top of commit `2ef00cf`, which every commit from `2ef00cf` on builds, with 15
+pads on 13 of the top's outputs for the flat view's hold at FF. Run i4 is the same layout without the
+pads; the top's first whole sign-off run was of i4 (run record Sign-off of the final layouts). Every
+figure below is of the release run on i5 unless named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 27 checks (setup +39.8, hold +4.0 ps) | whole `signoff` run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS on i4, 28 checks (setup +17.0, hold +1.2 ps, port skew 31.4 ps at FF); on i5 the groups slack and electrical pass (the rest not run) | whole `signoff` run, `runs/signoff-excerpts.rst` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks (setup +39.8, hold +4.0 ps) | release run, `runs/signoff-excerpts.rst` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks (setup +17.0, hold +1.2 ps, port skew 31.4 ps at FF) | release run, `runs/signoff-excerpts.rst` |
 | Ingress throughput, sustained workload | 3,960 messages per 1,000 cycles | 4,000 | bench `workload` |
 | Egress throughput, sustained workload | 1,980 flits per 1,000 cycles | 2,000 | bench `workload` |
 | Seal-to-egress latency | 18 cycles | 17 worst | bench `latency` |
@@ -42,50 +37,49 @@ threads (run record Sign-off of the final layouts):
 | Top placed setup at SS, after the placement repair | -45 ps | +53.0 ps | top flow |
 | Slice setup / hold at SS, flow final (flow mode) | 0 ps | +29.7 / +3.4 ps | slice flow |
 | Top setup / hold, flow final (flow mode) | 0 ps | +8.1 ps, TNS 0 / +5.4 ps | top flow |
-| Top setup / hold, sign-off | 0 ps | +17.0 ps at SS (`ingress1_data[38]` to its head register) / +1.2 ps at FF, in both modes; the same on i5 | whole run on i4, `--only slack` on i5 |
-| Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1 / +24.0, FF +184.2 / +2.7 ps (i5; i4 read hold -8.9 ps at FF) | `make check-flat-timing` |
-| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,469.5 / +24.0, FF +2,662.9 / +2.7 ps (i5) | `make check-flat-timing` |
+| Top setup / hold, sign-off | 0 ps | +17.0 ps at SS (`ingress1_data[38]` to its head register) / +1.2 ps at FF, in both modes; output hold +58.1 ps at FF | release run |
+| Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1 / +24.0, FF +184.2 / +2.7 ps (i4, without the pads, read hold -8.9 ps at FF) | `make check-flat-timing` |
+| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,469.5 / +24.0, FF +2,662.9 / +2.7 ps | `make check-flat-timing` |
 | Router violations | 0 | 0 at both levels | flow |
-| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner and mode; worst slew 310.8 ps at SS against 320 ps (i4 and i5); clock slew 42.6 ps at TT against 60 ps | whole run on i4, `--only electrical` on i5 |
-| Static IR drop, top | 2% per rail | 1.15% VDD, 1.06% VSS; with the slice's, 1.97% and 1.72% against 3% | whole run on i4 |
-| Static IR drop, slice | 1% per rail | 0.82% VDD, 0.66% VSS | slice sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | met at every corner and mode; worst slew 310.8 ps at SS against 320 ps; clock slew 42.6 ps at TT against 60 ps | release run |
+| Static IR drop, top | 2% per rail | 1.15% VDD, 1.06% VSS; with the slice's, 1.97% and 1.72% against 3% | release run |
+| Static IR drop, slice | 1% per rail | 0.82% VDD, 0.66% VSS | release run |
 | Insertion delay, pin to every flop and SRAM | 650 ps | 656.4 ps (SS, flat) | `make check-clock-flat` |
 | Skew within a slice | 60 ps | 61.0 ps SS, 49.6 ps FF | `make check-clock-amc_slice` |
 | Skew across the hierarchy | 120 ps | 76.0 ps SS, 70.6 ps FF | `make check-clock-flat` |
 | Slice clock taps at the top | 340 ps, within 20 ps | 332.5 to 347.6 ps (SS), spread 15.0 ps | `make check-clock-wragby_amc`, `make integration-table` |
-| SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps, top 17.1 to 37.3 ps (SS) | `make check-clock-*` |
+| SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps (8 of 48 pins under 0), top 17.1 to 37.3 ps (SS) | `make check-clock-*` |
 | SLVT share | 28% | 4.4% slice, 14.6% top, 7.8% chip | `make check-slvt-*` |
 | Hold buffers, at the first tree and at the end | under 7% of cell area | slice 0.86% / 1.66%, top 2.16% / 4.59% | `make check-hold-*` |
 | Scan shift through all 40 chains of the routed netlists | every chain | all 40 | `make check-scan-shift` |
 | No control output unknown after reset (four-state) | none | none, RTL and netlists | `make check-xprop`, `check-xprop-gates` |
-| Equivalence, RTL to layout netlist | proved | slice: proved, 182 of 63,122 compare points by 20,000 random cycles (sign-off's note); top: proved by sign-off on i4 with `scan_en` = 0, and the tree step's netlist in CI | sign-off `equiv` |
+| Equivalence, RTL to layout netlist | proved | slice: proved, 182 of 63,122 compare points by 20,000 random cycles (sign-off's note); top: proved with `scan_en` = 0 (1,158 outputs, 39,919 registers), and the tree step's netlist in CI | sign-off `equiv` |
 | Die area | 44,200 um2 slice, 297,000 um2 top | 44,104.6 and 296,834.4 um2 | floorplan |
 | Cells | about 285,000 | 4 x 52,942 + 86,439 = 298,207 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
 ## What is closed and what is open
 
-Closed: the specification, interface specification, design review table and protocol models;
+Closed: release 1.0, with both levels signed off under the release bars from a clean checkout;
+the specification, interface specification, design review table and protocol models;
 the full RTL of both levels at `LANES` = 2, frozen, with the changes since the freeze and their
 reasons in `doc/plan.rst` (section RTL freeze); the testbench and reference model (twelve runs,
 coverage 100%, mutants over the bar at both levels, every top survivor caught); both levels routed
-with no router marker and written to GDS, rebuilt exactly from clean checkouts; the slice's whole
-sign-off (SIGNOFF PASS, and PASS under the release bars); the top's whole sign-off on run i4
-(SIGNOFF PASS), so that both levels of i4 are signed off; the top's setup and hold met at the end of
-its flow; hold closed by scripted ECOs on the routed layout of each level, and the flat
+with no router marker and written to GDS, rebuilt exactly from clean checkouts; whole sign-off runs
+of both levels on runs i4 and i5 (those of i5 under the release bars); the top's setup and hold met
+at the end of its flow; hold closed by scripted ECOs on the routed layout of each level, and the flat
 view's hold at FF by pads on 13 outputs; the scan chains stitched again after the tree; the top's power
 grid and bumps designed to the slices' current; the hand-off views and their check (`make handoff`,
-run from clean checkouts), and the slice budget and tap table of the integration notes, generated from
-the routed top.
+run from a clean checkout of the release commit), and the slice budget and tap table of the
+integration notes, generated from the routed top.
 
 Open, each with its figure above; the clock misses and the stream hold that differs from the specification also stand in `signoff/pending`:
 
 - Clock: flat insertion 656.4 ps against 650 ps; the taps of slices 2 and 3 at 347.6 and 346.6 ps
-  against 340 ps; skew within a slice 61.0 ps against 60 ps, with two slice SRAMs clocked up to 4.4 ps
-  after their registers. Three attempts each are in the run records Slice clock tree and Top clock
-  trunk; record 12 shows where the taps' time goes (about 880 um of wire from the south-west pin to
+  against 340 ps; skew within a slice 61.0 ps against 60 ps, with 8 of the slice's 48 SRAM clock pins
+  clocked up to 4.4 ps after their registers. Three attempts each are in the run records Slice clock
+  tree and Top clock trunk; record 12 shows where the taps' time goes (about 880 um of wire from the south-west pin to
   each slice tap). A trunk inside the slice cut its skew to 54 ps but broke sign-off's clock slew
   limit and was taken back.
-- Run i5 (the 15 output pads) has no whole sign-off run of its own; the top's whole run is of i4, and on i5 only the slack and electrical groups were run.
 - Port timing: the project's timer reads an output's hold at FF 27 ps tighter than OpenROAD's timer,
   which sign-off runs, on the same files (it counts from the reference register's late arrival less the
   reconvergence credit, OpenROAD's from its early arrival), so the own flat check is the stricter one
@@ -98,24 +92,25 @@ Open, each with its figure above; the clock misses and the stream hold that diff
 - Survivors left by the mutants at the slice: 2 (a double-error compare of a data bit whose
   correction only a weight-4 syndrome reaches), 5, 17 and 18; each is argued equivalent in record
   10, and the slice is at 26 of 30 against 26 needed.
-- The specification gives a stream into one state macro a hold of one cycle in 17; the bench
-  measures about one in 5 (174 held cycles in 875) and holds the design only to its own behaviour
-  after a change of TIMEOUT. Either the RTL or the specification needs a decision.
+- The interface specification gives a stream into one state macro a hold of one cycle in 17; the
+  bench measures about one in 5 (174 held cycles in 875) and holds the design only to its own
+  behaviour after a change of TIMEOUT. Each idle cycle that the sweep forces on A0 makes the hold loop
+  stop grants for about six cycles, and the specification's figure counts the idle cycle alone, so
+  either the figure or the hold loop needs a decision (run record Release 1.0). The same probe found
+  that the forced idle comes in the 18th cycle after a sweep read, one later than the plan says.
 - The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
   section Verification).
-- Release 1.0 is not made (see Release below).
 
 ## Release
 
-No release has been made. Both levels of run i4 pass their whole sign-off runs (the slice also under
-the release bars, `signoff run signoff/amc_slice.toml --release`: SIGNOFF PASS, 28 checks), and their
-figures are recorded in `runs/signoff.csv`. The top's release run has not been made: it is a whole run
-of about four hours, and it belongs on the layout that release 1.0 will carry. The plan for 1.0 is
-`make signoff RELEASE=1` in a clean checkout of the release commit, which rebuilds both levels at
-eight threads and runs both levels under the release bars and the project's checks, and then
-`doc/release.rst`. The hand-off (`make handoff`) was built and checked from clean checkouts on the
-layouts of i4 and i5 (72 s and 70 s, run record Sign-off of the final layouts), and
-`doc/integration.rst` describes the views.
+Release 1.0 is commit `50d6973`, on the layouts of run i5. `make signoff RELEASE=1` ran from a clean
+checkout of it in 3 h 34 min: both levels rebuilt at eight threads to the same files as the earlier
+clean build of i5, SIGNOFF PASS under the release bars at both levels (29 checks for the slice, 30 for
+the top, the lock and the recorded figures compared), and the project's checks as listed above.
+`make handoff` then wrote the 17 views from the same checkout in 47 s, and the view check passed at
+both levels. `doc/release.rst` lists what 1.0 holds and every open item, the run record Release 1.0
+gives the runs, and `doc/integration.rst` describes the views. The commits after `50d6973` change
+documents, run records, the pending list and the simulator's bench targets, and no layout input.
 
 ## Layout of the repository
 
