@@ -1,4 +1,4 @@
-# Testbench builds and runs in Verilator, as sign-off builds it, and in Poppy.
+# Testbench runs in Poppy (make sim), and in Verilator as sign-off builds it (make sim-verilator).
 
 SIM_BUILD ?= build/tb
 SIM_SEED ?= 1
@@ -27,7 +27,7 @@ SIM_VERDICT = grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: warning: [0-9]* more li
 sim_plusargs = python3 -c "import json, sys; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] \
   if p.split()[0] == '+test=' + sys.argv[1]))" $(1)
 
-.PHONY: sim sim-build sim-sources $(addprefix sim-,$(SIM_TESTS)) \
+.PHONY: sim sim-verilator sim-build sim-sources $(addprefix sim-verilator-,$(SIM_TESTS)) \
   $(addprefix sim-poppy-,$(SIM_TESTS)) $(addprefix sim-poppy-random-,$(SIM_TESTS))
 
 sim-build: $(SIM_BUILD)/verilator/bench
@@ -38,36 +38,48 @@ $(SIM_BUILD)/verilator/bench: $(SIM_FILE_LISTS) $(SIM_DESIGN) $(shell cat $(SIM_
 	  -Mdir $(SIM_BUILD)/verilator -o bench > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	  || (tail -n 40 $(SIM_BUILD)/verilator/build.log; exit 1)
 
-sim: sim-build
+sim-verilator: sim-build
 	@failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_BUILD)/run.$$test.log; \
-	  $(SIM_BUILD)/verilator/bench +verilator+seed+1 $$($(call sim_plusargs,$$test)) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  args=$$($(call sim_plusargs,$$test)) || { echo "$$test: FAIL, no run in design.json"; failed=1; continue; }; \
+	  $(SIM_BUILD)/verilator/bench +verilator+seed+1 $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
 	  if $(call SIM_VERDICT,$$log); then echo "$$test: pass, $$seconds s"; \
 	  else echo "$$test: FAIL, see $$log"; grep -m 5 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '%Error' $$log; failed=1; fi; \
 	done; \
 	exit $$failed
 
-$(addprefix sim-,$(SIM_TESTS)): sim-%: sim-build
-	$(SIM_BUILD)/verilator/bench +verilator+seed+1 $$($(call sim_plusargs,$*)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/run.$*.log 2>&1; \
+$(addprefix sim-verilator-,$(SIM_TESTS)): sim-verilator-%: sim-build
+	args=$$($(call sim_plusargs,$*)) || exit 1; \
+	$(SIM_BUILD)/verilator/bench +verilator+seed+1 $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/run.$*.log 2>&1; \
 	tail -n 6 $(SIM_BUILD)/run.$*.log; $(call SIM_VERDICT,$(SIM_BUILD)/run.$*.log)
 
 # POPPY
+sim:
+	@failed=0; \
+	for test in $(SIM_TESTS); do \
+	  if $(MAKE) --no-print-directory -s sim-poppy-$$test > /dev/null 2>&1; then echo "$$test: pass"; \
+	  else echo "$$test: FAIL, see $(SIM_BUILD)/poppy/run.$$test.log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 sim-sources:
 	@mkdir -p $(SIM_BUILD)/poppy
 	@printf '%s\n' $(SIM_SOURCES) > $(SIM_BUILD)/poppy/sources.f
 
 $(addprefix sim-poppy-,$(SIM_TESTS)): sim-poppy-%: sim-sources
+	args=$$($(call sim_plusargs,$*)) || exit 1; \
 	poppy sim -f $(SIM_BUILD)/poppy/sources.f --top wragby_amc_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
-	  --seed $(SIM_SEED) $$($(call sim_plusargs,$*)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.$*.log 2>&1; \
+	  --seed $(SIM_SEED) $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.$*.log 2>&1; \
 	status=$$?; tail -n 6 $(SIM_BUILD)/poppy/run.$*.log; $(call SIM_VERDICT,$(SIM_BUILD)/poppy/run.$*.log) && test $$status -eq 0
 
 # From a random start the design's own assertions see state that no reset has cleared yet (the
 # reset takes three register stages to reach the slices), so they are dropped here; the four-state
 # runs keep them.
 $(addprefix sim-poppy-random-,$(SIM_TESTS)): sim-poppy-random-%: sim-sources
+	args=$$($(call sim_plusargs,$*)) || exit 1; \
 	poppy sim -f $(SIM_BUILD)/poppy/sources.f --top wragby_amc_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	  --two-state=random:$(SIM_START) --two-state-module wragby_amc --two-state-no-assert \
-	  --seed $(SIM_SEED) $$($(call sim_plusargs,$*)) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.random.$*.log 2>&1; \
+	  --seed $(SIM_SEED) $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/poppy/run.random.$*.log 2>&1; \
 	status=$$?; tail -n 6 $(SIM_BUILD)/poppy/run.random.$*.log; $(call SIM_VERDICT,$(SIM_BUILD)/poppy/run.random.$*.log) && test $$status -eq 0
