@@ -124,8 +124,8 @@ The stream hold
 
 The interface specification (section Throughput and latency) lets a stream into one state macro be
 held one cycle in 17. The bench's sweep run measures 174 held cycles in 875 on every slice and state
-macro, about one in 5. ``make sim-sweep`` gives that figure, and the simulator's own run of the same
-test gives the same count. A probe of slice 1, state macro 0 with display statements in a scratch copy
+macro, about one in 5. ``make sim-sweep`` gives that figure (the Verilator build, now
+``make sim-verilator-sweep``), and the project's simulator gives the same count. A probe of slice 1, state macro 0 with display statements in a scratch copy
 of the bench counted, over the 875 cycles, 698 cycles in which A0 issued a message, 29 in which the sweep
 forced it idle and 148 in which the input buffer was empty. No cycle was blocked by a bank, descriptor,
 list or lane, and no seal was requested.
@@ -154,7 +154,9 @@ within the 4,096 that the 12-bit age allows. This is listed with the stream hold
 The simulator's bench targets failed every run on the warning counts that the simulator prints after
 the bench's verdict, and ran without the power-up and upset settings that sign-off gives each run.
 Commit ``57f90b1`` mends both: all twelve runs pass in the simulator from reset and from random
-power-up state. The verdict still fails a log that ends in BENCH FAIL, or whose verdict is followed by
+power-up state. ``make sim`` now runs them there, and the Verilator build moves to
+``make sim-verilator``; a run name that ``design.json`` does not list now fails, where before the
+bench ran its default test and passed. The verdict still fails a log that ends in BENCH FAIL, or whose verdict is followed by
 any other line.
 
 What was not run
