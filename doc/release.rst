@@ -33,7 +33,8 @@ Both levels were signed off with the release bars (``make signoff RELEASE=1``, w
        1.06% on VSS (2%), 1.97% and 1.72% with the slice's (3%), 516.1 mW, mutants 30 of 30
    * - Flat, both netlists
      - own check passes
-     - Setup +4.1 ps at SS and hold +2.7 ps at FF, in ``func`` and in ``shift``
+     - Setup +4.1 ps at SS and hold +2.7 ps at FF in ``func``; setup +2,469.5 ps and hold +2.7 ps
+       in ``shift``
 
 Sign-off has no flat timing check, so the project's own check (``make check-flat-timing``) stands in
 for it. It runs on the project's timer, which reads output hold more tightly than sign-off's timer
