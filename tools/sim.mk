@@ -58,9 +58,9 @@ $(addprefix sim-verilator-,$(SIM_TESTS)): sim-verilator-%: sim-build
 # POPPY
 sim:
 	@failed=0; \
-	for test in $(SIM_TESTS); do \
-	  if $(MAKE) --no-print-directory -s sim-poppy-$$test > /dev/null 2>&1; then echo "$$test: pass"; \
-	  else echo "$$test: FAIL, see $(SIM_BUILD)/poppy/run.$$test.log"; failed=1; fi; \
+	for run in $(addprefix poppy-,$(SIM_TESTS)) $(addprefix poppy-random-,$(SIM_TESTS)); do \
+	  if $(MAKE) --no-print-directory -s sim-$$run > /dev/null 2>&1; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL, see $(SIM_BUILD)/poppy/"; failed=1; fi; \
 	done; \
 	exit $$failed
 
