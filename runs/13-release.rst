@@ -12,7 +12,9 @@ The release run
 that sign-off's lock check could compare the limits with their locked copy (the whole runs of records
 10 and 12 ran in clones outside it, where that check is not applicable). The target rebuilt both
 levels to GDS at eight threads, ran ``signoff run --release`` on the slice and then on the top, and
-then the project's own checks (``make checks``). It took 3 h 34 min in all; the wall time of each
+then the project's own checks (``make checks``). A first start in a clone outside the workspace was
+stopped during the slice's sign-off, since its lock check was not applicable there. The run below
+took 3 h 34 min in all; the wall time of each
 step below is read from the times of its output files.
 
 .. list-table::
@@ -154,7 +156,7 @@ within the 4,096 that the 12-bit age allows. This is listed with the stream hold
 The simulator's bench targets failed every run on the warning counts that the simulator prints after
 the bench's verdict, and ran without the power-up and upset settings that sign-off gives each run.
 Commit ``57f90b1`` mends both: all twelve runs pass in the simulator from reset and from random
-power-up state. ``make sim`` now runs them there, and the Verilator build moves to
+power-up state. ``make sim`` now runs all 24 there, and the Verilator build moves to
 ``make sim-verilator``; a run name that ``design.json`` does not list now fails, where before the
 bench ran its default test and passed. The verdict still fails a log that ends in BENCH FAIL, or whose verdict is followed by
 any other line.
