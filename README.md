@@ -134,7 +134,7 @@ tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME` an
 | command | what it does |
 |---|---|
 | `make test` | the continuous checks, as CI runs them (`.ci/run`) |
-| `make sim` | the twelve testbench runs in the project's simulator; `make sim-verilator` runs them in the bench build that sign-off uses |
+| `make sim` | the twelve testbench runs in the project's simulator, from reset and from random start state; `make sim-verilator` runs them in the bench build that sign-off uses |
 | `make model` | the Murphi models (about three minutes, outside CI; needs Debian's `rumur`) |
 | `make place`, `make route` | the flow of both levels |
 | `make signoff` | both levels rebuilt to GDS at eight threads (the count of the recorded layouts), a whole sign-off run of the slice, then of the top, then the project's own target checks (`make checks`); `RELEASE=1` applies the release bars |
