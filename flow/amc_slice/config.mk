@@ -55,14 +55,22 @@ export TNS_END_PERCENT = 100
 # a slew of 33 ps, which took ten levels to the gated registers (356 ps of insertion); a slew of 55 ps
 # at the slow corner stays within sign-off's 60 ps at the typical one. SRAM clock pins given 15 or 30 ps
 # of lead by -latency_as_skew took the whole tree 30 to 60 ps later, so the SRAMs keep the lead that
-# the tree gives them.
+# the tree gives them. A trunk from the pin feeds taps near the clock gates, the SRAMs and the other
+# registers (clock_trunk.tcl), which holds the SRAM lead within 5 to 33 ps and the skew under 57 ps.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export PRE_CTS_TCL = $(FLOW_COMMON_DIR)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DESIGN_DIR)/clock_trunk.tcl
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 50 -max_slew 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 # Hold inside a block read 4 to 6 ps worse in flat timing than alone, so 5 ps stay in hand.
 export HOLD_SLACK_MARGIN = 5
+
+# GLOBAL ROUTE
+# Sinks whose clock slew at SS on the global routes exceeds 75 ps get a copy of their leaf buffer
+# (clock_leaf_copies.tcl). On the routed slice the slew at TT read 0.68 to 0.72 of that estimate, so
+# sign-off's limit of 60 ps at TT lies near 85 ps here.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON_DIR)/clock_leaf_copies.tcl
+export CLOCK_LEAF_SLEW_PS = 75
 
 # ROUTING
 # Set here rather than left to the stock route script, so that the hold repair on the routed slice routes
