@@ -6,8 +6,8 @@
 # round); since the global-route repair was split into its setup and hold parts (run record Closure
 # round) it finds none at either level. Then the hold misses that only extraction shows are repaired,
 # and, at a level that asks for it, input endpoints near a hold miss at FF are padded (see below). The
-# nets that change are routed again; the slacks are reported before and after. The stage routes and
-# extracts again even when nothing changed.
+# nets that change are routed again; the slacks are reported before and after. When nothing changed,
+# the stage passes its database on without routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 eco_route_open hold_takeback 5_4_route_eco.odb
@@ -111,4 +111,4 @@ eco_route_end $placed $touched $::env(REPORTS_DIR)/5_5_hold_takeback_drc.rpt
 report_slacks after
 
 # The flow renames the database once the script has ended.
-write_db $::env(RESULTS_DIR)/5_5_hold_takeback.tmp.odb
+eco_route_write $::env(RESULTS_DIR)/5_5_hold_takeback.tmp.odb

@@ -71,4 +71,4 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # The flow renames the database once the script has ended.
-write_db $::env(RESULTS_DIR)/5_6_flat_hold.tmp.odb
+eco_route_write $::env(RESULTS_DIR)/5_6_flat_hold.tmp.odb
