@@ -6,8 +6,7 @@
 # check, with the check's derates, one corner and one mode a session. Each line of the list holds an
 # output and its slack in ps.
 source [file join [file dirname [info script]] .. .. checks read_design.tcl]
-set_timing_derate -early 0.95 -cell_delay -net_delay
-set_timing_derate -late 1.05 -cell_delay -net_delay
+source [file join [file dirname [info script]] .. .. checks derates.tcl]
 
 set margin $::env(FLAT_HOLD_MARGIN)
 set list [open $::env(FLAT_HOLD_LIST) w]
