@@ -156,7 +156,7 @@ $$($(1)_RESULTS)/5_5_hold_takeback.odb: $$($(1)_STAMPS)/hold_takeback $$($(1)_RE
 # block's own netlist and wires in each mode, and padded (flow/LEVEL/flat_export.tcl,
 # flat_hold_list.tcl, flat_hold_pad.tcl). The Liberty list is the flat timing check's.
 $(1)_FLAT_HOLD_FILES = flow/$(1)/flat_export.tcl flow/$(1)/flat_hold_list.tcl flow/$(1)/flat_hold_pad.tcl \
-  flow/common/eco_route.tcl checks/read_design.tcl
+  flow/common/eco_route.tcl checks/read_design.tcl checks/derates.tcl
 
 $$($(1)_STAMPS)/flat_hold: $$($(1)_STAMPS)/hold_takeback FORCE
 	@scripts/stamp.sh $$@ $$< -t '$$($(1)_FLAT_HOLD_MARGIN) $$($(1)_FLAT_MODES)' $$($(1)_FLAT_HOLD_FILES) \
