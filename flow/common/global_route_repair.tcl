@@ -14,7 +14,7 @@ repair_timing_helper -hold
 # which left seven pins 1 to 7% over the 320 ps slew limit once extracted. Design repair runs again on
 # those, aiming 10% under the limit.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
