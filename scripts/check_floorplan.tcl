@@ -32,7 +32,7 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach name {UTILIZATION TOLERANCE PINS ORIENTATIONS HALO CHANNEL CHAINS ENABLE_FANOUT TOP_LAYER} {
+foreach name {UTILIZATION TOLERANCE PINS ORIENTATIONS HALO CHANNEL CHAINS ENABLE_FANOUT TOP_LAYER SIGNAL_LAYER} {
   set target($name) $::env(TARGET_$name)
 }
 set target(BLOCK_CHAINS) [expr {[info exists ::env(TARGET_BLOCK_CHAINS)] ? $::env(TARGET_BLOCK_CHAINS) : 0}]
@@ -369,37 +369,81 @@ if {$widest > $target(ENABLE_FANOUT)} {
 }
 
 # ROUTING LAYERS
-set top [[$tech findLayer $target(TOP_LAYER)] getRoutingLevel]
+# Signal pins and wires stay at or below the signal layer, and the flow routes no higher. Only the
+# supply nets may go up to the top layer.
+proc routing_level {layer} {
+  global tech
+  set found [$tech findLayer $layer]
+  if {$found eq "NULL"} {
+    error "layers: no layer $layer in the technology"
+  }
+  $found getRoutingLevel
+}
+set top [routing_level $target(TOP_LAYER)]
+set signal_top [routing_level $target(SIGNAL_LAYER)]
+set flow_above 0
 foreach name {MAX_ROUTING_LAYER MAX_CLK_ROUTING_LAYER} {
-  if {[dict exists $settings $name] &&
-      [[$tech findLayer [dict get $settings $name]] getRoutingLevel] > $top} {
-    fail "layers: the flow's $name [dict get $settings $name] lies above $target(TOP_LAYER)"
+  if {[dict exists $settings $name] && [routing_level [dict get $settings $name]] > $signal_top} {
+    fail "layers: the flow's $name [dict get $settings $name] lies above $target(SIGNAL_LAYER)"
+    incr flow_above
   }
 }
-set high 0
+set high [dict create supply 0 signal 0]
+set first [dict create supply {} signal {}]
+# A routed wire is decoded step by step; a via step leaves the decoder on the via's far layer.
+set decoder [odb::dbWireDecoder]
+set layer_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
+  set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+  set limit [expr {$kind eq "supply" ? $top : $signal_top}]
+  set levels {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
-      if {[[$box getTechLayer] getRoutingLevel] > $top} {
-        incr high
+      lappend levels [[$box getTechLayer] getRoutingLevel]
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$step in $layer_steps} {
+        lappend levels [[$decoder getLayer] getRoutingLevel]
+      }
+    }
+  }
+  foreach level $levels {
+    if {$level > $limit} {
+      dict incr high $kind
+      if {[dict get $first $kind] eq ""} {
+        dict set first $kind "net [$net getName]"
       }
     }
   }
 }
 foreach bterm [$block getBTerms] {
+  set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+  set limit [expr {$kind eq "supply" ? $top : $signal_top}]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top} {
-        incr high
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $limit} {
+        dict incr high $kind
+        if {[dict get $first $kind] eq ""} {
+          dict set first $kind "pin [$bterm getName]"
+        }
       }
     }
   }
 }
-if {$high} {
-  fail "layers: $high supply wires or pins lie above $target(TOP_LAYER)"
-} else {
-  pass "layers: no wire or pin above $target(TOP_LAYER), and the flow routes no higher"
+if {[dict get $high signal]} {
+  fail "layers: [dict get $high signal] signal wires or pins lie above $target(SIGNAL_LAYER), the first on [dict get $first signal]"
+}
+if {[dict get $high supply]} {
+  fail "layers: [dict get $high supply] supply wires or pins lie above $target(TOP_LAYER), the first on [dict get $first supply]"
+}
+if {!$flow_above && ![dict get $high signal] && ![dict get $high supply]} {
+  pass "layers: signal pins and wires at or below $target(SIGNAL_LAYER), supply at or below $target(TOP_LAYER), and the flow routes no higher than $target(SIGNAL_LAYER)"
 }
 
 if {$failures} {

@@ -29,8 +29,23 @@ case $1 in
       { print }
     ' "$2" >"$3"
     ;;
+  layer)
+    # The first signal pin's shape goes up to M8, above every level's signal layer.
+    awk '
+      /^PINS/ { pins = 1 }
+      /^END PINS/ { pins = 0 }
+      pins && !done && /^ *- / && $2 != "VDD" && $2 != "VSS" { moving = 1; name = $2 }
+      moving && /\+ LAYER M[0-9]+ / {
+        sub(/LAYER M[0-9]+/, "LAYER M8")
+        moving = 0; done = 1
+        print "spoil_def: lifted " name " to M8" > "/dev/stderr"
+      }
+      { print }
+      END { if (!done) { print "spoil_def: no signal pin shape found" > "/dev/stderr"; exit 1 } }
+    ' "$2" >"$3"
+    ;;
   *)
-    echo "usage: spoil_def.sh pin|macro IN.def OUT.def" >&2
+    echo "usage: spoil_def.sh pin|macro|layer IN.def OUT.def" >&2
     exit 2
     ;;
 esac

@@ -6,6 +6,11 @@ synth = "build/synth/amc_slice/amc_slice.v"
 def = "build/flow/amc_slice/amc_slice_final.def"
 gds = "build/flow/amc_slice/results/asap7/amc_slice/base/6_final.gds"
 
+# ROUTING
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
 # MODES
 [[mode]]
 name = "func"

@@ -14,6 +14,12 @@ synth = "build/synth/wragby_amc/wragby_amc.v"
 def = "build/flow/wragby_amc/wragby_amc_final.def"
 gds = "build/flow/wragby_amc/results/asap7/wragby_amc/base/6_final.gds"
 
+# ROUTING
+# Signals stay at or below M7, and only the supply grid reaches M8 and M9.
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
 # MODES
 [[mode]]
 name = "func"

@@ -9,7 +9,7 @@ amc_slice_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQ
 # Floorplan and scan targets that the placed slice is held to
 amc_slice_TARGETS = TARGET_UTILIZATION=62 TARGET_TOLERANCE=2 TARGET_PINS='*:bottom:M3,M5' \
   TARGET_ORIENTATIONS='R0 MY' TARGET_HALO=2 TARGET_CHANNEL=20 TARGET_CHAINS=8 TARGET_ENABLE_FANOUT=64 \
-  TARGET_TOP_LAYER=M6
+  TARGET_TOP_LAYER=M6 TARGET_SIGNAL_LAYER=M6
 
 # The routed slice repairs the hold misses that only its extracted layout shows: with the clock trunk and
 # the chains stitched again after the tree, a shift link read -1.1 ps at the end of the flow.

@@ -37,5 +37,6 @@ wragby_amc_REPORT_TARGETS = congestion strip-report
 # the specification, so only a ceiling is set, at which the placer still spreads the egress logic.
 wragby_amc_TARGETS = TARGET_UTILIZATION=max:75 TARGET_TOLERANCE=0 \
   TARGET_PINS='ingress*:left:M4,M6 egress*:right:M4,M6 *:bottom:M5' TARGET_ORIENTATIONS='R0' TARGET_HALO=2 \
-  TARGET_CHANNEL=8 TARGET_CHAINS=8 TARGET_BLOCK_CHAINS=8 TARGET_ENABLE_FANOUT=64 TARGET_TOP_LAYER=M9
+  TARGET_CHANNEL=8 TARGET_CHAINS=8 TARGET_BLOCK_CHAINS=8 TARGET_ENABLE_FANOUT=64 TARGET_TOP_LAYER=M9 \
+  TARGET_SIGNAL_LAYER=M7
 wragby_amc_CHECK_LEFS = $(wragby_amc_SLICE_LEF)
