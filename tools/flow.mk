@@ -249,19 +249,22 @@ check-floorplan-$(1): $$($(1)_WORK)/$(1)_placed.def
 	CHECK_DEF=$$< $$($(1)_CHECK) > $$($(1)_WORK)/check_floorplan.log 2>&1; status=$$$$?; \
 	  grep -E '^(PASS|FAIL|check_floorplan)' $$($(1)_WORK)/check_floorplan.log; exit $$$$status
 
-# The check must fail on a layout with one signal pin moved to the opposite edge and on one with a
-# macro turned so that its pins face the core edge.
+# The check must fail on a layout with one signal pin moved to the opposite edge, on one with a macro
+# turned so that its pins face the core edge and on one with a signal pin lifted to M8. Each case must
+# fail with its own finding (pins, macros, layers).
 check-floorplan-selftest-$(1): $$($(1)_WORK)/$(1)_placed.def
 	scripts/spoil_def.sh pin $$< $$($(1)_WORK)/selftest_pin.def
 	scripts/spoil_def.sh macro $$< $$($(1)_WORK)/selftest_macro.def
-	for case in pin macro; do \
-	  if CHECK_DEF=$$($(1)_WORK)/selftest_$$$$case.def $$($(1)_CHECK) > $$($(1)_WORK)/selftest_$$$$case.log 2>&1; then \
-	    echo "selftest: the check passed the spoiled $$$$case case"; exit 1; \
+	scripts/spoil_def.sh layer $$< $$($(1)_WORK)/selftest_layer.def
+	for case in pin:pins macro:macros layer:layers; do \
+	  spoil=$$$${case%%:*}; finding=$$$${case#*:}; \
+	  if CHECK_DEF=$$($(1)_WORK)/selftest_$$$$spoil.def $$($(1)_CHECK) > $$($(1)_WORK)/selftest_$$$$spoil.log 2>&1; then \
+	    echo "selftest: the check passed the spoiled $$$$spoil case"; exit 1; \
 	  fi; \
-	  grep -E '^FAIL (pins|macros)' $$($(1)_WORK)/selftest_$$$$case.log || \
-	    { echo "selftest: the $$$$case case failed for another reason"; tail -5 $$($(1)_WORK)/selftest_$$$$case.log; exit 1; }; \
+	  grep -E "^FAIL $$$$finding" $$($(1)_WORK)/selftest_$$$$spoil.log || \
+	    { echo "selftest: the $$$$spoil case failed for another reason"; tail -5 $$($(1)_WORK)/selftest_$$$$spoil.log; exit 1; }; \
 	done
-	@echo "selftest: the check failed on both spoiled layouts, as it must"
+	@echo "selftest: the check failed on every spoiled layout, as it must"
 
 # LEVEL REPORTS
 # A level's design.mk can ask for these: LEVEL_BUMP_SOURCES names the file that sources-LEVEL writes
