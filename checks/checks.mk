@@ -160,6 +160,19 @@ check-clock-flat:
 	    CHECK_SDC=$(call level_sdc_wragby_amc,$(mode)) $(CHECK_TIMER) checks/clock_tree.tcl) || failed=1;)) \
 	exit $$failed
 
+# TRUNK STAGES
+# Arrival and slew at each buffer of the top's trunk, func mode, and each trunk net's wire by layer: a
+# report for the run records, not a check.
+.PHONY: report-clock-stages
+report-clock-stages:
+	@mkdir -p $(CHECK_BUILD)/clock
+	@$(foreach corner,$(CHECK_CORNERS),CHECK_MODE=func CHECK_CORNER=$(corner) \
+	  CHECK_LIBERTY='$(call level_libs_wragby_amc,$(corner))' CHECK_DATABASE=$(call stage_database,wragby_amc) \
+	  $(call stage_parasitics,wragby_amc) CHECK_SDC=$(call level_sdc_wragby_amc,func) \
+	  $(CHECK_TIMER) scripts/clock_stages.tcl > $(CHECK_BUILD)/clock/stages_$(corner).log 2>&1 && \
+	  grep '^STAGE' $(CHECK_BUILD)/clock/stages_$(corner).log | sed 's/^/$(corner) /' || exit 1;)
+	@python3 scripts/net_layers.py build/flow/wragby_amc/wragby_amc_final.def '^clock_(trunk|split|leg|branch|slice)_[0-9]+$$'
+
 # A limit of 1 ps on insertion, and a copy of the SDC that limits clock-path slew to 10 ps.
 selftest_clock_inputs = CHECK_LIBERTY='$(call level_libs_amc_slice,slow)' CHECK_PARASITICS=placement \
   CHECK_DATABASE=$(call latest_database,amc_slice,6_final 5_route 4_cts)
