@@ -135,3 +135,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] bottom [expr {$x - 0.5}] [expr {$x + 0.5}] {M5}
 }
+
+# CLOCK CHANNEL
+# The clock trunk runs east on M6 in the row 4 um below the slices (clock_trunk.tcl). The core grid drops a
+# via stack from every M7 strap onto each rail of its net, and at the trunk's height those stacks left it no
+# straight M6 track: the routed trunk stepped up to M7 and back at every strap, four cuts a strap pair. The six
+# rows above the trunk's row are removed, so that the band carries no rails and no via stacks.
+set trunk_y [expr {$strip_top - 4.0}]
+set channel_rows 6
+set removed 0
+foreach row [$block getRows] {
+  set above [expr {int(ceil(([lindex [$row getOrigin] 1] / double($dbu) - $trunk_y) / $row_height))}]
+  if {$above >= 1 && $above <= $channel_rows} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed row pieces removed for the clock channel"
