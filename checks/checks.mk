@@ -118,11 +118,13 @@ selftest-hold:
 	  $(CHECK_TIMER) checks/hold_buffer_area.tcl,hold buffers. not under 0.01%)
 
 # CLOCK TREE
-# Every mode and corner in a session of its own. A slice is held to the skew of a slice, and to the
-# insertion that the 340 ps budget at its clock port leaves of the 650 ps limit. The top is held to
-# the budget at each slice clock port, and the flat run to the skew across the hierarchy.
-clock_limits_amc_slice := CLOCK_SKEW_LIMIT_PS=60 CLOCK_INSERTION_LIMIT_PS=310
-clock_limits_wragby_amc := CLOCK_SKEW_LIMIT_PS=120 CLOCK_INSERTION_LIMIT_PS=650 CHECK_BLOCK=amc_slice
+# Every mode and corner in a session of its own, with the budgets of the plan (section Clock). A slice
+# is held to the skew of a slice and to its own insertion budget, read with the SDC's port driver on
+# its clock port. The top is held to the tap window at each slice clock port, and the flat run to the
+# insertion limit and the skew across the hierarchy.
+clock_limits_amc_slice := CLOCK_SKEW_LIMIT_PS=60 CLOCK_INSERTION_LIMIT_PS=306
+clock_limits_wragby_amc := CLOCK_SKEW_LIMIT_PS=120 CLOCK_INSERTION_LIMIT_PS=650 CHECK_BLOCK=amc_slice \
+  CLOCK_TAP_WINDOW_PS_slow='315 330' CLOCK_TAP_WINDOW_PS_fast='235 250' CLOCK_TAP_SPREAD_PS=15
 
 stage_parasitics = $(if $(filter 6_final,$(call stage_of,$(1))),CHECK_SPEF=$(call stage_spef,$(1)),CHECK_PARASITICS=placement)
 
@@ -173,7 +175,8 @@ report-clock-stages:
 	  grep '^STAGE' $(CHECK_BUILD)/clock/stages_$(corner).log | sed 's/^/$(corner) /' || exit 1;)
 	@python3 scripts/net_layers.py build/flow/wragby_amc/wragby_amc_final.def '^clock_(trunk|split|leg|branch|slice)_[0-9]+$$'
 
-# A limit of 1 ps on insertion, and a copy of the SDC that limits clock-path slew to 10 ps.
+# A limit of 1 ps on insertion, a copy of the SDC that limits clock-path slew to 10 ps, and a tap window of
+# 0 to 1 ps on the top.
 selftest_clock_inputs = CHECK_LIBERTY='$(call level_libs_amc_slice,slow)' CHECK_PARASITICS=placement \
   CHECK_DATABASE=$(call latest_database,amc_slice,6_final 5_route 4_cts)
 
@@ -184,6 +187,10 @@ selftest-clock:
 	  > $(CHECK_BUILD)/selftest/clock_slew.sdc
 	@$(call expect_miss,$(CHECK_BUILD)/selftest/clock_slew.log,$(selftest_clock_inputs) \
 	  CHECK_SDC=$(CHECK_BUILD)/selftest/clock_slew.sdc $(CHECK_TIMER) checks/clock_tree.tcl,clock pins over 10 ps of slew)
+	@$(call expect_miss,$(CHECK_BUILD)/selftest/clock_tap.log,CHECK_LIBERTY='$(call level_libs_wragby_amc,slow)' \
+	  CHECK_PARASITICS=placement CHECK_DATABASE=$(call latest_database,wragby_amc,6_final 5_route 4_cts) \
+	  CHECK_BLOCK=amc_slice CLOCK_TAP_WINDOW_PS_slow='0 1' CHECK_SDC=$(call level_sdc_wragby_amc,func) \
+	  $(CHECK_TIMER) checks/clock_tree.tcl,outside the budget of 0 to 1 ps)
 
 # FLAT TIMING
 check-flat-timing:

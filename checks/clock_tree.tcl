@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] read_design.tcl]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT_PS 650]
 set skew_limit [setting CLOCK_SKEW_LIMIT_PS 120]
 set block_skew_limit [setting CLOCK_BLOCK_SKEW_LIMIT_PS 60]
-set tap_limit [setting CLOCK_TAP_LIMIT_PS 340]
+# The slice clock ports' window at this corner, earliest and latest
+set tap_window [setting CLOCK_TAP_WINDOW_PS_$corner]
 set tap_spread_limit [setting CLOCK_TAP_SPREAD_PS 20]
 set tag "${mode}_$corner"
 set failed 0
@@ -181,8 +182,11 @@ if {$database ne "" && [setting CHECK_BLOCK] ne ""} {
       continue
     }
     puts [format "FIGURE clock_tap_ps_%s_%s %.1f" [get_full_name $slice] $tag $arrival]
-    if {$arrival > $tap_limit} {
-      miss [format "tap %s at %.1f ps, over the budget of %s ps" [get_full_name $pin] $arrival $tap_limit]
+    if {[llength $tap_window] != 2} {
+      miss "no tap window for the $corner corner (CLOCK_TAP_WINDOW_PS_$corner)"
+    } elseif {$arrival < [lindex $tap_window 0] || $arrival > [lindex $tap_window 1]} {
+      miss [format "tap %s at %.1f ps, outside the budget of %s to %s ps" [get_full_name $pin] $arrival \
+        {*}$tap_window]
     }
     lappend taps $arrival
   }

@@ -838,42 +838,50 @@ Clock
 
 One clock enters at the south-west corner. The top's tree runs east along the
 strip and taps each slice's clock port at the middle of its south edge. The
-budget at SS is:
+split of the 650 ps insertion limit at SS, as the project's sessions read it on
+the flow's extraction, is:
 
-* 340 ps from the die pin to every slice clock port, the four taps balanced
-  within 20 ps,
-* 280 ps inside the slice, so flops land at 620 ps,
-* the top's own registers balanced to the same 620 ps.
+* 315 to 330 ps from the die pin to every slice clock port (235 to 250 ps at
+  FF), the four taps within 15 ps of each other,
+* 300 ps from the slice clock port to its latest register, which the slice's own
+  check reads as 306 ps since it drives the port through the SDC's port buffer,
+* the top's own registers balanced to the slices' registers,
+* 20 ps of margin.
 
-That leaves 30 ps against the 650 ps insertion limit, so trunk and tree buffers
-are SLVT, counted in the 28% limit. Skew is held within 60 ps in a slice and
-120 ps across the hierarchy. The slice abstract carries one latency budget at
-its clock port, which all four taps meet, and the integration notes list the
-measured latency of each tap.
+The margin covers the difference between the flow's extraction and sign-off's.
+Sign-off keeps each wire of the trunk as one resistor with its coupling at the
+far end, and reads the slice clock ports 15.7 to 17.7 ps later at SS than the
+flow's extraction does (15 to 17 ps at FF), and the slice's own tree 1.5 ps later
+(run record Clock targets). Skew is held within 60 ps in a slice and 120 ps
+across the hierarchy. The slice abstract carries the tap window as its latency
+budget, and the integration notes list the measured latency of each tap.
+
+The taps are limited by the wire. Every slice port lies about 880 um of wire from
+the pin, and the shortest way to slice 3 is no shorter, so the taps rest on the
+trunk's delay per micron. On M6 and M7 at their least width (the router keeps no
+wider rule on this kit) the trunk costs 0.36 to 0.40 ps/um with its repeaters,
+and its routes vary by 5 to 15 ps from one layout to the next. Trunk and tree
+buffers are SLVT, counted in the 28% limit.
 
 The top's trunk is built by script before the tree: SLVT BUFx12f repeaters
 about every 120 um up the west column and along the top of the strip to its
-middle, under a non-default rule of double width and spacing, a split buffer, a
-branch buffer for each pair of slices with a split buffer on each leg, and below
-each slice a tap for its clock port beside three taps for the top's own clock
-gates, registers and SRAMs of that quarter, each behind a tee buffer. The tree
-builder grows a tree under each top tap and each clock gate but balances each on
-its own, so once the trees exist every group (a clock gate, a register or SRAM
-tap, a slice tap) is delayed to one target by a chain of delay cells in front of
-it. The target is the arrival at the slice clock pins plus the slice's
-insertion, so that the top's registers meet the slices' registers.
+middle, a split buffer for each branch, a branch buffer for each pair of slices,
+and below each slice a tap for its clock port beside three taps for the top's
+own clock gates, registers and SRAMs of that quarter, each behind a tee buffer.
+The six rows above the trunk's row carry no cells, so that the trunk's M6 wires
+cross no via stack of the M7 grid. The tree builder grows a tree under each top
+tap and each clock gate but balances each on its own, so once the trees exist
+every group is delayed to one target by a chain of delay cells in front of it.
+The target is the arrival at the slice clock pins plus the slice's insertion,
+so that the top's registers meet the slices' registers.
 
-Inside the slice one tree is built from the clock pin; the tree builder
-balances the branches behind the clock gates against the rest.
-
-The trunk now reaches the slice clock ports within the 340 ps budget. The
-slice's own insertion is about 265 to 325 ps, over the 280 ps of the budget,
-because most clock gates drive registers spread over the whole slice and need
-three buffer levels behind the gate. A trunk inside the slice to taps near the
-gates cut its skew to 54 ps but left two clock pins over sign-off's slew limit
-and the insertion where it was, and was taken back. The figures of the
-integrated layout are in the README; the trials are in the run records Slice
-clock tree and Top clock trunk.
+Inside the slice a trunk from the clock pin feeds taps near the clock gates, the
+SRAMs and the other registers, and the tree builder balances the branches below
+them. A register that its leaf reaches only round an SRAM's pin edge gets a copy
+of that leaf buffer beside it after global routing, since its clock slew would
+break sign-off's limit at TT. The slice's insertion is about 260 to 317 ps,
+because most clock gates drive registers spread over the whole slice; copies of
+those gates by region did not shorten it (run record Clock targets).
 
 SRAM clock pins are clocked about 30 ps ahead of the flops of their level,
 within the slice skew, because every fakeram input needs 50 ps of hold. This
@@ -917,6 +925,9 @@ Timing budgets
   FF corners.
 * Macro views are typical only and carry a 10% derate, so a macro read costs
   240 ps. Figures that rest on them are estimates.
+* The top's SRAM inputs (the egress staging and address-table writes) are timed
+  against 1.5 times the views' setup time of 50 ps, so they keep 25 ps in hand
+  for a slower setup at SS.
 * Crossbar arbitration and its 268-bit mux fill one cycle, and the strip wire
   of up to about 600 um another.
 * A bank read and its SEC-DED correction fill one cycle (an estimate, since it

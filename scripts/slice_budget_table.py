@@ -101,11 +101,12 @@ def read_taps(paths):
 def spec_budget(path):
     with open(path) as handle:
         text = handle.read()
-    found = re.findall(r"^\*\s+(\d+) ps from the die pin to every slice clock port, the four taps balanced\s+"
-                       r"within (\d+) ps", text, re.M)
+    found = re.findall(r"^\*\s+(\d+) to (\d+) ps from the die pin to every slice clock port \((\d+) to (\d+) ps at\s+"
+                       r"FF\), the four taps within (\d+) ps", text, re.M)
     if len(found) != 1:
         fail(f"{path}: the slice clock port budget is not stated exactly once")
-    return float(found[0][0]), float(found[0][1])
+    slow_low, slow_high, fast_low, fast_high, spread = (float(value) for value in found[0])
+    return {"slow": (slow_low, slow_high), "fast": (fast_low, fast_high)}, spread
 
 
 # RST
@@ -164,35 +165,43 @@ def main():
         rows.append(row)
 
     taps = read_taps(arguments.taps)
-    budget, spread_limit = spec_budget(arguments.spec)
+    windows, spread_limit = spec_budget(arguments.spec)
     slices = sorted({key[0] for key in taps})
     corners = sorted({key[2] for key in taps}, key=lambda corner: list(CORNER_NAMES).index(corner))
     tap_modes = sorted({key[1] for key in taps}, key=modes.index)
+    for corner in corners:
+        if corner not in windows:
+            fail(f"the budget gives no window at {CORNER_NAMES[corner]}")
     columns = [(mode, corner) for mode in tap_modes for corner in corners]
-    tap_header = ["Slice"] + [f"``{mode}`` {CORNER_NAMES[corner]}" for mode, corner in columns] + \
-        [f"Against {number(budget)} ps at SS"]
+    window_text = ", ".join(f"{number(windows[corner][0])} to {number(windows[corner][1])} ps at {CORNER_NAMES[corner]}"
+                            for corner in corners)
+    tap_header = ["Slice"] + [f"``{mode}`` {CORNER_NAMES[corner]}" for mode, corner in columns] + ["Against the window"]
     tap_rows = []
     worst = {}
+    met = 0
     for slice_name in slices:
         row = [f"``{slice_name}``"]
+        misses = []
         for key in columns:
             if (slice_name, *key) not in taps:
                 fail(f"no arrival at {slice_name} in {key[0]} at {key[1]}")
-            row.append(f"{taps[(slice_name, *key)]:.1f}")
+            arrival = taps[(slice_name, *key)]
+            row.append(f"{arrival:.1f}")
+            low, high = windows[key[1]]
+            if arrival > high:
+                misses.append(f"{arrival - high:.1f} ps late in ``{key[0]}`` at {CORNER_NAMES[key[1]]}")
+            elif arrival < low:
+                misses.append(f"{low - arrival:.1f} ps early in ``{key[0]}`` at {CORNER_NAMES[key[1]]}")
         worst[slice_name] = max(taps[(slice_name, mode, "slow")] for mode in tap_modes)
-        margin = budget - worst[slice_name]
-        row.append(f"met, {margin:.1f} ps to spare" if margin >= 0 else f"over by {-margin:.1f} ps")
+        row.append("met" if not misses else ", ".join(misses))
+        met += not misses
         tap_rows.append(row)
     spread = max(worst.values()) - min(worst.values())
 
-    met = sum(1 for value in worst.values() if value <= budget)
     if met == len(slices):
-        verdict = f"Every tap meets the budget of {number(budget)} ps at SS"
-    elif met == 0:
-        verdict = (f"No tap meets the budget of {number(budget)} ps at SS, the latest missing it by "
-                   f"{max(worst.values()) - budget:.1f} ps")
+        verdict = f"Every tap lies within the budget of {window_text}"
     else:
-        verdict = f"{met} of the {len(slices)} taps meet the budget of {number(budget)} ps at SS"
+        verdict = f"{met} of the {len(slices)} taps lie within the budget of {window_text}"
     text = [
         BEGIN,
         "",
