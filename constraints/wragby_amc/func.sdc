@@ -23,9 +23,6 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM views are characterized at the typical corner only, so they carry twice the derate of the cells.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-# Their setup times are typical too. The top's SRAM inputs are held to 1.5 times theirs (25 ps more on the
-# staging and table macros' 50 ps), the margin that the plan gives those writes.
-set_timing_derate -late 1.5 -cell_check [get_lib_cells */fakeram7_*]
 
 # DRIVERS AND LOADS
 # The block's timing views are written without the driver, which write_timing_model would add to
