@@ -925,9 +925,11 @@ Timing budgets
   FF corners.
 * Macro views are typical only and carry a 10% derate, so a macro read costs
   240 ps. Figures that rest on them are estimates.
-* The top's SRAM inputs (the egress staging and address-table writes) are timed
-  against 1.5 times the views' setup time of 50 ps, so they keep 25 ps in hand
-  for a slower setup at SS.
+* The top's SRAM inputs (the egress staging and address-table writes) need
+  25 ps of setup slack at SS beyond the views' setup time of 50 ps, for a slower
+  setup at SS than the typical view gives. The address tables keep it; the
+  staging writes of egress port 1 keep about 5 ps, and a register for their
+  write data beside each staging macro would give them the rest.
 * Crossbar arbitration and its 268-bit mux fill one cycle, and the strip wire
   of up to about 600 um another.
 * A bank read and its SEC-DED correction fill one cycle (an estimate, since it

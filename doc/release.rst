@@ -36,6 +36,10 @@ Both levels were signed off with the release bars (``make signoff RELEASE=1``, w
      - Setup +4.1 ps at SS and hold +2.7 ps at FF in ``func``; setup +2,469.5 ps and hold +2.7 ps
        in ``shift``
 
+The address tables and the egress staging SRAMs have timing views at the typical corner only, so
+sign-off notes every path that starts or ends at them as an estimate, and so are the figures here that
+rest on such paths. The power figures count these macros by their typical views too.
+
 Sign-off has no flat timing check, so the project's own check (``make check-flat-timing``) stands in
 for it. It runs on the project's timer, which reads output hold more tightly than sign-off's timer
 does (see the open items).
@@ -95,10 +99,12 @@ Every item below also stands in the README with its figure. The clock and stream
        The pads therefore mend a miss that only the project's check reads.
    * - Clock arrivals in sign-off's sessions
      - 15 ps later at FF than in the project's
-     - Sign-off annotates wires of its own. This was not examined.
+     - Sign-off annotates wires of its own. Examined after the release (run record Clock targets):
+       its extraction keeps each trunk wire as one resistor with its coupling at the far end.
    * - Egress staging write path
-     - met, with no planned margin
-     - The RTL has no register for the write data beside each staging SRAM.
+     - met, with no planned margin; an estimate
+     - The RTL has no register for the write data beside each staging SRAM, and the path ends at a
+       macro whose view is typical only.
    * - Slice mutants
      - 26 of 30 (26 needed)
      - Survivors 2, 5, 17 and 18 are argued equivalent in run record Closure round, not killed.

@@ -258,3 +258,75 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - port skew 31.4 ps at FF, drop 1.15% / 1.06%
+   * - attempt 5 of record 09 built again from ``cd549a4`` with its own slice (record 14)
+     - top
+     - GDS
+     - -37.2 final
+     -
+     - +3.8 final
+     -
+     - 0
+     - slice taps 316.3 to 325.7 ps at SS
+   * - trunk and taps of ``b8fb65d`` on the slice again (record 14)
+     - slice
+     - GDS
+     -
+     -
+     -
+     -
+     - 0
+     - skew 54.2 ps, clock slew 67.5 ps at TT on two pins
+   * - the same with leaf copies after global routing, ``7e8f566`` (record 14)
+     - slice
+     - GDS
+     - +33.6 final
+     - 0
+     - +3.6 final
+     -
+     - 0
+     - skew 56.5 ps, SRAM lead 4.7 to 32.5 ps, clock slew 43.6 ps at TT
+   * - the same with 168 copies of the wide clock gates (record 14, not kept)
+     - slice
+     - GDS
+     - +22.5 final
+     - 0
+     - +3.2 final
+     -
+     - 0
+     - skew 47.5 ps, insertion 319.6 ps, SRAM lead -3.2 ps
+   * - trials t1 to t7 of the top's trunk on that slice (record 14)
+     - top
+     - GDS
+     - -21.3 to +5.1 final
+     - 0 to -21.3
+     - +1.0 to +9.2 final
+     -
+     - 0
+     - slice taps 324.3 to 358.2 ps at SS; t2 kept (324.3 to 330.8)
+   * - f1, commit ``62af8e4`` (the trunk channel and the SRAM setup margin), clean clone (record 14)
+     - top
+     - GDS
+     - -19.8 final
+     - -19.8
+     - +5.7 final
+     -
+     - 0
+     - slice taps 337.2 to 351.9 ps at SS; the margin taken out again
+   * - f2, commit ``4a1064a``, clean clone (record 14; the same DEF as trial t2)
+     - top
+     - GDS
+     - +5.1 final; flat -8.5 at SS
+     - 0; flat -94.2
+     - +9.2 final; flat +3.6 at FF
+     -
+     - 0
+     - flat insertion 642.0 ps, taps 324.3 to 330.8 ps, 6.0% hold buffers
+   * - whole sign-off of the slice of f2, ``--record`` (record 14)
+     - slice
+     - sign-off
+     - SIGNOFF_VERDICT
+     - 0
+     -
+     -
+     - 0
+     - drop 1.38% on VDD (1%)

@@ -19,10 +19,15 @@ strip below the slices (grey). The same layout with its wiring at 1,000 pixels i
 Release 1.0 is commit `50d6973`. Both of its levels end in SIGNOFF PASS under the release bars
 (`make signoff RELEASE=1` from a clean checkout, run record Release 1.0), and the project's own checks
 pass on it but for the clock figures listed below. Its layouts are those of run i5: the slice of
-commit `13f296c` and the top of commit `2ef00cf`, which every commit from `2ef00cf` on builds, with 15
-pads on 13 of the top's outputs for the flat view's hold at FF. Run i4 is the same layout without the
-pads; the top's first whole sign-off run was of i4 (run record Sign-off of the final layouts). Every
-figure below is of the release run on i5 unless named.
+commit `13f296c` and the top of commit `2ef00cf`, which the commits from `2ef00cf` to `e0545fc` build,
+with 15 pads on 13 of the top's outputs for the flat view's hold at FF. Every figure in this table is
+of the release run on i5 unless named; the layouts that the later commits build, and their figures,
+are in section Toward release 1.1 below.
+
+Paths that start or end at an SRAM are estimates, since every SRAM view of the kit is characterized
+at the typical corner only (sign-off notes them so): at the top the address tables and the egress
+staging SRAMs, in the slice the banks, the state macros and the descriptor queues. Power and IR drop
+count the SRAMs by those views too.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,6 +62,39 @@ figure below is of the release run on i5 unless named.
 | Die area | 44,200 um2 slice, 297,000 um2 top | 44,104.6 and 296,834.4 um2 | floorplan |
 | Cells | about 285,000 | 4 x 52,942 + 86,439 = 298,207 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
+## Toward release 1.1
+
+Release 1.1 is to meet the clock targets on a new layout (run record Clock targets). The layouts that
+commit `4a1064a` and its successors build are those of run f2: the slice's clock trunk and taps
+again, with copies of two leaf buffers whose registers lay beyond an SRAM's pin edge, and at the top a
+channel without rails beside the clock trunk. Neither has had a whole sign-off run at the top yet; the
+slice's whole run is below. The figures are the project's own checks on f2 (`make checks`), at SS in
+`func` unless named.
+
+| target | limit | release 1.0 (i5) | run f2 |
+|---|---|---|---|
+| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 656.4 ps | 642.0 ps |
+| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 332.5 to 347.6 ps | 324.3 to 330.8 ps at SS, 245.7 to 252.0 ps at FF, spread 6.5 ps |
+| Slice insertion, its own check | 306 ps (plan, section Clock) | 318.6 ps | 316.7 ps |
+| Skew within a slice | 60 ps | 61.0 ps | 56.5 ps, 45.9 ps at FF |
+| Skew across the hierarchy | 120 ps | 76.0 ps | 78.7 ps |
+| SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps | slice 4.7 to 32.5 ps, top 20.9 to 38.2 ps |
+| Slice clock slew at TT | 60 ps | 41.4 ps (sign-off) | 43.6 ps (own TT session); sign-off below |
+| Top setup / hold, flow final | 0 ps | +8.1 / +5.4 ps | +5.1 / +9.2 ps |
+| Slice setup / hold, flow final | 0 ps | +29.7 / +3.4 ps | +33.6 / +3.6 ps |
+| Staging write setup slack at SS, beyond the views' setup time | 25 ps (plan, section Timing budgets) | +30.1 ps | about 5 ps (egress port 1) |
+| Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1, FF +2.7 ps | SS **-8.5 ps** (`ingress2_data[184]`), FF +3.6 ps |
+| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,469.5, FF +2.7 ps | SS +2,457.4, FF +3.6 ps |
+| Static IR drop, slice | 1% per rail | 0.82% VDD | **1.38% VDD** (sign-off, below) |
+
+The slice's whole sign-off run on f2 (`signoff run signoff/amc_slice.toml -j 6 --record`, in the main
+checkout so that the lock was compared) passed every check but `ir` (equivalence with its note that 640 of 63,122 compare points rest on
+20,000 random cycles, 182 on i5): a BUFx12f of the register tap's
+tree stands at the end of a row piece beside a state macro whose rails are fed from one end only
+(run record Clock targets). The flat setup miss is new on f2; its path carries eight hold pads and the
+flat view counts its input delay from the mean over all registers. Both stand in `signoff/pending`.
+SLVT, hold-buffer share, scan shift, four-state and floorplan checks pass on f2.
+
 ## What is closed and what is open
 
 Closed: release 1.0, with both levels signed off under the release bars from a clean checkout;
@@ -72,23 +110,34 @@ grid and bumps designed to the slices' current; the hand-off views and their che
 run from a clean checkout of the release commit), and the slice budget and tap table of the
 integration notes, generated from the routed top.
 
-Open, each with its figure above; the clock misses and the stream hold that differs from the specification also stand in `signoff/pending`:
+Closed since release 1.0 on run f2, by the project's checks: flat insertion (642.0 ps), skew within a
+slice (56.5 ps) and the slice SRAM clock lead (4.7 to 32.5 ps); the clock budget derived again with
+a margin for sign-off's extraction; the cause of sign-off's later clock (its extraction keeps each
+trunk wire as one resistor with its coupling at the far end, 16 to 18 ps at the taps); the route ECO
+steps that rerouted an unchanged layout; one copy of the flat derates; the layer check of the top.
 
-- Clock: flat insertion 656.4 ps against 650 ps; the taps of slices 2 and 3 at 347.6 and 346.6 ps
-  against 340 ps; skew within a slice 61.0 ps against 60 ps, with 8 of the slice's 48 SRAM clock pins
-  clocked up to 4.4 ps after their registers. Three attempts each are in the run records Slice clock
-  tree and Top clock trunk; record 12 shows where the taps' time goes (about 880 um of wire from the south-west pin to
-  each slice tap). A trunk inside the slice cut its skew to 54 ps but broke sign-off's clock slew
-  limit and was taken back.
+Open, each with its figure above; the misses of run f2 and the stream hold also stand in
+`signoff/pending`:
+
+- Release 1.1 itself: the top's whole sign-off run on f2, the recorded runs of both levels and the
+  release run from a clean checkout have not been made.
+- Clock on f2: the taps of slices 0 and 1 at 330.1 and 330.8 ps at SS (251.5 and 252.0 ps at FF)
+  against the window of 315 to 330 ps (235 to 250 ps), and the slice's insertion of 316.7 ps against
+  its 306 ps; with sign-off's extraction the flat insertion reads about 660 ps, so the budget's margin
+  of 20 ps is not kept. The trunk costs 0.36 to 0.40 ps/um of least-width wire over 880 um; seven top
+  trials and one on the slice's gates are in run record Clock targets.
+- Slice IR drop on f2: 1.38% on VDD against 1%, at a clock buffer at the end of a row piece fed from
+  one side.
+- Flat setup on f2: -8.5 ps at SS on an ingress input path with eight hold pads.
 - Port timing: the project's timer reads an output's hold at FF 27 ps tighter than OpenROAD's timer,
   which sign-off runs, on the same files (it counts from the reference register's late arrival less the
   reconvergence credit, OpenROAD's from its early arrival), so the own flat check is the stricter one
-  on outputs; sign-off also reads the ingress inputs' hold about 8 ps tighter than either and its
-  clock arrivals at FF 15 ps later, from wires of its own, which was not examined further (record 12).
+  on outputs; sign-off also reads the ingress inputs' hold about 8 ps tighter than either (record 12).
   The flow's input-port hold pass therefore keeps a 10 ps margin in its own view.
-- The egress staging SRAMs' write path has no room left for a later SRAM clock (record 10); it
-  meets timing on this layout, but with no margin planned for it. The RTL register beside each staging
-  macro that would give it room is not made.
+- The egress staging writes of port 1 keep about 5 ps of the 25 ps that the plan now asks beyond the
+  views' setup time (an estimate, since the views are typical only). A derate in the SDC that made the
+  flow keep the margin left it at -19.8 ps and was taken out; the RTL register beside each staging
+  macro that would give the writes room is not made.
 - Survivors left by the mutants at the slice: 2 (a double-error compare of a data bit whose
   correction only a weight-4 syndrome reaches), 5, 17 and 18; each is argued equivalent in record
   10, and the slice is at 26 of 30 against 26 needed.
@@ -142,3 +191,4 @@ tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME` an
 | `make integration-table` | the slice budget and clock tap tables of `doc/integration.rst`, from the routed top |
 | `make doc-images` | the layout pictures of `doc/images/` (needs ImageMagick's `convert` for the README picture) |
 | `make checks` | the project's own target checks on the final layouts |
+| `make report-clock-stages` | arrival and slew at every buffer of the top's clock trunk and each trunk net's wire by layer, for the run records |
