@@ -341,7 +341,8 @@ README and in the release notes. Those that reach the integrator:
   the flat view, and skew inside its slice is 61.0 ps at SS against 60 ps. The
   layouts built since (run f2, section Slice budgets) meet both, at 642.0 and
   56.5 ps, but two taps lie up to 0.8 ps at SS and 2.0 ps at FF outside the
-  window, and with sign-off's extraction the flat insertion reads about 660 ps.
+  window, and with the difference of sign-off's extraction measured on i5 the
+  flat insertion would read about 660 ps.
 * On the slice of run f2 the static drop on VDD reaches 1.38% against 1% at one
   clock buffer; release 1.0's slice reads 0.82%.
 * The staging writes of egress port 1 keep about 5 ps of the 25 ps of setup

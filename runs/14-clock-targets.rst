@@ -271,7 +271,9 @@ clock arrival over all registers (609.5 ps), which lies 78 ps after the head reg
 top's own sessions count from the mean of the top's registers and do not see it.
 
 The slice's whole sign-off run on f2 (``signoff run signoff/amc_slice.toml -j 6 --record`` in the
-main checkout, so that the lock was compared) passed every check but ``ir``. Equivalence passed with
+main checkout, so that the lock was compared) ended in SIGNOFF FAIL on ``ir`` alone, 27 checks passed:
+setup +32.4 ps at SS, hold +2.9 ps at FF, clock slew 42.4 ps at TT, port skew 15.1 ps at FF (excerpt in
+``runs/signoff-excerpts.rst``). Equivalence passed with
 the note that 640 of 63,122 compare points rest on 20,000 random cycles (182 on i5). The drop on VDD is 1.38%
 against 1% at ``clkbuf_2_2_0_clock_register`` (106.2, 58.1 um). That BUFx12f of the register tap's
 tree stands at the west end of a row piece beside a state macro, and the piece's rails are fed from

@@ -324,9 +324,9 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
    * - whole sign-off of the slice of f2, ``--record`` (record 14)
      - slice
      - sign-off
-     - SIGNOFF_VERDICT
+     - +32.4 at SS; SIGNOFF FAIL on ir alone
      - 0
-     -
+     - +2.9 at FF
      -
      - 0
-     - drop 1.38% on VDD (1%)
+     - drop 1.38% on VDD (1%), clock slew 42.4 ps at TT, port skew 15.1 ps at FF

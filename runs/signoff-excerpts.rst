@@ -300,3 +300,54 @@ Top::
    levels amc_slice pass build/signoff/amc_slice/report.json says PASS
    record setup_slack_ns pass 0.016959, recorded as 0.016959 (within 0.0182)
    lock files pass 0 of 2 locked files are missing or changed
+
+Whole run of the slice of run f2
+--------------------------------
+
+``signoff run signoff/amc_slice.toml -j 6 --record`` in the main checkout, on the slice that commit ``4a1064a``
+builds (run f2, run record Clock targets), 1 h 7 min. Notes are left out but those quoted. The
+pending row for its drop was written after this run had started.
+
+::
+
+   signoff 1.6d: amc_slice (block, asap7); logs in build/signoff/amc_slice
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 78 s
+   PASS  size         2 of 2 items passed, 89 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  structure    6 of 6 items passed, 106 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  crossings    2 of 2 items passed, 238 s
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  lvs          7 of 7 items passed, 468 s
+   PASS  coverage     3 of 3 items passed, 1128 s
+   PASS  bench        15 of 15 items passed, 1128 s
+   PASS  parasitics   3 of 3 items passed, 1132 s
+   PASS  electrical   13 of 13 items passed, 1132 s
+   PASS  slack        36 of 36 items passed, 1137 s
+   PASS  corners      11 of 11 items passed, 1137 s
+   PASS  power        3 of 3 items passed, 2102 s
+   FAIL  ir           1 of 2 items passed, 2482 s
+   PASS  routing      6 of 6 items passed, 2575 s
+   PASS  macros       19 of 19 items passed, 2699 s
+   PASS  rtl          7 of 7 items passed, 2912 s
+   PASS  exceptions   3 of 3 items passed, 3132 s
+   PASS  constrained  19 of 19 items passed, 3134 s
+   PASS  clocks       10 of 10 items passed, 3134 s
+   PASS  sdc          20 of 20 items passed, 3136 s
+   PASS  gatesim      24 of 24 items passed, 3548 s
+   PASS  drc          3 of 3 items passed, 3930 s
+   PASS  mutants      2 of 2 items passed, 3992 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+      fail drop/VDD: 1.3791 % (at most 1), 9.65 mV at clkbuf_2_2_0_clock_register (106.218, 58.05)
+      note: not a full proof: 640 of 63122 compare points rest on 20000 random cycles (u_append.g_a2[0].stored_codeword[136], u_append.g_a2[0].stored_codeword
+   SIGNOFF FAIL amc_slice (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks group read a clock slew of 42.4 ps at TT (60 ps), a skew of 49.2 ps and a port skew
+of 15.1 ps at FF (45.5 ps); setup +32.4 ps at SS, hold +2.9 ps at FF; VSS dropped 0.66%.

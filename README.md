@@ -67,7 +67,7 @@ count the SRAMs by those views too.
 Release 1.1 is to meet the clock targets on a new layout (run record Clock targets). The layouts that
 commit `4a1064a` and its successors build are those of run f2: the slice's clock trunk and taps
 again, with copies of two leaf buffers whose registers lay beyond an SRAM's pin edge, and at the top a
-channel without rails beside the clock trunk. Neither has had a whole sign-off run at the top yet; the
+channel without rails beside the clock trunk. The top of f2 has had no whole sign-off run yet; the
 slice's whole run is below. The figures are the project's own checks on f2 (`make checks`), at SS in
 `func` unless named.
 
@@ -88,12 +88,14 @@ slice's whole run is below. The figures are the project's own checks on f2 (`mak
 | Static IR drop, slice | 1% per rail | 0.82% VDD | **1.38% VDD** (sign-off, below) |
 
 The slice's whole sign-off run on f2 (`signoff run signoff/amc_slice.toml -j 6 --record`, in the main
-checkout so that the lock was compared) passed every check but `ir` (equivalence with its note that 640 of 63,122 compare points rest on
-20,000 random cycles, 182 on i5): a BUFx12f of the register tap's
-tree stands at the end of a row piece beside a state macro whose rails are fed from one end only
-(run record Clock targets). The flat setup miss is new on f2; its path carries eight hold pads and the
-flat view counts its input delay from the mean over all registers. Both stand in `signoff/pending`.
-SLVT, hold-buffer share, scan shift, four-state and floorplan checks pass on f2.
+checkout so that the lock was compared) ended in SIGNOFF FAIL on `ir` alone, with 27 checks passed:
+setup +32.4 ps at SS, hold +2.9 ps at FF, clock slew 42.4 ps at TT and port skew 15.1 ps at FF, and
+equivalence with the note that 640 of 63,122 compare points rest on 20,000 random cycles (182 on i5).
+The drop peaks at a BUFx12f of the register tap's tree, which stands at the end of a row piece beside a
+state macro whose rails are fed from one end only (run record Clock targets). The flat setup miss is
+new on f2; its path carries eight hold pads and the flat view counts its input delay from the mean over
+all registers. Both stand in `signoff/pending`. The slice run's recorded figures replace the slice's rows of
+`runs/signoff.csv`. SLVT, hold-buffer share, scan shift, four-state and floorplan checks pass on f2.
 
 ## What is closed and what is open
 
@@ -119,12 +121,12 @@ steps that rerouted an unchanged layout; one copy of the flat derates; the layer
 Open, each with its figure above; the misses of run f2 and the stream hold also stand in
 `signoff/pending`:
 
-- Release 1.1 itself: the top's whole sign-off run on f2, the recorded runs of both levels and the
-  release run from a clean checkout have not been made.
+- Release 1.1 itself: the top's whole sign-off run on f2 with `--record` and the release run from a
+  clean checkout have not been made.
 - Clock on f2: the taps of slices 0 and 1 at 330.1 and 330.8 ps at SS (251.5 and 252.0 ps at FF)
   against the window of 315 to 330 ps (235 to 250 ps), and the slice's insertion of 316.7 ps against
-  its 306 ps; with sign-off's extraction the flat insertion reads about 660 ps, so the budget's margin
-  of 20 ps is not kept. The trunk costs 0.36 to 0.40 ps/um of least-width wire over 880 um; seven top
+  its 306 ps; with the difference of sign-off's extraction measured on i5 (about 18 ps) the flat
+  insertion would read about 660 ps, so the budget's margin of 20 ps is not kept. The trunk costs 0.36 to 0.40 ps/um of least-width wire over 880 um; seven top
   trials and one on the slice's gates are in run record Clock targets.
 - Slice IR drop on f2: 1.38% on VDD against 1%, at a clock buffer at the end of a row piece fed from
   one side.
