@@ -853,14 +853,14 @@ Sign-off keeps each wire of the trunk as one resistor with its coupling at the
 far end, and reads the slice clock ports 15.7 to 17.7 ps later at SS than the
 flow's extraction does (15 to 17 ps at FF), and the slice's own tree 1.5 ps later
 (run record Clock targets). Skew is held within 60 ps in a slice and 120 ps
-across the hierarchy. The slice abstract carries the tap window as its latency
-budget, and the integration notes list the measured latency of each tap.
+across the hierarchy. The integration notes give the tap window as the slice's
+clock latency budget and list the measured latency of each tap.
 
 The taps are limited by the wire. Every slice port lies about 880 um of wire from
 the pin, and the shortest way to slice 3 is no shorter, so the taps rest on the
 trunk's delay per micron. On M6 and M7 at their least width (the router keeps no
 wider rule on this kit) the trunk costs 0.36 to 0.40 ps/um with its repeaters,
-and its routes vary by 5 to 15 ps from one layout to the next. Trunk and tree
+and its routes vary by up to 21 ps from one layout to the next. Trunk and tree
 buffers are SLVT, counted in the 28% limit.
 
 The top's trunk is built by script before the tree: SLVT BUFx12f repeaters

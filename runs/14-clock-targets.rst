@@ -122,8 +122,8 @@ within 2.2 ps but made them no earlier. A repeater in each leg (t7) gave both le
 the split buffer to the branch buffer, where unrepeated legs took 67 to 90 ps from one layout to the
 next, and so removed the spread but not the delay. With the wire at its least width on M6 and M7
 (about 13.6 ohm/um) the trunk costs 0.36 to 0.40 ps/um with its repeaters over the 880 um to each tap,
-and the routes of one design differ by 5 to 15 ps between layouts that differ elsewhere (t2 against
-t4, which only added the margin, or t5 against t6). The change kept is the channel of t2 (``b84b113``).
+and the routes of one design differ by up to 21 ps between layouts that differ elsewhere (t2 against
+f1, which only added the margin, or t5 against t6). The change kept is the channel of t2 (``b84b113``).
 The trunk rule stays, since t1 and t3 were no better without it.
 
 The slice
