@@ -42,8 +42,8 @@ It gave taps of 316.3 to 325.7 ps, not the 309.9 to 316.3 ps of that record, and
      - 319.2
      - 346.6
 
-Two causes stand out, and both come from the top grid of record 10 (M7 straps at a sixteenth of the
-slice pitch, each with a via stack onto every rail of its net). The trunk runs on M6 in the row 4 um
+Two causes stand out. The first comes from the top grid of record 10 (M7 straps at a sixteenth of the
+slice pitch, each with a via stack onto every rail of its net), which attempt 5 did not have. The trunk runs on M6 in the row 4 um
 below the slices, and at every strap the via stack's M6 pad left no straight track: the routed trunk of
 i5 stepped up to M7 and back at each strap, four cuts a strap pair (``clock_trunk_2`` at x = 212 to
 250 um, one M6 track down and up again every 10.755 um). The trunk nets read 1,881 to 2,041 ohm for
