@@ -79,7 +79,7 @@ slice's whole run is below. The figures are the project's own checks on f2 (`mak
 | Skew within a slice | 60 ps | 61.0 ps | 56.5 ps, 45.9 ps at FF |
 | Skew across the hierarchy | 120 ps | 76.0 ps | 78.7 ps |
 | SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps | slice 4.7 to 32.5 ps, top 20.9 to 38.2 ps |
-| Slice clock slew at TT | 60 ps | 41.4 ps (sign-off) | 43.6 ps (own TT session); sign-off below |
+| Slice clock slew at TT | 60 ps | 41.4 ps (sign-off) | 42.4 ps (sign-off) |
 | Top setup / hold, flow final | 0 ps | +8.1 / +5.4 ps | +5.1 / +9.2 ps |
 | Slice setup / hold, flow final | 0 ps | +29.7 / +3.4 ps | +33.6 / +3.6 ps |
 | Staging write setup slack at SS, beyond the views' setup time | 25 ps (plan, section Timing budgets) | +30.1 ps | about 5 ps (egress port 1) |
