@@ -160,8 +160,10 @@ clean build of i5, SIGNOFF PASS under the release bars at both levels (29 checks
 the top, the lock and the recorded figures compared), and the project's checks as listed above.
 `make handoff` then wrote the 17 views from the same checkout in 47 s, and the view check passed at
 both levels. `doc/release.rst` lists what 1.0 holds and every open item, the run record Release 1.0
-gives the runs, and `doc/integration.rst` describes the views. The commits after `50d6973` change
-documents, run records, the pending list and the simulator's bench targets, and no layout input.
+gives the runs, and `doc/integration.rst` describes the views. The commits from `50d6973` to
+`e0545fc` change documents, run records, the pending list and the simulator's bench targets, and no
+layout input; from `7e8f566` on the commits build the layouts toward release 1.1 (section Toward
+release 1.1), and the release's layout is built from a checkout of `50d6973`.
 
 ## Layout of the repository
 
