@@ -3,7 +3,7 @@ Wragby-AMC release 1.0
 ======================
 
 Release 1.0 of Wragby-AMC is commit ``50d6973``. Its layouts are those of run i5: the slice of commit
-``13f296c`` and the top of commit ``2ef00cf``, which every later commit builds. It holds the RTL of
+``13f296c`` and the top of commit ``2ef00cf``, which the commits up to ``e0545fc`` build. It holds the RTL of
 both levels at ``LANES`` = 2, the testbench and reference model, the constraints, the flow, and the
 hand-off views that ``make handoff`` writes from the final layouts. Both levels and the hand-off were
 built for the release from a clean checkout of ``50d6973`` (run record Release 1.0).
