@@ -96,6 +96,8 @@ state macro whose rails are fed from one end only (run record Clock targets). Th
 new on f2; its path carries eight hold pads and the flat view counts its input delay from the mean over
 all registers. Both stand in `signoff/pending`. The slice run's recorded figures replace the slice's rows of
 `runs/signoff.csv`. SLVT, hold-buffer share, scan shift, four-state and floorplan checks pass on f2.
+The routed top of f2 is drawn in `doc/images/wragby_amc_f2_routed.png`, by `flow/common/picture.tcl`
+from f2's final DEF with the settings that `make doc-images` gives `wragby_amc_routed.png`.
 
 ## What is closed and what is open
 
