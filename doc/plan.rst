@@ -389,6 +389,16 @@ cycle, and the port takes no new packets until it is empty, since a single-port
 pair cannot be read and written in one cycle. ``egressM_ready`` reaches the wide
 output registers through clock-gate enables to keep its fanout small.
 
+The engine's flit arrives late in the cycle, so the macros are not written from
+it directly. A write register per port (write slot, address and the 256-bit data
+halves, 519 flops) takes the flit in its write slot, and the write lands in the
+macros one cycle later. The data and address flops are clock-gated by the write
+slot and have no reset. The staging read waits in every cycle of a delayed write,
+which also keeps a flit from being read before its write has landed. Flit order,
+the 64-flit capacity and the rules of ``port_open`` and ``port_fill`` are
+unchanged. A staged flit is readable two cycles after its slot instead of one,
+so a drain after a stall can take a cycle longer.
+
 Memories
 ========
 
