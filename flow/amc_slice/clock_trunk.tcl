@@ -19,7 +19,36 @@ proc clock_net {name} {
   return $net
 }
 
+# SUPPLY STRAPS
+# The x of each M5 strap of VDD and the rows it spans. A clock buffer draws more current than any other
+# cell, so it is placed on a strap: at a centroid that fell 4.4 um from the cut end of a rail, beside a
+# macro's keep-out, the register tap dropped 1.16% of VDD, against 1% allowed.
+set ::clock_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    lappend ::clock_straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+      [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+  }
+}
+
+proc on_strap {x y} {
+  set best ""
+  foreach strap $::clock_straps {
+    lassign $strap strap_x bottom top
+    if {$y < $bottom || $y > $top} continue
+    if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+      set best $strap_x
+    }
+  }
+  if {$best eq ""} {
+    return $x
+  }
+  return $best
+}
+
 proc clock_buffer {master name input output x y} {
+  set x [expr {[on_strap $x $y] - [$master getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
