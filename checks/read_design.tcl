@@ -93,6 +93,49 @@ switch $parasitics {
     exit 1
   }
 }
+# PORT REFERENCE
+# The block's port budgets count from the register nearest the mean clock arrival at the top's own
+# registers (integration notes, section Port budgets of the block), as in sign-off's session of the
+# top, where the slices and SRAMs are blocks. Linked flat, the slices' registers would draw that mean
+# about 8 ps later at SS, and the flat view would then hold the ports to another budget.
+set ::port_blocks [lmap instance $block_instances { string cat $instance / }]
+proc port_reference {clock} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict size $found]} {
+    error "port_reference: $clock reaches no register"
+  }
+  set pins {}
+  dict for {corner arrivals} $found {
+    dict for {pin time} $arrivals {
+      set name [get_full_name $pin]
+      if {[lsearch -exact $::port_blocks [string range $name 0 [string first / $name]]] >= 0} continue
+      dict set pins $pin $corner $time
+    }
+  }
+  if {![dict size $pins]} {
+    error "port_reference: no register of the top is clocked by $clock"
+  }
+  set means {}
+  foreach corner [dict keys $found] {
+    set times [lmap {pin corners} $pins { dict get $corners $corner }]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set best ""
+  dict for {pin corners} $pins {
+    set off 0.0
+    dict for {corner time} $corners { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  puts "port_reference: [get_full_name $best] of [dict size $pins] registers of the top, mean $means"
+  return [list -clock $clock -reference_pin $best]
+}
+if {![llength $block_instances]} {
+  rename port_reference {}
+}
+
 # CONSTRAINTS
 set sdc [setting CHECK_SDC]
 require_file $check $sdc

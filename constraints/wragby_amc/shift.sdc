@@ -28,7 +28,14 @@ set_load 4 [all_outputs]
 set_max_fanout 64 [current_design]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Port budgets count from the register nearest the mean clock arrival at the top's own registers. A
+# session that links the slices flat defines port_reference, which keeps their registers out of that
+# mean, as a session with the slices as blocks does.
+if {[info commands port_reference] ne ""} {
+  set outside [port_reference clk]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # PORTS
 # Shift runs at 200 MHz from the same clock pin, and every port has the same wide budget then.

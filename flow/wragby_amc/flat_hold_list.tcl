@@ -1,10 +1,9 @@
 # FLAT HOLD LIST
 # The top's outputs whose hold at FF, timed flat, falls under a margin. The flat view counts the output
-# budgets from the register nearest the mean clock arrival over all registers, the slices' among them,
-# which at FF comes later than the top's own (run record Sign-off of the final layouts); the top's
-# own sessions cannot see it. The design is read as checks/read_design.tcl reads it for the flat timing
-# check, with the check's derates, one corner and one mode a session. Each line of the list holds an
-# output and its slack in ps.
+# budgets from the same register as the top's own sessions, and adds the slices' own netlist and wires,
+# which the top's sessions see only through the slice's views. The design is read as
+# checks/read_design.tcl reads it for the flat timing check, with the check's derates, one corner and
+# one mode a session. Each line of the list holds an output and its slack in ps.
 source [file join [file dirname [info script]] .. .. checks read_design.tcl]
 source [file join [file dirname [info script]] .. .. checks derates.tcl]
 
