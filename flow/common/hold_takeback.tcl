@@ -1,10 +1,9 @@
 # HOLD BUFFER TAKE-BACK AND LAST HOLD REPAIR
 # The last scripted stage of the route, on the routed database with extracted parasitics at both
-# corners. First, a hold buffer whose input misses setup goes, one at a time and worst first, while the
-# hold slack through it at every corner keeps the buffer's own delay plus a margin. This was written
-# for the buffers that global routing once put on the top's ingress inputs (run record Top setup
-# round); since the global-route repair was split into its setup and hold parts (run record Closure
-# round) it finds none at either level. Then the hold misses that only extraction shows are repaired,
+# corners. First, a hold buffer whose input misses setup, or comes within a threshold of it, goes, one
+# at a time and worst first, while the hold slack through it at every corner keeps the buffer's own
+# delay plus a margin. This was written for the buffers that global routing once put on the top's
+# ingress inputs (run record Top setup round). Then the hold misses that only extraction shows are repaired,
 # and, at a level that asks for it, input endpoints near a hold miss at FF are padded (see below). The
 # nets that change are routed again; the slacks are reported before and after. When nothing changed,
 # the stage passes its database on without routing.
@@ -23,18 +22,22 @@ set margin [expr {[info exists ::env(HOLD_TAKEBACK_MARGIN)] ? $::env(HOLD_TAKEBA
 report_slacks before
 
 # CANDIDATES
-# Hold buffers (named hold* by the repair) whose input has negative setup slack, worst first.
+# Hold buffers (named hold* by the repair) whose input has setup slack under a threshold, worst first.
+# The threshold is 0 unless the level sets HOLD_TAKEBACK_SETUP: the top sets it above zero, because
+# the flat view and sign-off read its ingress inputs' setup a few ps under this session, and the
+# pads that the repair after the tree put on them keep far more hold than they need once routed.
+set threshold [expr {[info exists ::env(HOLD_TAKEBACK_SETUP)] ? $::env(HOLD_TAKEBACK_SETUP) : 0.0}]
 set candidates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match hold* [$inst getName]]} continue
   set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
   set setup [get_property $pin slack_max]
-  if {[string is double -strict $setup] && $setup < 0} {
+  if {[string is double -strict $setup] && $setup < $threshold} {
     lappend candidates [list [$inst getName] $setup]
   }
 }
 set candidates [lsort -real -index 1 $candidates]
-puts "hold_takeback: [llength $candidates] hold buffers on paths that miss setup"
+puts "hold_takeback: [llength $candidates] hold buffers on paths under $threshold ps of setup slack"
 
 set placed [eco_route_begin]
 set block [ord::get_db_block]
@@ -51,7 +54,7 @@ foreach candidate $candidates {
   if {$cell eq ""} continue
   set input [get_pins -of_objects $cell -filter "direction == input"]
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[get_property $input slack_max] >= 0} continue
+  if {[get_property $input slack_max] >= $threshold} continue
   set hold [get_property $input slack_min]
   if {![string is double -strict $hold]} continue
   set delay 0.0

@@ -85,6 +85,10 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_ste
 # The hold take-back pads the ingress inputs that sign-off reads within 10 ps of a hold miss at FF
 # (run record Closure round).
 export HOLD_TAKEBACK_PAD_INPUTS = 1
+# Hold buffers on paths within 20 ps of a setup miss are taken back where hold keeps 20 ps: the flat view
+# read an ingress input 11 ps under this session, at -0.2 ps, behind four pads that kept 81 ps of hold
+# at FF (run record Clock targets).
+export HOLD_TAKEBACK_SETUP = 20
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
