@@ -764,7 +764,9 @@ them are flops:
      - 38,118
 
 At the slice's placed average of 0.227 um2 a cell this is about 17,700 um2, an
-estimate until the top is placed with this RTL. The top's area is set by the
+estimate until the top is placed with this RTL. The staging write registers
+added since (section RTL freeze) bring 1,038 flops and 2 clock gates to the
+egress ports. The top's area is set by the
 strip's wiring and the slice row, not by its cells.
 
 Strip
@@ -937,9 +939,10 @@ Timing budgets
   240 ps. Figures that rest on them are estimates.
 * The top's SRAM inputs (the egress staging and address-table writes) need
   25 ps of setup slack at SS beyond the views' setup time of 50 ps, for a slower
-  setup at SS than the typical view gives. The address tables keep it; the
-  staging writes of egress port 1 keep about 5 ps, and a register for their
-  write data beside each staging macro would give them the rest.
+  setup at SS than the typical view gives. The address tables keep it. The
+  staging macros are written from a register of their own, a cycle after the
+  write slot, since the engine's flit came to them late in the cycle and left
+  egress port 1 about 5 ps.
 * Crossbar arbitration and its 268-bit mux fill one cycle, and the strip wire
   of up to about 600 um another.
 * A bank read and its SEC-DED correction fill one cycle (an estimate, since it
@@ -1256,3 +1259,9 @@ Changes since the freeze, each with its reason:
 * The clock gates of the top's ingress entry registers open on registered state
   and the crossbar's pop only, not on the arriving transfer, whose valid and
   kind bits came too late for a gate clocked ahead of its registers.
+* Each egress port writes its staging macros from a register (write slot,
+  address and data, 519 flops), a cycle after the write slot, and the staging
+  read waits while that write uses the macros. The staging write data had about
+  5 ps of the 25 ps of setup margin that section Timing budgets asks of the
+  top's SRAM inputs. The seal-to-egress latency is unchanged, and a drain after
+  a stall can take a cycle longer (run record Clock targets).
