@@ -195,18 +195,3 @@ made since and were added later.
        earlier messages, and the slice starts a full sweep pass once the
        marker's row has left A0.
      - seals (flush), chunk life model
-
-The egress staging write register (plan, section RTL freeze) was reviewed in the
-same way, by a reviewer who had no part in it, with the RTL and the interface
-specification. Cycle tables were worked through for write slots in consecutive
-cycles, a read that would meet a row under its delayed write, the staging full
-at 64 flits, read data held across a delayed write, two-flit pairing with the
-skid register, ``egress_ready`` toggling in a drain, a staging write in the last
-cycle of a fill, reset between a slot and its delayed write, the new clock gate
-under ``scan_en``, and the markers and header flops written a cycle ahead of
-the macro row. No fault was shown. A unit bench of one egress port (1,004 random
-and reset-sweep runs, not committed) passed and failed, as it must, on a read
-that waits on the undelayed slot and on a write that takes the moved pointer.
-The bench's ``stall`` and ``exhaust`` tests catch the first of those faults too.
-The seal-to-egress bound is not touched, since without contention flits never
-enter the staging, and a drain after a stall starts one cycle later.

@@ -389,16 +389,6 @@ cycle, and the port takes no new packets until it is empty, since a single-port
 pair cannot be read and written in one cycle. ``egressM_ready`` reaches the wide
 output registers through clock-gate enables to keep its fanout small.
 
-The engine's flit arrives late in the cycle, so the macros are not written from
-it directly. A write register per port (write slot, address and the 256-bit data
-halves, 519 flops) takes the flit in its write slot, and the write lands in the
-macros one cycle later. The data and address flops are clock-gated by the write
-slot and have no reset. The staging read waits in every cycle of a delayed write,
-which also keeps a flit from being read before its write has landed. Flit order,
-the 64-flit capacity and the rules of ``port_open`` and ``port_fill`` are
-unchanged. A staged flit is readable two cycles after its slot instead of one,
-so a drain after a stall can take a cycle longer.
-
 Memories
 ========
 
@@ -764,9 +754,7 @@ them are flops:
      - 38,118
 
 At the slice's placed average of 0.227 um2 a cell this is about 17,700 um2, an
-estimate until the top is placed with this RTL. The staging write registers
-added since (section RTL freeze) bring 1,038 flops and 2 clock gates to the
-egress ports. The top's area is set by the
+estimate until the top is placed with this RTL. The top's area is set by the
 strip's wiring and the slice row, not by its cells.
 
 Strip
@@ -939,10 +927,10 @@ Timing budgets
   240 ps. Figures that rest on them are estimates.
 * The top's SRAM inputs (the egress staging and address-table writes) need
   25 ps of setup slack at SS beyond the views' setup time of 50 ps, for a slower
-  setup at SS than the typical view gives. The address tables keep it. The
-  staging macros are written from a register of their own, a cycle after the
-  write slot, since the engine's flit came to them late in the cycle and left
-  egress port 1 about 5 ps.
+  setup at SS than the typical view gives. The address tables keep it; the
+  staging writes of egress port 1 keep about 5 ps. A register for the write
+  data beside each staging macro was built and taken back, since the routed top
+  then missed setup by 347 ps on detoured wires (run record Clock targets).
 * Crossbar arbitration and its 268-bit mux fill one cycle, and the strip wire
   of up to about 600 um another.
 * A bank read and its SEC-DED correction fill one cycle (an estimate, since it
@@ -1259,9 +1247,3 @@ Changes since the freeze, each with its reason:
 * The clock gates of the top's ingress entry registers open on registered state
   and the crossbar's pop only, not on the arriving transfer, whose valid and
   kind bits came too late for a gate clocked ahead of its registers.
-* Each egress port writes its staging macros from a register (write slot,
-  address and data, 519 flops), a cycle after the write slot, and the staging
-  read waits while that write uses the macros. The staging write data had about
-  5 ps of the 25 ps of setup margin that section Timing budgets asks of the
-  top's SRAM inputs. The seal-to-egress latency is unchanged, and a drain after
-  a stall can take a cycle longer (run record Clock targets).

@@ -61,10 +61,6 @@ module amc_egress_port
   logic staged_valid_q;                                      // read data waits at the macro outputs
   logic staged_first_q;
   logic [FLIT_BITS-1:0] staged_data;
-  logic write_slot_q;                                        // macros written this cycle
-  logic [STAGING_POINTER_BITS-1:0] write_address_q;
-  logic [FLIT_BITS-1:0] write_data_q;
-  logic write_clock;
 
   logic [STAGED_HEADERS-1:0][KEPT_BITS-1:0] header_entry;
   logic [HEADER_POINTER_BITS-1:0] header_write_pointer_q;
@@ -143,18 +139,14 @@ module amc_egress_port
   assign skid_from_flit = flit_valid && direct_skid;
   assign stage_write = flit_valid && !direct_out && !direct_skid;
 
-  // A write slot is every cycle in which a flit may have to be staged, as decided
-  // from registered state, because the engine's flit arrives late. The slot's flit
-  // is captured in the write register and reaches the macros in the next cycle. The
-  // write pointer moves only with a staged flit, so a write without one lands in a
-  // free row. An open port never stages, because its skid register is empty.
+  // The macros are written in every cycle in which a flit may have to be staged, as
+  // decided from registered state, because the engine's flit arrives late. The write
+  // pointer moves only with a staged flit, so a write without one lands in a free
+  // row. An open port never stages, because its skid register is empty. The staging
+  // has one port, so the read waits for a cycle without a write.
   assign write_slot = !open_q && (fill_q || flit_pending);
   assign header_slot = write_slot && header_count_q != HEADER_COUNT_BITS'(STAGED_HEADERS);
-
-  // The macros have one port, so the read waits for a cycle without a delayed write.
-  // The same wait keeps a flit from being read before its write has landed, since a
-  // flit staged in a slot is written in the cycle that follows.
-  assign stage_read = !staging_idle && !write_slot_q && (!staged_valid_q || staged_taken);
+  assign stage_read = !staging_idle && !write_slot && (!staged_valid_q || staged_taken);
   assign out_load = out_from_skid || out_from_staged || out_from_flit;
   assign skid_load = skid_from_staged || skid_from_flit;
   assign out_valid_next = out_load || (out_valid_q && !egress_ready);
@@ -190,7 +182,6 @@ module amc_egress_port
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       staged_valid_q <= 1'b0;
-      write_slot_q <= 1'b0;
       header_write_pointer_q <= '0;
       header_read_pointer_q <= '0;
       header_count_q <= '0;
@@ -204,7 +195,6 @@ module amc_egress_port
       skid_valid_q <= skid_valid_next;
       staging_count_q <= staging_count_next;
       staged_valid_q <= staged_valid_next;
-      write_slot_q <= write_slot;
       header_count_q <= header_count_next;
       draining_q <= draining_next;
       open_q <= !staging_busy_next && !(out_valid_next && !egress_ready);
@@ -230,44 +220,29 @@ module amc_egress_port
     end
   end
 
-  // WRITE REGISTER
-  // The late flit reaches the macros' write data only through this register, so the
-  // macros' setup time is met from a flop.
-  amc_clock_gate u_write_gate (
-    .clk(clk),
-    .enable(write_slot),
-    .test_enable(scan_en),
-    .gated_clk(write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
-    write_address_q <= write_pointer_q;
-    write_data_q <= flit_data;
-  end
-
   // STAGING MACROS
   amc_ram_64x256 u_staging_low (
     .clk(clk),
-    .chip_enable(write_slot_q || stage_read),
-    .write_enable(write_slot_q),
-    .address(write_slot_q ? write_address_q : read_pointer_q),
-    .write_data(write_data_q[HALF_BITS-1:0]),
+    .chip_enable(write_slot || stage_read),
+    .write_enable(write_slot),
+    .address(write_slot ? write_pointer_q : read_pointer_q),
+    .write_data(flit_data[HALF_BITS-1:0]),
     .read_data(staged_data[HALF_BITS-1:0])
   );
 
   amc_ram_64x256 u_staging_high (
     .clk(clk),
-    .chip_enable(write_slot_q || stage_read),
-    .write_enable(write_slot_q),
-    .address(write_slot_q ? write_address_q : read_pointer_q),
-    .write_data(write_data_q[FLIT_BITS-1:HALF_BITS]),
+    .chip_enable(write_slot || stage_read),
+    .write_enable(write_slot),
+    .address(write_slot ? write_pointer_q : read_pointer_q),
+    .write_data(flit_data[FLIT_BITS-1:HALF_BITS]),
     .read_data(staged_data[FLIT_BITS-1:HALF_BITS])
   );
 
   // STAGED FLIT MARKERS AND HEADERS
   assign flit_kept = {flit_header[START_BIT+1], flit_header[START_BIT-1:0]};
 
-  // Markers and headers are flops, so they are written in the slot itself.
+  // Markers and headers are written in the same slots as the macros.
   always_ff @(posedge clk) begin
     if (write_slot) begin
       first_q[write_pointer_q] <= flit_first;
