@@ -2,8 +2,8 @@
 # Shared by the route ECO steps that edit a routed database (hold_takeback.tcl, flow/LEVEL/
 # flat_hold_pad.tcl): eco_route_open loads the step's database with the committed SDC read afresh, so
 # that the port budgets follow the built tree, and the extracted wires; eco_route_begin opens an
-# incremental global route and notes where every cell stands; eco_route_end legalises, strips the wires of the nets given and of every net on a new or moved
-# cell, routes them again with the level's DETAILED_ROUTE_ARGS, fills and extracts; eco_route_write
+# incremental global route and notes where every cell stands; eco_route_end legalises, strips the wires of the nets given and of every net on a new, moved
+# or resized cell, routes them again with the level's DETAILED_ROUTE_ARGS, fills and extracts; eco_route_write
 # writes the step's database. A step that adds, removes, resizes or moves no cell and names no net to
 # route passes its database and marker report on unchanged, without routing.
 proc eco_route_open {step database} {
@@ -63,7 +63,8 @@ proc eco_route_end {placed touched drc_report} {
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [$inst getLocation]} continue
+    if {[dict exists $placed $name]
+        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
         lappend touched [[$iterm getNet] getName]

@@ -3,8 +3,8 @@
 # corners. First, a hold buffer whose input misses setup, or comes within a threshold of it, goes, one
 # at a time and worst first, while the hold slack through it at every corner keeps the buffer's own
 # delay plus a margin. This was written for the buffers that global routing once put on the top's
-# ingress inputs (run record Top setup round). Then the hold misses that only extraction shows are repaired,
-# and, at a level that asks for it, input endpoints near a hold miss at FF are padded (see below). The
+# ingress inputs (run record Top setup round). At a level that asks for it, setup is then repaired on
+# the extracted layout. Then the hold misses that only extraction shows are repaired, and, at a level that asks for it, input endpoints near a hold miss at FF are padded (see below). The
 # nets that change are routed again; the slacks are reported before and after. When nothing changed,
 # the stage passes its database on without routing.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -80,6 +80,14 @@ foreach candidate $candidates {
   }
 }
 puts "hold_takeback: $removed hold buffers taken back, $kept kept by the resizer (margin $margin ps)"
+
+# SETUP REPAIR
+# At a level that sets ROUTED_SETUP_MARGIN, the paths that the extracted layout reads under that margin
+# are sized and buffered here, ahead of the hold repair.
+if {[env_var_exists_and_non_empty ROUTED_SETUP_MARGIN]} {
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_last_gasp -verbose
+  report_slacks "after the setup repair"
+}
 
 # HOLD REPAIR
 # Some hold misses show only once the layout is extracted: shift links between branches of the tree

@@ -89,6 +89,9 @@ export HOLD_TAKEBACK_PAD_INPUTS = 1
 # read an ingress input 11 ps under this session, at -0.2 ps, behind four pads that kept 81 ps of hold
 # at FF (run record Clock targets).
 export HOLD_TAKEBACK_SETUP = 20
+# The routed top is then repaired for setup with a margin of 10 ps, for the paths that read a few ps short
+# only once extracted (run f3 read -8.0 ps on a staging write after the take-back).
+export ROUTED_SETUP_MARGIN = 10
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
