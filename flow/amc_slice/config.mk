@@ -76,3 +76,6 @@ export CLOCK_LEAF_SLEW_PS = 75
 # Set here rather than left to the stock route script, so that the hold repair on the routed slice routes
 # its nets again with the same arguments.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+# Sign-off read four SRAM write-data pins up to 5.5 ps short of hold at FF, which the project's FF session
+# read at +10.7 ps and more, so the routed slice pads every macro input that keeps under 20 ps (run f3).
+export HOLD_TAKEBACK_MACRO_MARGIN = 20

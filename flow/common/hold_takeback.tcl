@@ -116,6 +116,35 @@ if {[env_var_equals HOLD_TAKEBACK_PAD_INPUTS 1]} {
 }
 puts "hold_takeback: $padded input endpoints within 10 ps of a hold miss given a buffer"
 
+# Sign-off read the slice's SRAM write data up to 7 ps under this session at FF (run f3), where each
+# SRAM's clock comes from a tap of its own. At a level that sets HOLD_TAKEBACK_MACRO_MARGIN, every macro
+# input within that margin of a hold miss at FF gets BUFx2 pads in front of its pin, at most two, while
+# its setup at SS keeps 30 ps.
+set macro_padded 0
+if {[env_var_exists_and_non_empty HOLD_TAKEBACK_MACRO_MARGIN]} {
+  set macro_margin $::env(HOLD_TAKEBACK_MACRO_MARGIN)
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macro_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  }
+  foreach path [find_timing_paths -path_delay min -corner fast -to $macro_pins -slack_max $macro_margin \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set added 0
+    while {$added < 2} {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || $hold >= $macro_margin} break
+      if {![string is double -strict $setup] || $setup < 30.0} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad
+      incr added
+    }
+    incr macro_padded $added
+  }
+}
+puts "hold_takeback: $macro_padded pads on macro inputs within the margin of a hold miss"
+
 # ROUTING
 # The nets that a removal joined, and those of new or moved cells, lose their wires and are routed again.
 eco_route_end $placed $touched $::env(REPORTS_DIR)/5_5_hold_takeback_drc.rpt
