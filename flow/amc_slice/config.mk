@@ -79,3 +79,7 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_ste
 # Sign-off read four SRAM write-data pins up to 5.5 ps short of hold at FF, which the project's FF session
 # read at +10.7 ps and more, so the routed slice pads every macro input that keeps under 20 ps (run f3).
 export HOLD_TAKEBACK_MACRO_MARGIN = 20
+# With those pads, sign-off read a shift link into the sweep's pointers 1.8 ps short of hold at FF, where
+# the project's FF session read +2.9 ps; four endpoints read under 6 ps there. The routed slice's last
+# hold repair keeps 8 ps.
+export HOLD_TAKEBACK_HOLD_MARGIN = 8

@@ -93,8 +93,10 @@ if {[env_var_exists_and_non_empty ROUTED_SETUP_MARGIN]} {
 # Some hold misses show only once the layout is extracted: shift links between branches of the tree
 # read up to 40 ps worse than at global routing. They are padded here, with the extracted parasitics.
 # The margin stays just under zero: at zero or above the repair also pads every endpoint that meets hold
-# narrowly, up to 3% of the area, which would send most of the block back to the router.
-repair_timing -hold -hold_margin -0.01 -verbose
+# narrowly, up to 3% of the area at the top, which would send most of the block back to the router. A level
+# may set HOLD_TAKEBACK_HOLD_MARGIN instead.
+set hold_margin [expr {[env_var_exists_and_non_empty HOLD_TAKEBACK_HOLD_MARGIN] ? $::env(HOLD_TAKEBACK_HOLD_MARGIN) : -0.01}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Sign-off read the ingress inputs' hold at least 7.5 ps under this session, which loads both corners
 # and so counts the port budgets from another register than sign-off's at FF (run record Closure
