@@ -110,6 +110,13 @@ set inserted 0
 foreach pass {first second} master {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} step {65.0 18.0} {
   set means [group_means $groups]
   set target [tcl::mathfunc::max {*}[dict values $means]]
+  # At the top the target is the slices' aligned arrival. A group of the top's that comes later keeps its
+  # own arrival rather than delaying every other group after it: one gate of 512 registers in the strip
+  # stood 33 ps beyond the slices at this step, and every tap followed it (run f4).
+  set slice_means [dict values [dict filter $means key clock_slice_tap*]]
+  if {[llength $slice_means]} {
+    set target [tcl::mathfunc::max {*}$slice_means]
+  }
   set early 0
   dict for {name group} $groups {
     set gap [expr {$target - [dict get $means $name]}]
