@@ -873,7 +873,9 @@ cross no via stack of the M7 grid. The tree builder grows a tree under each top
 tap and each clock gate but balances each on its own, so once the trees exist
 every group is delayed to one target by a chain of delay cells in front of it.
 The target is the arrival at the slice clock pins plus the slice's insertion,
-so that the top's registers meet the slices' registers.
+so that the top's registers meet the slices' registers. A group of the top's
+that comes later than that keeps its own arrival, rather than delaying every
+other group after it.
 
 Inside the slice a trunk from the clock pin feeds taps near the clock gates, the
 SRAMs and the other registers, and the tree builder balances the branches below
@@ -952,7 +954,10 @@ Power grid and IR drop
 ======================
 
 * The slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-  M6.
+  M6. The M5 straps stop 1 um from a macro, inside the rows' 2 um keep-out, so
+  that they reach the outer rail of the last row beside it, and the buffers of
+  the slice's clock trunk and taps stand on a VDD strap, since each draws more
+  current than any other cell.
 * The top has M7 straps onto the slice pins and an M8 and M9 mesh. M7 runs at
   10.755 um, a sixteenth of the slice pitch, with a VDD and VSS pair on each
   slice's middle and 28-cut V6 arrays onto the slice's M6 pins, since the drop
@@ -1034,14 +1039,20 @@ the registers' mean clock arrival once the tree is built:
   margin of 10 ps at the top and 5 ps in the slice;
 * after global routing, with its estimates, setup and hold in calls of their own
   (one call left about a third more hold buffers on the same top);
-* on the routed layout, with extracted parasitics: hold buffers on
-  setup-failing paths are taken back where hold keeps 20 ps (none are left
-  since the global-route repair was split), and at both levels the hold misses
-  that only extraction shows are padded, with a margin just under zero so that
-  met endpoints are not padded as well. At the top, each input endpoint within
-  10 ps of a hold miss at FF then gets one buffer where setup at SS keeps
-  30 ps (57 on the final layout): sign-off times one corner at a time and read
-  those inputs up to 9 ps tighter than the flow's two-corner session;
+* on the routed layout, with extracted parasitics: hold buffers are taken back
+  where hold keeps 20 ps, on setup-failing paths in the slice and on paths
+  within 20 ps of a setup miss at the top, whose ingress inputs the flat view
+  reads 11 ps under the flow. At the top, setup is then repaired with a 10 ps
+  margin, for the paths that only extraction shows short. The hold misses that
+  only extraction shows are padded, with a margin just under zero at the top,
+  so that met endpoints are not padded as well, and 8 ps in the slice. At the
+  top, each input endpoint within 10 ps of a hold miss at FF then gets one
+  buffer where setup at SS keeps 30 ps: sign-off times one corner at a time and
+  read those inputs up to 9 ps tighter than the flow's two-corner session. In
+  the slice, each SRAM input within 20 ps of a hold miss at FF gets up to two
+  pads, since sign-off clocks the SRAMs' taps later than the flow and read
+  their write data 5.5 ps short where the flow read +10.7 ps (run record Clock
+  targets);
 * at the top, last, the routed top is timed flat at FF in each mode with the
   slice's own netlist and wires, and each output that reads under 5 ps of hold
   gets pads in front of its port buffer (13 outputs, 15 pads on the final
@@ -1055,13 +1066,11 @@ and 2.16% and 4.59% at the top (the same on the final layouts of ``90dabc3`` and
 of them stand on functional paths: on a trial top the scan order cut the hold
 buffers on scan inputs from 3,986 to 968 of 20,754 and 12,105 (run record
 Closure round). Sign-off reads hold at FF +1.2 ps at the top in both modes, on a
-path between two of the top's registers, and +4.0 ps in the slice. The flat view
-counts the output budgets from the mean over the slices' registers too, which at
-FF comes later than the top's own, since the top balances its registers to the
-slices' arrival at SS only; before the output pads the project's flat timing
-check read hold -8.9 ps at FF on eleven outputs, and with them it reads +2.7 ps
-in both modes, on a path from the strip into a slice (run record Sign-off of the
-final layouts).
+path between two of the top's registers, and +4.0 ps in the slice. Release 1.0's
+flat view counted the output budgets from the mean over the slices' registers
+too, which needed 15 output pads. Since then the flat view counts them from the
+top's own registers, as the integration notes state and as sign-off's session of
+the top does, and no output has needed a pad (run record Clock targets).
 
 Results so far
 ==============
