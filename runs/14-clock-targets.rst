@@ -296,6 +296,134 @@ it) but not at egress port 1's staging writes (-19.9 and -9.1 ps with it, so abo
 margin). The register beside each staging macro (record 10) is what would give them room; it is an RTL
 change with its own verification, and was not made in this round.
 
+Second round: runs f3 to f5
+---------------------------
+
+The layouts were built again on a new machine, and f2 came back the same (top flow +5.1 / +9.2 ps,
+flat setup -8.5 ps). This round mended the slice's drop, the flat setup miss and the staging margin,
+and then met two sign-off hold misses in the slice and two causes of a late top clock that the new
+layouts showed.
+
+**Slice supply.** The row piece that sign-off named on f2 lies under bank 2's halo: the core's M5 straps
+stopped 2 um from the macro (at y = 57.5 um) and missed the VDD rail at 58.05 um, the top rail of the
+last row, which was then fed only from its far end. The straps now stop 1 um from a macro, inside the
+rows' 2 um keep-out (``e60d7f1``), and reach that rail. With that alone, ``signoff run --only ir`` moved
+the peak to the register tap, a BUFx12f placed at its registers' centroid 4.4 um from the cut end of a
+rail beside a state macro: 1.16% on VDD and 1.00% on VSS. Every buffer of the slice's own trunk and
+taps now stands on the nearest VDD strap that crosses its row. The next ``--only ir`` run read 0.73%
+on VDD (at a leaf buffer of the register tree) and 0.64% on VSS, and asked for the pending row to go.
+Slice skew and SRAM leads did not change (55.3 ps, 9.6 to 30.8 ps); insertion went from 316.7 to
+313.9 ps.
+
+**Staging write register.** Each egress port got a register for the staging macros' write slot,
+address and data (519 flops, ``87aa6ac``), with the staging read held off while a delayed write uses
+the macros. Every bench test passed in both simulators, the worst seal-to-egress latency stayed 17
+cycles, coverage of the top stayed 100%, all 30 mutants were caught, and a review with cycle tables
+found no fault. The layout did not take it: placement read -15.0 ps where the same top without it
+read +78.6 ps, global routing's repair passes left 15,150 to 16,118 gcell edges over their adjusted
+capacity (6,373 to 13,819 on f2) with 10% more wire, and the routed top read -346.7 ps at SS on the
+address tables' inputs through detoured wires. The port
+1 write registers stood 50 to 90 um above their macros, because the 10 um channels between the
+staging macros hold no rows. The register was taken out again (``896a572``). Giving it room needs
+channels of 14 um or more between the staging macros, a floorplan change that this round did not
+make.
+
+**Flat port reference.** The integration notes count the block's port budgets from the register
+nearest the mean clock arrival at the top's registers, as sign-off's session of the top does. Linked
+flat, the SDC's helper drew that mean over the slices' registers as well, 8.3 ps later at SS. The flat
+sessions now define ``port_reference``, which the SDCs call where it exists (``0201e85``); on f2 the
+ingress path read -0.2 ps instead of -8.5 ps. The rest of that miss came from four hold pads after the
+input mux that keep 81 ps of hold at FF once routed. On f5 the flat check passes (+6.6 ps at SS). The take-back step now also takes back hold
+buffers on paths within ``HOLD_TAKEBACK_SETUP`` (20 ps at the top) of a setup miss (``04fe0fc``).
+
+**Routed setup repair.** On f3 (``896a572``) the routed top read -34.0 ps before the take-back and
+-8.0 ps after it, on egress port 1's staging write data, a path that global routing's estimates had
+passed. The take-back step now repairs setup with a 10 ps margin where a level sets
+``ROUTED_SETUP_MARGIN`` (the top), ahead of the last hold repair (``4fdaa67``): +10.3 ps after it and
++9.8 ps at the end of the flow. Its ECO routing now also strips the nets of a resized cell; the slice
+rebuilt to the same DEF and netlist.
+
+**Slice hold at sign-off.** The slice's whole run on the layout of ``e60d7f1`` passed 27 checks and
+failed ``slack`` on hold alone: 4 of 42,280 endpoints, -5.5 ps at FF on bank SRAM write data, which the
+project's FF session read at +10.7 ps and more. Padding every macro input under 20 ps there
+(``02e2e45``, 157 pins) cleared those, and the next run read -1.8 ps on one shift link into the sweep's
+pointers (+2.9 ps in the project's session). The routed slice's last hold repair now keeps 8 ps
+(``26d817f``); the third run passed ``slack``.
+
+**Top clock balance.** The top's taps and flat insertion moved with every slice change, because the
+slice's views steer the top's timing-driven placement: f3 read taps of 338.2 to 348.2 ps and flat
+insertion 667.6 ps, f4 363.7 to 365.6 ps and 707.3 ps. Two causes were found.
+
+* The balance step delays every group to the latest. On f4 one clock gate of the strip (512
+  registers) stood 33 ps beyond the slice taps' aligned arrival, and every tap followed it. The
+  slices' aligned arrival now sets the target, and a later group of the top keeps its own arrival
+  (``743e533``): on f4's slice (trial t8) the taps came to 322.6 to 324.5 ps at SS and 244.4 to
+  246.5 ps at FF, inside the window, with 351 delay cells in place of 508.
+* The latest top group was then an ingress port's head gate, placed by its enable 100 um east of its
+  269 registers. The tree's first wire from it read 172 to 232 ps of slew at SS (47 ps at most at any
+  register's clock pin at TT), and its registers set the flat insertion: 671.1 ps on f4's slice and
+  654.4 ps on f5. Trial t9 moved every clock gate to the centre of its registers before the tree. The
+  head gate's group stayed the latest (553.1 ps at the balance step against a target of 540.2 ps), the
+  taps came 341.9 to 352.1 ps and the flat insertion 663.4 ps, so the move was not kept.
+
+Commit ``743e533`` builds run f5, the layouts that the whole sign-off runs below read. ``make checks``
+on f5, at SS in ``func`` unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - f2
+     - f5
+   * - Flat insertion
+     - 650 ps
+     - 642.0 ps
+     - **654.4 ps** (``g_ingress[3].u_port.head_q[265]``)
+   * - Slice taps
+     - 315 to 330 ps, 235 to 250 ps at FF
+     - 324.3 to 330.8 ps, 245.7 to 252.0 ps
+     - **326.7 to 340.4 ps**, **247.4 to 258.8 ps**, spread 13.7 ps
+   * - Slice insertion
+     - 306 ps
+     - 316.7 ps
+     - **313.9 ps**
+   * - Skew in a slice, across the hierarchy
+     - 60 ps, 120 ps
+     - 56.5 ps, 78.7 ps
+     - 55.6 ps (45.4 ps at FF), 79.9 ps
+   * - SRAM lead, slice and top
+     - 0 to 60 ps
+     - 4.7 to 32.5 ps, 20.9 to 38.2 ps
+     - 9.6 to 30.8 ps, 17.8 to 38.5 ps
+   * - Flow final, slice and top
+     - 0 ps
+     - +33.6 / +3.6 ps, +5.1 / +9.2 ps
+     - +19.5 / +11.6 ps, +8.2 / +4.9 ps
+   * - Flat setup / hold, ``func``
+     - 0 ps
+     - -8.5 ps, +3.6 ps at FF
+     - +6.6 ps, +4.9 ps at FF
+   * - Slice drop on VDD (sign-off)
+     - 1%
+     - 1.38%
+     - 0.73%
+
+The east taps come 10 to 13 ps after the west ones on f5, where the balance step had them equal on its
+estimates: the routes of the trunk's east leg again differ from one layout to the next, as in the
+trials of the first round. The staging writes of egress port 1 keep +12.9 ps of setup beyond the
+views' setup time at SS, against the plan's 25 ps (port 0 +44.6 ps, the address tables +70.2 ps;
+estimates, since the views are typical only).
+
+**Sign-off of f5.** The slice's whole run (``--record``, in the main checkout, so that the lock was
+compared) ended in SIGNOFF PASS with 28 checks in 29 min: setup +12.2 ps at SS, hold +7.3 ps at FF,
+clock slew 47.4 ps at TT, port skew 20.2 ps at FF, drop 0.73% on VDD and 0.64% on VSS. The top's whole run followed on the same checkout. When this record landed it had passed 23
+checks, among them slack (setup +14.6 ps at SS, hold +0.3 ps at FF on ``ingress3_data[235]`` into its
+head register), electrical, ir (1.09% on VDD and 0.87% on VSS, 1.82% with the slice's against 3%),
+lvs, drc and mutants; the timing-constraint and clock groups, levels and the record were still
+running, so the top's rows of ``runs/signoff.csv`` were not written. The slice's excerpt is in
+``runs/signoff-excerpts.rst``.
+
 Also mended
 -----------
 

@@ -330,3 +330,111 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - drop 1.38% on VDD (1%), clock slew 42.4 ps at TT, port skew 15.1 ps at FF
+   * - f2 built again on a new machine, commit ``9cc4004`` (record 14)
+     - both
+     - GDS
+     - slice +33.6, top +5.1 final
+     - 0
+     - +3.6, +9.2 final
+     -
+     - 0
+     - the same figures as f2
+   * - slice of ``e60d7f1`` (strap ends, clock buffers on straps), ``--only ir`` (record 14)
+     - slice
+     - sign-off ``ir``
+     - +19.5 final
+     - 0
+     - +1.5 final
+     -
+     - 0
+     - drop 0.73% on VDD, 0.64% on VSS (1%)
+   * - staging write register, commit ``04fe0fc`` (record 14)
+     - top
+     - GDS
+     - -15.0 placed, -346.7 final
+     - -512,617
+     - +4.3 final
+     -
+     - 0
+     - 15,150 to 16,118 gcell edges over their adjusted capacity (6,373 to 13,819 on f2); register taken out again (``896a572``)
+   * - f3, commit ``896a572`` (flat port reference, take-back threshold) (record 14)
+     - top
+     - GDS
+     - +78.6 placed, -8.0 final
+     - -8.1
+     - +3.6 final
+     -
+     - 0
+     - taps 338.2 to 348.2 ps, flat insertion 667.6 ps
+   * - f3 with the routed setup repair, commit ``4fdaa67`` (record 14)
+     - top
+     - GDS
+     - +9.8 final
+     - 0
+     - +3.6 final
+     -
+     - 0
+     - -34.0 before the take-back, +10.3 after the repair
+   * - whole sign-off of the slice of ``e60d7f1``, ``--record`` (record 14)
+     - slice
+     - sign-off
+     - +12.2 at SS; SIGNOFF FAIL on slack
+     - 0
+     - -5.5 at FF (4 SRAM write-data pins)
+     -
+     - 0
+     - 27 checks passed
+   * - f4, commit ``02e2e45`` (SRAM input pads in the slice) (record 14)
+     - both
+     - GDS
+     - slice +19.5, top +11.2 final
+     - 0
+     - slice +1.5, top -0.5 final
+     -
+     - 0
+     - taps 363.7 to 365.6 ps, flat insertion 707.3 ps; the slice's sign-off read hold -1.8 ps
+   * - trial t8, the balance target on the slice of f4 (record 14)
+     - top
+     - GDS
+     - +14.6 final
+     - 0
+     - +4.4 final
+     -
+     - 0
+     - taps 322.6 to 324.5 ps, flat insertion 671.1 ps
+   * - f5, commit ``743e533`` (slice hold margin, balance target) (record 14)
+     - both
+     - GDS
+     - slice +19.5, top +8.2 final; flat +6.6
+     - 0
+     - slice +11.6, top +4.9 final; flat +4.9 at FF
+     -
+     - 0
+     - taps 326.7 to 340.4 ps, flat insertion 654.4 ps
+   * - whole sign-off of the slice of f5, ``--record`` (record 14)
+     - slice
+     - sign-off
+     - +12.2 at SS; **SIGNOFF PASS**
+     - 0
+     - +7.3 at FF
+     -
+     - 0
+     - drop 0.73% on VDD, clock slew 47.4 ps at TT
+   * - trial t9, clock gates moved to their registers, on the slice of f5 (record 14)
+     - top
+     - GDS
+     - +11.4 final
+     - 0
+     - +6.8 final
+     -
+     - 0
+     - taps 341.9 to 352.1 ps, flat insertion 663.4 ps; not kept
+   * - whole sign-off of the top of f5, ``--record`` (record 14)
+     - top
+     - sign-off
+     - +14.6 at SS; not finished at landing, 23 checks passed
+     - 0
+     - +0.3 at FF
+     -
+     - 0
+     - drop 1.09% on VDD, 0.87% on VSS; 1.82% with the slice's (3%)

@@ -351,3 +351,54 @@ pending row for its drop was written after this run had started.
 
 The clocks group read a clock slew of 42.4 ps at TT (60 ps), a skew of 49.2 ps and a port skew
 of 15.1 ps at FF (45.5 ps); setup +32.4 ps at SS, hold +2.9 ps at FF; VSS dropped 0.66%.
+
+Whole run of the slice of run f5
+--------------------------------
+
+``signoff run signoff/amc_slice.toml -j 6 --record`` in the main checkout, on the slice that commits
+``26d817f`` and ``743e533`` build (run f5, run record Clock targets), 29 min. The two earlier whole
+runs of this round, on the slices of ``e60d7f1`` and ``02e2e45``, failed ``slack`` on hold alone and
+are described in that record. Notes are left out but the one quoted.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 27 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    6 of 6 items passed, 31 s
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  crossings    2 of 2 items passed, 85 s
+   PASS  lvs          7 of 7 items passed, 191 s
+   PASS  equiv        6 of 6 items passed, 201 s
+   PASS  coverage     3 of 3 items passed, 411 s
+   PASS  parasitics   3 of 3 items passed, 450 s
+   PASS  electrical   13 of 13 items passed, 450 s
+   PASS  slack        36 of 36 items passed, 452 s
+   PASS  corners      11 of 11 items passed, 452 s
+   PASS  bench        15 of 15 items passed, 648 s
+   PASS  rtl          7 of 7 items passed, 718 s
+   PASS  routing      6 of 6 items passed, 966 s
+   PASS  macros       19 of 19 items passed, 1006 s
+   PASS  exceptions   3 of 3 items passed, 1223 s
+   PASS  constrained  19 of 19 items passed, 1224 s
+   PASS  clocks       10 of 10 items passed, 1224 s
+   PASS  sdc          20 of 20 items passed, 1225 s
+   PASS  power        3 of 3 items passed, 1461 s
+   PASS  gatesim      24 of 24 items passed, 1480 s
+   PASS  ir           2 of 2 items passed, 1574 s
+   PASS  drc          3 of 3 items passed, 1664 s
+   PASS  mutants      2 of 2 items passed, 1730 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+      note: not a full proof: 191 of 63122 compare points rest on 20000 random cycles (u_append.g_a2[0].stored_codeword[140], ...
+   SIGNOFF PASS amc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +12.2 ps at SS (an SRAM read into the reader), hold +7.3 ps at FF (a bank's write data into its
+SRAM), clock slew 47.4 ps at TT (60 ps), port skew 20.2 ps at FF (45.5 ps), drop 0.73% on VDD and
+0.64% on VSS (1%).

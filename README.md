@@ -64,40 +64,35 @@ count the SRAMs by those views too.
 
 ## Toward release 1.1
 
-Release 1.1 is to meet the clock targets on a new layout (run record Clock targets). The layouts that
-commit `4a1064a` and its successors build are those of run f2: the slice's clock trunk and taps
-again, with copies of two leaf buffers whose registers lay beyond an SRAM's pin edge, and at the top a
-channel without rails beside the clock trunk. The top of f2 has had no whole sign-off run yet; the
-slice's whole run is below. The figures are the project's own checks on f2 (`make checks`), at SS in
-`func` unless named.
+Release 1.1 is to meet the clock targets on a new layout (run record Clock targets). Commit `743e533`
+builds run f5, whose figures stand below: the slice with its straps reaching the last row beside each
+macro, its clock buffers on straps, its SRAM inputs padded against sign-off's hold and a hold margin
+of 8 ps on the routed slice; the top with the flat port reference, the take-back of hold pads near a
+setup miss, a setup repair on the routed layout and the slices' arrival as the clock balance target.
+The figures are the project's own checks on f5 (`make checks`), at SS in `func` unless named, and
+sign-off's where named. Paths at the top's SRAMs are estimates, since their views are typical only.
 
-| target | limit | release 1.0 (i5) | run f2 |
+| target | limit | release 1.0 (i5) | run f5 |
 |---|---|---|---|
-| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 656.4 ps | 642.0 ps |
-| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 332.5 to 347.6 ps | 324.3 to 330.8 ps at SS, 245.7 to 252.0 ps at FF, spread 6.5 ps |
-| Slice insertion, its own check | 306 ps (plan, section Clock) | 318.6 ps | 316.7 ps |
-| Skew within a slice | 60 ps | 61.0 ps | 56.5 ps, 45.9 ps at FF |
-| Skew across the hierarchy | 120 ps | 76.0 ps | 78.7 ps |
-| SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps | slice 4.7 to 32.5 ps, top 20.9 to 38.2 ps |
-| Slice clock slew at TT | 60 ps | 41.4 ps (sign-off) | 42.4 ps (sign-off) |
-| Top setup / hold, flow final | 0 ps | +8.1 / +5.4 ps | +5.1 / +9.2 ps |
-| Slice setup / hold, flow final | 0 ps | +29.7 / +3.4 ps | +33.6 / +3.6 ps |
-| Staging write setup slack at SS, beyond the views' setup time | 25 ps (plan, section Timing budgets) | +30.1 ps | about 5 ps (egress port 1) |
-| Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1, FF +2.7 ps | SS **-8.5 ps** (`ingress2_data[184]`), FF +3.6 ps |
-| Setup / hold across the hierarchy (flat), shift | 0 ps | SS +2,469.5, FF +2.7 ps | SS +2,457.4, FF +3.6 ps |
-| Static IR drop, slice | 1% per rail | 0.82% VDD | **1.38% VDD** (sign-off, below) |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (`--record`, setup +12.2, hold +7.3 ps) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | not finished: 23 checks passed (setup +14.6, hold +0.3 ps, drop 1.09% VDD), the timing-constraint and clock groups still running when this commit landed |
+| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 656.4 ps | **654.4 ps** |
+| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 332.5 to 347.6 ps | **326.7 to 340.4 ps** at SS, **247.4 to 258.8 ps** at FF, spread 13.7 ps |
+| Slice insertion, its own check | 306 ps (plan, section Clock) | 318.6 ps | **313.9 ps** |
+| Skew within a slice | 60 ps | 61.0 ps | 55.6 ps, 45.4 ps at FF |
+| Skew across the hierarchy | 120 ps | 76.0 ps | 79.9 ps |
+| SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps | slice 9.6 to 30.8 ps, top 17.8 to 38.5 ps |
+| Slice clock slew at TT | 60 ps | 41.4 ps (sign-off) | 47.4 ps (sign-off) |
+| Top setup / hold, flow final | 0 ps | +8.1 / +5.4 ps | +8.2 / +4.9 ps |
+| Slice setup / hold, flow final | 0 ps | +29.7 / +3.4 ps | +19.5 / +11.6 ps |
+| Staging write setup slack at SS, beyond the views' setup time (estimate) | 25 ps (plan, section Timing budgets) | +30.1 ps | **+12.9 ps** (egress port 1) |
+| Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1, FF +2.7 ps | SS +6.6, FF +4.9 ps |
+| Static IR drop, slice | 1% per rail | 0.82% VDD | 0.73% VDD, 0.64% VSS (sign-off) |
 
-The slice's whole sign-off run on f2 (`signoff run signoff/amc_slice.toml -j 6 --record`, in the main
-checkout so that the lock was compared) ended in SIGNOFF FAIL on `ir` alone, with 27 checks passed:
-setup +32.4 ps at SS, hold +2.9 ps at FF, clock slew 42.4 ps at TT and port skew 15.1 ps at FF, and
-equivalence with the note that 640 of 63,122 compare points rest on 20,000 random cycles (182 on i5).
-The drop peaks at a BUFx12f of the register tap's tree, which stands at the end of a row piece beside a
-state macro whose rails are fed from one end only (run record Clock targets). The flat setup miss is
-new on f2; its path carries eight hold pads and the flat view counts its input delay from the mean over
-all registers. Both stand in `signoff/pending`. The slice run's recorded figures replace the slice's rows of
-`runs/signoff.csv`. SLVT, hold-buffer share, scan shift, four-state and floorplan checks pass on f2.
-The routed top of f2 is drawn in `doc/images/wragby_amc_f2_routed.png`, by `flow/common/picture.tcl`
-from f2's final DEF with the settings that `make doc-images` gives `wragby_amc_routed.png`.
+The top's whole run with `--record` on f5 had passed 23 checks (among them slack, electrical, ir, lvs, drc and mutants) when this commit landed, with the timing-constraint and clock groups still running; it did not write the top's rows of `runs/signoff.csv`. The slice's whole run and its figures are in `runs/signoff-excerpts.rst`; the slice's rows
+of `runs/signoff.csv` come from it. SLVT, hold-buffer share, scan shift, four-state and floorplan checks
+pass on f5. The routed top of f5 is drawn in `doc/images/wragby_amc_f5_routed.png`, by
+`flow/common/picture.tcl` with the settings that `make doc-images` gives `wragby_amc_routed.png`.
 
 ## What is closed and what is open
 
@@ -114,34 +109,38 @@ grid and bumps designed to the slices' current; the hand-off views and their che
 run from a clean checkout of the release commit), and the slice budget and tap table of the
 integration notes, generated from the routed top.
 
-Closed since release 1.0 on run f2, by the project's checks: flat insertion (642.0 ps), skew within a
-slice (56.5 ps) and the slice SRAM clock lead (4.7 to 32.5 ps); the clock budget derived again with
-a margin for sign-off's extraction; the cause of sign-off's later clock (its extraction keeps each
-trunk wire as one resistor with its coupling at the far end, 16 to 18 ps at the taps); the route ECO
-steps that rerouted an unchanged layout; one copy of the flat derates; the layer check of the top.
+Closed since release 1.0: on run f5, the slice's whole sign-off (SIGNOFF PASS with `--record`, the
+drop at 0.73%), skew within a slice (55.6 ps), the slice SRAM clock lead (9.6 to 30.8 ps) and flat
+timing (+6.6 ps at SS, +4.9 ps at FF); the flat view's port budgets counted from the top's own
+registers, as the integration notes and sign-off's session of the top count them; the clock budget
+derived again with a margin for sign-off's extraction; the cause of sign-off's later clock (its
+extraction keeps each trunk wire as one resistor with its coupling at the far end, 16 to 18 ps at the
+taps); the route ECO steps that rerouted an unchanged layout; one copy of the flat derates; the layer
+check of the top.
 
-Open, each with its figure above; the misses of run f2 and the stream hold also stand in
+Open, each with its figure above; the clock misses of run f5 and the stream hold also stand in
 `signoff/pending`:
 
-- Release 1.1 itself: the top's whole sign-off run on f2 with `--record` and the release run from a
-  clean checkout have not been made.
-- Clock on f2: the taps of slices 0 and 1 at 330.1 and 330.8 ps at SS (251.5 and 252.0 ps at FF)
-  against the window of 315 to 330 ps (235 to 250 ps), and the slice's insertion of 316.7 ps against
-  its 306 ps; with the difference of sign-off's extraction measured on i5 (about 18 ps) the flat
-  insertion would read about 660 ps, so the budget's margin of 20 ps is not kept. The trunk costs 0.36 to 0.40 ps/um of least-width wire over 880 um; seven top
-  trials and one on the slice's gates are in run record Clock targets.
-- Slice IR drop on f2: 1.38% on VDD against 1%, at a clock buffer at the end of a row piece fed from
-  one side.
-- Flat setup on f2: -8.5 ps at SS on an ingress input path with eight hold pads.
+- Release 1.1 itself: the top's whole sign-off run on f5 did not finish before this commit landed, and the release run from a clean checkout has not been made.
+- Clock on f5: the flat insertion of 654.4 ps at SS against 650 ps, set by the registers of an ingress
+  port's head gate, which its enable places about 100 um from them (run f2 read 642.0 ps, and moving
+  every gate to its registers gave 663.4 ps); the taps of slices 2 and 3 at 340.4 and 336.9 ps against
+  the window of 315 to 330 ps, since the routes of the trunk's east leg vary by 10 to 20 ps between
+  layouts (a trial on the slice of `02e2e45` had all four at 322.6 to 324.5 ps); the slice's insertion
+  of 313.9 ps against its 306 ps. With the difference of sign-off's extraction measured on i5 (about
+  18 ps) the flat insertion would read about 670 ps, so the budget's margin of 20 ps is not kept.
+- The egress staging writes of port 1 keep +12.9 ps of the 25 ps that the plan asks beyond the
+  views' setup time (an estimate). A register for the write data beside each staging macro was built,
+  verified and reviewed, and taken back: the 10 um channels between the staging macros hold no rows, so
+  its flops stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
 - Port timing: the project's timer reads an output's hold at FF 27 ps tighter than OpenROAD's timer,
-  which sign-off runs, on the same files (it counts from the reference register's late arrival less the
-  reconvergence credit, OpenROAD's from its early arrival), so the own flat check is the stricter one
-  on outputs; sign-off also reads the ingress inputs' hold about 8 ps tighter than either (record 12).
-  The flow's input-port hold pass therefore keeps a 10 ps margin in its own view.
-- The egress staging writes of port 1 keep about 5 ps of the 25 ps that the plan now asks beyond the
-  views' setup time (an estimate, since the views are typical only). A derate in the SDC that made the
-  flow keep the margin left it at -19.8 ps and was taken out; the RTL register beside each staging
-  macro that would give the writes room is not made.
+  which sign-off runs, on the same files, so the own flat check is the stricter one on outputs; sign-off
+  also reads the ingress inputs' hold about 8 ps tighter than either (record 12). The flow's input-port
+  hold pass therefore keeps a 10 ps margin in its own view.
+- Sign-off reads the slice's SRAM write data and some shift links several ps under the project's FF
+  session (by 11 ps and more on the SRAM write data of the slice of `e60d7f1`), from its later clocks
+  on long clock wires; the routed slice keeps margins of 20 ps at SRAM inputs and 8 ps elsewhere for
+  it, and the cause is not mended.
 - Survivors left by the mutants at the slice: 2 (a double-error compare of a data bit whose
   correction only a weight-4 syndrome reaches), 5, 17 and 18; each is argued equivalent in record
   10, and the slice is at 26 of 30 against 26 needed.
