@@ -421,7 +421,7 @@ clock slew 47.4 ps at TT, port skew 20.2 ps at FF, drop 0.73% on VDD and 0.64% o
 checks, among them slack (setup +14.6 ps at SS, hold +0.3 ps at FF on ``ingress3_data[235]`` into its
 head register), electrical, ir (1.09% on VDD and 0.87% on VSS, 1.82% with the slice's against 3%),
 lvs, drc and mutants; the timing-constraint and clock groups, levels and the record were still
-running, so the top's rows of ``runs/signoff.csv`` were not written. The slice's excerpt is in
+running, so the top's rows of ``runs/signoff.csv`` were not written. Both runs' excerpts are in
 ``runs/signoff-excerpts.rst``.
 
 Also mended

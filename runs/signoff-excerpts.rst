@@ -402,3 +402,44 @@ are described in that record. Notes are left out but the one quoted.
 Setup +12.2 ps at SS (an SRAM read into the reader), hold +7.3 ps at FF (a bank's write data into its
 SRAM), clock slew 47.4 ps at TT (60 ps), port skew 20.2 ps at FF (45.5 ps), drop 0.73% on VDD and
 0.64% on VSS (1%).
+
+Unfinished whole run of the top of run f5
+-----------------------------------------
+
+``signoff run signoff/wragby_amc.toml -j 6 --record`` in the main checkout, on the top that commit
+``743e533`` builds (run f5), started after the slice's run above. It was stopped after 3 h 15 min so that
+the session could land between runs, with exceptions, constrained, clocks, sdc, levels, goals and
+record not yet reported; it wrote no figures to ``runs/signoff.csv``. The lines it had printed, notes
+left out:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 36 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  placement    4 of 4 items passed, 130 s
+   PASS  bench        15 of 15 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  crossings    2 of 2 items passed, 224 s
+   PASS  coverage     3 of 3 items passed, 231 s
+   PASS  rtl          6 of 6 items passed, 302 s
+   PASS  grid         7 of 7 items passed, 848 s
+   PASS  electrical   19 of 19 items passed, 1355 s
+   PASS  parasitics   3 of 3 items passed, 1358 s
+   PASS  slack        36 of 36 items passed, 1363 s
+   PASS  corners      11 of 11 items passed, 1363 s
+   PASS  power        3 of 3 items passed, 1446 s
+   PASS  macros       15 of 15 items passed, 1665 s
+   PASS  lvs          7 of 7 items passed, 2022 s
+   PASS  gatesim      24 of 24 items passed, 2239 s
+   PASS  ir           2 of 2 items passed, 2355 s
+   PASS  routing      6 of 6 items passed, 4484 s
+   PASS  mutants      2 of 2 items passed, 5200 s
+   PASS  drc          3 of 3 items passed, 7490 s
+
+From its reports: setup +14.6 ps at SS, hold +0.3 ps at FF (``ingress3_data[235]`` into its head
+register), drop 1.09% on VDD and 0.87% on VSS (2%; 1.82% with the slice's, against 3%).

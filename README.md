@@ -89,7 +89,7 @@ sign-off's where named. Paths at the top's SRAMs are estimates, since their view
 | Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1, FF +2.7 ps | SS +6.6, FF +4.9 ps |
 | Static IR drop, slice | 1% per rail | 0.82% VDD | 0.73% VDD, 0.64% VSS (sign-off) |
 
-The top's whole run with `--record` on f5 had passed 23 checks (among them slack, electrical, ir, lvs, drc and mutants) when this commit landed, with the timing-constraint and clock groups still running; it did not write the top's rows of `runs/signoff.csv`. The slice's whole run and its figures are in `runs/signoff-excerpts.rst`; the slice's rows
+The top's whole run with `--record` on f5 had passed 23 checks (among them slack, electrical, ir, lvs, drc and mutants) when this commit landed, with the timing-constraint and clock groups still running; it did not write the top's rows of `runs/signoff.csv`. The lines it had printed, and the slice's whole run with its figures, are in `runs/signoff-excerpts.rst`; the slice's rows
 of `runs/signoff.csv` come from it. SLVT, hold-buffer share, scan shift, four-state and floorplan checks
 pass on f5. The routed top of f5 is drawn in `doc/images/wragby_amc_f5_routed.png`, by
 `flow/common/picture.tcl` with the settings that `make doc-images` gives `wragby_amc_routed.png`.
@@ -118,8 +118,8 @@ extraction keeps each trunk wire as one resistor with its coupling at the far en
 taps); the route ECO steps that rerouted an unchanged layout; one copy of the flat derates; the layer
 check of the top.
 
-Open, each with its figure above; the clock misses of run f5 and the stream hold also stand in
-`signoff/pending`:
+Open, each with its figure above; the clock misses of run f5, the staging margin and the stream hold
+also stand in `signoff/pending`:
 
 - Release 1.1 itself: the top's whole sign-off run on f5 did not finish before this commit landed, and the release run from a clean checkout has not been made.
 - Clock on f5: the flat insertion of 654.4 ps at SS against 650 ps, set by the registers of an ingress
