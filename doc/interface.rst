@@ -116,7 +116,8 @@ Ingress words
      - Accepted and dropped on every port
 
 A dropped word completes its handshake like any other and has no effect on the
-block or on the order of the port's other words.
+block or on the order of the port's other words. It is not stored, so it takes
+no place in the port's buffer.
 
 Configuration registers
 =======================
@@ -177,10 +178,11 @@ A configuration write waits in port 0's buffer behind the words port 0
 accepted before it, and a FLUSH also waits until every slice can take its
 marker. The cycle counts in this document that start at a configuration write
 assume that the write did not wait. Port 0 is called clear for a write when
-every message that port 0 accepted before the write has left at egress, and port
-0 accepted no FLUSH after the last of those messages (or since reset, if there
-are none). Register writes and dropped words on port 0 do not matter, because
-they never wait at the head of the port.
+every message that port 0 accepted before the write has left at egress (the last
+flit of its packet has been transferred), and port 0 accepted no FLUSH after the
+last of those messages (or since reset, if there are none). Register writes and
+dropped words on port 0 do not matter, because they never wait at the head of
+the port.
 
 With port 0 clear, the RTL must meet these bounds, counted from the cycle
 ``W`` in which the write is accepted:
@@ -330,7 +332,9 @@ rounding therefore cannot seal early. The upper bound is one the RTL must meet
 when the egress ports are ready and no other traffic delays the seal or the
 packet. The 4,160 cycles cover the tick rounding and the one tick by which the
 age must exceed ``T`` (32), the sweep pass (4,096) and the pipelines on either
-side.
+side. With other traffic the seal still comes within 4,096 cycles of the age
+exceeding ``T``, and the packet then waits only for its slice's earlier packets
+and bank writes, the address table and the egress ports.
 
 With TIMEOUT = 0 no chunk is sealed by age. Ages are kept modulo 4,096 ticks.
 When TIMEOUT is changed to ``T`` (not 0) with port 0 clear, a chunk that is
@@ -364,8 +368,10 @@ pass extends it to a full pass from its own arrival. Guarantees:
 * With the egress ports ready and no ingress traffic after the FLUSH, every
   packet sealed by it has left within 8,192 cycles of the write's acceptance.
 
-Whether messages of ports 1 to 3, or messages accepted after the FLUSH, are
-covered is free.
+A message of ports 1 to 3 that has left its ingress port by the cycle in which
+the FLUSH leaves port 0 is covered. One that still waits at its ingress port
+when the FLUSH leaves port 0, and every message accepted after the FLUSH, may or
+may not be covered.
 
 Address table writes
 --------------------
@@ -379,8 +385,8 @@ ADDRESS write is accepted:
 * With port 0 clear, a packet that holds a message accepted on any port in or
   after cycle ``W`` carries the new address.
 * With port 0 clear, and both egress ports ready in every cycle from
-  ``W - 64`` onwards, a packet whose first flit leaves after cycle ``W + 96``
-  carries the new address.
+  ``W - 64`` until the packet's first flit leaves, a packet whose first flit
+  leaves after cycle ``W + 96`` carries the new address.
 * A packet whose first flit is valid in or before cycle ``W + 2`` carries the
   old value.
 * Every other packet may carry either value.
@@ -460,8 +466,11 @@ timeout, pressure or flush while the slice waits.
 When one egress port is stalled, the other keeps flowing. Packets already
 committed to the stalled port wait in its staging buffer (64 flits). A slice
 whose previous packet still has a flit in the block sends its next packet to the
-same port, so that slice waits with the stalled port. Other slices use the
-flowing port. A long stall can in the end fill every slice and hold every
+same port, so that slice waits with the stalled port. A slice whose previous
+packet has left takes a port with no flit waiting or staged, whatever its ready.
+When both ports qualify it takes egress 0, unless egress 0 takes another slice's
+flit in that cycle. Once a flit waits on the stalled port, other slices use the
+flowing one. A long stall can in the end fill every slice and hold every
 ingress port. When ready returns, the staged flits leave first, one per cycle,
 and nothing is lost.
 
@@ -486,7 +495,7 @@ Requests that meet
        either joins the chunk before the seal or opens a new chunk after it.
        Which one is free. It is never lost or duplicated.
    * - A flush meets traffic
-     - See Flush. Port 0's earlier messages are covered, the rest is free.
+     - See Flush.
    * - An ADDRESS write meets open or sealed chunks of that destination
      - See Address table writes.
    * - An eviction read meets the bank write of the same chunk
@@ -524,7 +533,9 @@ A reset clears the block:
 * TIMEOUT, PRESSURE and INJECT return to their reset values, and a pending flush
   is dropped.
 * The address table keeps its contents. An ADDRESS write accepted in the 10
-  cycles before reset cycle 0 may or may not be applied.
+  cycles before reset cycle 0, or in reset cycles 0 to 2, may or may not be
+  applied. A write still waiting in port 0's buffer when the reset begins may be
+  lost.
 
 Count the first cycle in which ``rst_n`` is high again as cycle 0. Each slice
 then builds its free lists and clears its destination state, which takes 128

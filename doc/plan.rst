@@ -78,7 +78,8 @@ path crosses the boundary. L stands for ``LANES``.
    * - ``append_valid``
      - in
      - L
-     - One row per cycle, bit i marks lane i valid
+     - One row per cycle, bit i marks lane i valid. Valid lanes need not be
+       contiguous
    * - ``append_destination``
      - in
      - 10 L
@@ -108,7 +109,7 @@ path crosses the boundary. L stands for ``LANES``.
    * - ``flit_data``
      - out
      - 512
-     - Corrected flit data
+     - Corrected flit data. Slots that the packet lacks are zero
    * - ``flit_poison``
      - out
      - 1
@@ -347,8 +348,8 @@ is clamped to 2,048 and PRESSURE to at least 16 before they are registered.
 TIMEOUT, PRESSURE and INJECT are sent to every slice on the ``config_`` ports
 and are in use in A1 five cycles after the write is accepted. A FLUSH waits at
 the head of port 0 until no slice holds, and is then passed to all four as
-``append_flush``. Writes on ports 1 to 3 and unknown kinds are dropped at the
-head of their port.
+``append_flush``. Writes on ports 1 to 3 and unknown kinds are dropped as they
+are accepted.
 
 Sealing scheduler and address table
 -----------------------------------
@@ -372,7 +373,9 @@ engine starts a packet only when all its flits are in the slice's buffer and its
 header has been read, so the header's error bit covers every flit and the flits
 leave back to back. A slice's packet goes to the port of the slice's previous
 packet while any flit of that packet is still in the block, otherwise to a free
-port. So the packets of one destination leave in seal order on one port at a
+port, one with no flit waiting or staged, whatever its ready. When both ports
+are free it goes to egress 0, unless egress 0 takes another slice's flit in that
+cycle. So the packets of one destination leave in seal order on one port at a
 time. A flit leaving the buffer returns its credit.
 
 Each egress port has an output register, a one-flit skid register and a 64-flit
