@@ -20,9 +20,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are characterized at the typical corner only, so they carry twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+# The SRAM and register-file views are characterized at the typical corner only, so they carry twice the
+# derate of the cells. The register files sit in the slices and are loaded only where the slices' netlists are.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
 
 # DRIVERS AND LOADS
 # The block's timing views are written without the driver, which write_timing_model would add to
