@@ -147,15 +147,15 @@ integration-table: final-amc_slice final-wragby_amc
 	  $(foreach corner,$(TABLE_CORNERS),$(foreach mode,$(TABLE_MODES),--taps $(HANDOFF_LOGS)/slice_taps_$(mode)_$(corner).log))
 
 # FLOW
-# The slice runs to its routed layout and its views, which the top reads; the top runs through its
-# clock tree.
+# The slice runs to its routed layout and its views, which the top reads; the top then runs to its
+# routed layout as well.
 .PHONY: flow-slice flow-top
 flow-slice:
 	$(MAKE) --no-print-directory place-amc_slice cts-amc_slice route-amc_slice final-amc_slice
 	$(MAKE) --no-print-directory abstract-amc_slice
 
 flow-top:
-	$(MAKE) --no-print-directory place-wragby_amc cts-wragby_amc
+	$(MAKE) --no-print-directory place-wragby_amc cts-wragby_amc route-wragby_amc final-wragby_amc
 
 # FLOW GATE
 # Negative slack or router violations at the last stage each level reaches fail unless
@@ -163,7 +163,9 @@ flow-top:
 FLOW_REPORTS = amc_slice:cts:build/flow/amc_slice/amc_slice_cts_timing.rpt \
   amc_slice:drc:build/flow/amc_slice/reports/asap7/amc_slice/base/5_route_drc.rpt \
   amc_slice:final:build/flow/amc_slice/amc_slice_final_timing.rpt \
-  wragby_amc:cts:build/flow/wragby_amc/wragby_amc_cts_timing.rpt
+  wragby_amc:cts:build/flow/wragby_amc/wragby_amc_cts_timing.rpt \
+  wragby_amc:drc:build/flow/wragby_amc/reports/asap7/wragby_amc/base/5_route_drc.rpt \
+  wragby_amc:final:build/flow/wragby_amc/wragby_amc_final_timing.rpt
 
 .PHONY: flow-gate flow-gate-selftest
 flow-gate:
