@@ -23,6 +23,9 @@ module wragby_amc_tb;
   localparam int YOUNG_SLACK = 20;
   localparam int SHARED_RUN = 12;
   localparam int TURN_PACKETS = 200;
+  localparam int PORT_TURN_CYCLES = 300;
+  localparam int PORT_TURNS_PASSED = PORTS_IN - 1;   // round robin passes a waiting port over in at most this many cycles
+  localparam int PORT_TURN_SETTLE = 50;
 
   // DESIGN
   logic clk;
@@ -713,6 +716,8 @@ module wragby_amc_tb;
     int f;
     int serial;
     int choices [6];
+    int choice [PORTS_IN];
+    int turn_patterns [4][PORTS_IN] = '{'{0, 1, 2, 0}, '{1, 0, 0, 2}, '{0, 1, 0, 2}, '{0, 0, 1, 1}};
 
     start();
 
@@ -760,6 +765,17 @@ module wragby_amc_tb;
     end
     drain("interleave three ports");
 
+    // four ports on three destinations of one state macro, each pattern from every port's
+    // turn, then random patterns over one slice and one other slice
+    foreach (turn_patterns[pattern]) begin
+      for (int first = 0; first < PORTS_IN; first++) port_turns(turn_patterns[pattern], first);
+    end
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      foreach (choice[port]) choice[port] = random.below(5);
+      port_turns(choice, -1);
+    end
+    drain("interleave turns");
+
     // random mix of six destinations in two macros of each slice, with valid withdrawn and
     // data changed between transfers as the sender may
     offer_percent = 80;
@@ -777,6 +793,87 @@ module wragby_amc_tb;
     offer_percent = 100;
     scramble_idle = 1'b0;
     drain("interleave random mix");
+  endtask
+
+  // Port p sends to destination choice[p] of five: three of one state macro, one of another
+  // macro of the same slice and one of another slice. A lone message from the port before
+  // first gives first the next turn, and a negative first leaves the turn as it is. Every port
+  // then offers in every cycle. A waiting port may see other ports of its slice taken in at
+  // most PORT_TURNS_PASSED cycles before its own turn. A port gets a message in every four
+  // cycles of grants, which carry up to eight, so it must get a tenth of its slice's messages,
+  // which leaves room for the ends of the window. Cycles in which the slice holds every port
+  // are not counted, since their number depends on the slice's own backlog.
+  task automatic port_turns(int choice [PORTS_IN], int first);
+    int slice = random.below(SLICES);
+    int macro = random.below(4);
+    int targets [5];
+    int first_taken [PORTS_IN];
+    int taken [PORTS_IN];
+    int waiting [PORTS_IN];
+    int longest [PORTS_IN];
+    int passed [PORTS_IN];
+    int most_passed [PORTS_IN];
+    int slice_taken [SLICES];
+    bit slice_took [SLICES];
+    string what;
+
+    for (int index = 0; index < 3; index++) targets[index] = fresh_destination(slice, macro);
+    targets[3] = fresh_destination(slice, (macro + 1 + random.below(3)) % 4);
+    targets[4] = fresh_destination((slice + 1 + random.below(SLICES - 1)) % SLICES);
+    what = $sformatf("port turns to 0x%03h 0x%03h 0x%03h 0x%03h", targets[choice[0]], targets[choice[1]],
+                     targets[choice[2]], targets[choice[3]]);
+    if (first >= 0) begin
+      what = $sformatf("%s from port %0d", what, first);
+      void'(send((first + PORTS_IN - 1) % PORTS_IN, targets[3]));
+      wait_accepted(20, what);
+      wait_cycles(PORT_TURN_SETTLE);
+    end
+
+    foreach (choice[port]) begin
+      send_run(port, targets[choice[port]], PORT_TURN_CYCLES);
+      first_taken[port] = driver[port].accepted;
+      waiting[port] = 0;
+      longest[port] = 0;
+      passed[port] = 0;
+      most_passed[port] = 0;
+    end
+    repeat (PORT_TURN_CYCLES) begin
+      wait_cycles(1);
+      foreach (waiting[port]) begin
+        waiting[port] = ingress_valid[port] && ingress_ready[port] !== 1'b1 ? waiting[port] + 1 : 0;
+        if (waiting[port] > longest[port]) longest[port] = waiting[port];
+      end
+
+      // other ports of the slice taken while a port waits
+      foreach (passed[port]) begin
+        foreach (slice_took[index]) slice_took[index] = 1'b0;
+        foreach (choice[other]) begin
+          if (other != port && ingress_valid[other] && ingress_ready[other] === 1'b1) slice_took[targets[choice[other]] % SLICES] = 1'b1;
+        end
+        if (waiting[port] == 0) passed[port] = 0;
+        else if (slice_took[targets[choice[port]] % SLICES]) passed[port]++;
+        if (passed[port] > most_passed[port]) most_passed[port] = passed[port];
+      end
+    end
+    foreach (driver[port]) driver[port].clear();
+
+    foreach (slice_taken[index]) slice_taken[index] = 0;
+    foreach (taken[port]) begin
+      taken[port] = driver[port].accepted - first_taken[port];
+      slice_taken[targets[choice[port]] % SLICES] += taken[port];
+    end
+    $display("%s: took %0d %0d %0d %0d, longest waits %0d %0d %0d %0d cycles, passed over %0d %0d %0d %0d", what,
+             taken[0], taken[1], taken[2], taken[3], longest[0], longest[1], longest[2], longest[3],
+             most_passed[0], most_passed[1], most_passed[2], most_passed[3]);
+    foreach (taken[port]) begin
+      assert (most_passed[port] <= PORT_TURNS_PASSED)
+      else model.error($sformatf("%s: ingress %0d saw other ports of its slice taken in %0d cycles of one wait, limit %0d",
+                                 what, port, most_passed[port], PORT_TURNS_PASSED));
+      assert (10 * taken[port] >= slice_taken[targets[choice[port]] % SLICES])
+      else model.error($sformatf("%s: ingress %0d took %0d of the %0d messages of its slice, less than a tenth",
+                                 what, port, taken[port], slice_taken[targets[choice[port]] % SLICES]));
+    end
+    wait_cycles(PORT_TURN_SETTLE);
   endtask
 
   task automatic test_scattered();
