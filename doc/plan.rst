@@ -333,11 +333,13 @@ Ingress and crossbar
 
 Each ingress port has a two-entry skid buffer, so ``ingressN_ready`` comes from
 a flop. Per slice, an arbiter grants up to ``LANES`` port heads whose state
-macros differ or whose destinations are equal, round robin between ports. A
-port's messages stay in order, and messages of one destination from different
-ports are appended in grant order, lower lane first within a cycle. The
-crossbar output is registered, and one strip register next to each slice's pins
-carries the row into the slice.
+macros differ or whose destinations are equal, round robin between ports. The
+next turn goes to the port after the first one granted in the cycle, so a
+requesting port is granted within four cycles of grants. A port's messages stay
+in order, and messages of one destination from different ports are appended in
+grant order, lower lane first within a cycle. The crossbar output is
+registered, and one strip register next to each slice's pins carries the row
+into the slice.
 
 Configuration
 -------------
@@ -1120,7 +1122,8 @@ runs:
      - Appends to one destination every cycle from one and two ports, repeats
        at distances 0 to 5
    * - interleave
-     - D, E, D patterns in one state macro
+     - D, E, D patterns in one state macro, and four ports on one slice taken
+       in turn
    * - scattered
      - First messages at full rate
    * - exhaust

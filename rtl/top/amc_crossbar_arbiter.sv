@@ -20,7 +20,9 @@ module amc_crossbar_arbiter
 
   // GRANT IN PORT ORDER
   // Ports are visited from the pointer on, and each grant takes the next lane, so a
-  // lower lane always holds the earlier port in grant order.
+  // lower lane always holds the earlier port in grant order. The pointer moves one past
+  // the first port granted, not the last, so that a port that cannot share a row with
+  // the ports after it still leads a row within four cycles of grants.
   always_comb begin
     grant = '0;
     lane_select = '0;
@@ -48,8 +50,11 @@ module amc_crossbar_arbiter
           end
         end
 
+        if (lanes_used == 0) begin
+          pointer_next = port + 1'b1;
+        end
+
         lanes_used = lanes_used + 1;
-        pointer_next = port + 1'b1;
       end
     end
   end
