@@ -23,6 +23,11 @@ module wragby_amc_tb;
   localparam int YOUNG_SLACK = 20;
   localparam int SHARED_RUN = 12;
   localparam int TURN_PACKETS = 200;
+  localparam int STREAM_PAST_SWEEP = 500;    // an idle sweep pass of one macro is 128 reads, three cycles apart
+  localparam int PAIR_SEAL_RUNS = 10;
+  localparam int PAIR_LONE_CHUNKS = 20;
+  localparam int LONG_STREAM = 3000;
+  localparam int LONG_LONE_CHUNKS = 32;
 
   // DESIGN
   logic clk;
@@ -689,6 +694,9 @@ module wragby_amc_tb;
         end
       end
     end
+
+    // streams while the sweep seals chunks of their own state macro
+    streams_beside_seals();
   endtask
 
   task automatic shared_macro_rows(int slice, int alone, int idle);
@@ -704,6 +712,178 @@ module wragby_amc_tb;
     wait_accepted(100, "two destinations of one state macro beside a third port");
     every_cycle_check[alone] = 1'b0;
     wait_idle(300, "two destinations of one state macro beside a third port");
+  endtask
+
+  // Waits until every port's items are taken, and counts the cycles in which a watched port
+  // was held, with the first and last of them.
+  task automatic accept_watched(int limit, string what, logic [PORTS_IN-1:0] watched, output int held, output int first_held,
+                                output int last_held);
+    int waited = 0;
+
+    held = 0;
+    first_held = -1;
+    last_held = -1;
+    while (!drivers_empty() && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      foreach (driver[port]) begin
+        if (watched[port] && ingress_valid[port] && ingress_ready[port] !== 1'b1) begin
+          held++;
+          if (first_held < 0) first_held = cycle - 1;
+          last_held = cycle - 1;
+        end
+      end
+    end
+    if (!drivers_empty()) model.error($sformatf("%s: ingress items still waiting after %0d cycles", what, limit));
+  endtask
+
+  function automatic int delivered_count(int serials [$]);
+    int count = 0;
+    foreach (serials[index]) count += model.messages.exists(serials[index]) && model.messages[serials[index]].delivered;
+    return count;
+  endfunction
+
+  task automatic streams_beside_seals();
+    int runs_with_seals = 0;
+
+    // timeout of one tick, from reset
+    // The first run starts 20 idle cycles after the write is taken, which puts the sweep on the
+    // lone chunk's word about 100 cycles into the stream.
+    start();
+    send_config(REG_TIMEOUT, 0, 1);
+    wait_accepted(100, "TIMEOUT write");
+    wait_cycles(20);
+    destination_used[12'h235] = 1'b1;
+    destination_used[12'ha75] = 1'b1;
+    stream_beside_seal(0, 12'h235, 1, 12'ha75, 200, "stream beside a seal, TIMEOUT 1");
+    for (int variant = 0; variant < 4; variant++) random_stream_beside_seal("stream beside a seal, TIMEOUT 1");
+
+    // pressure seals, from reset
+    start();
+    send_config(REG_TIMEOUT, 0, 0);
+    send_config(REG_PRESSURE, 0, POOL_CHUNKS);
+    wait_accepted(100, "TIMEOUT and PRESSURE writes");
+    wait_cycles(20);
+    stream_beside_seal(0, 12'h235, 1, 12'ha75, 200, "stream beside a seal, PRESSURE 256");
+    for (int variant = 0; variant < 4; variant++) random_stream_beside_seal("stream beside a seal, PRESSURE 256");
+    set_config(REG_PRESSURE, PRESSURE_RESET);
+
+    // two ports to one destination after lone chunks of its macro have timed out
+    // Whether a seal falls inside a run of 32 cycles depends on where the sweep stands, so a
+    // single run may miss it, and only the count over all runs is required.
+    set_config(REG_TIMEOUT, 1);
+    for (int run = 0; run < PAIR_SEAL_RUNS; run++) pair_beside_seals(run, runs_with_seals);
+    $display("pair beside seals: lone chunks came out during %0d of %0d runs", runs_with_seals, PAIR_SEAL_RUNS);
+    assert (runs_with_seals > 0)
+    else model.error("pair beside seals: no lone chunk came out during any run, so no seal met the streams");
+
+    // a long stream at the reset timeout, with lone chunks of its macro timing out during it
+    set_config(REG_TIMEOUT, TIMEOUT_RESET);
+    long_stream_beside_seals();
+    drain("streams beside seals");
+  endtask
+
+  // The lone message is offered in cycle 0 of the run and the stream from cycle 3, so the
+  // lone chunk times out while the stream runs. Held cycles are counted from cycle 0.
+  task automatic stream_beside_seal(int port, int destination, int lone_port, int lone, int length, string what);
+    int origin = cycle;
+    int lone_serial;
+    int held;
+    int first_held;
+    int last_held;
+
+    lone_serial = send(lone_port, lone, origin);
+    for (int index = 0; index < length; index++) void'(send(port, destination, origin + 3));
+    accept_watched(length + 100, what, 1 << port, held, first_held, last_held);
+    assert (held == 0)
+    else model.error($sformatf("%s: ingress %0d to 0x%03h held %0d cycles of %0d messages beside 0x%03h on ingress %0d, cycles %0d to %0d of the run (%0d to %0d)",
+                               what, port, destination, held, length, lone, lone_port, first_held - origin, last_held - origin,
+                               first_held, last_held));
+    assert (model.messages.exists(lone_serial) && model.messages[lone_serial].delivered)
+    else model.error($sformatf("%s: the chunk of 0x%03h was not out before the stream to 0x%03h ended, so no seal met the stream",
+                               what, lone, destination));
+    wait_idle(SEAL_BOUND + 200, what);
+  endtask
+
+  // Each draw has a statement of its own, because simulators evaluate arguments in different
+  // orders and the run must repeat from its seed in every one of them.
+  task automatic random_stream_beside_seal(string what);
+    int slice = random.below(SLICES);
+    int macro = random.below(4);
+    int lone_port = random.below(PORTS_IN);
+    int port = (lone_port + 1 + random.below(PORTS_IN - 1)) % PORTS_IN;
+    int destination = fresh_destination(slice, macro);
+    int lone = fresh_destination(slice, macro);
+
+    stream_beside_seal(port, destination, lone_port, lone, STREAM_PAST_SWEEP, what);
+  endtask
+
+  task automatic pair_beside_seals(int run, ref int runs_with_seals);
+    int slice = random.below(SLICES);
+    int macro = random.below(4);
+    int destination = fresh_destination(slice, macro);
+    int first = random.below(PORTS_IN);
+    int second = (first + 1 + random.below(PORTS_IN - 1)) % PORTS_IN;
+    int lone_serials [$];
+    int out_before;
+    int out_after;
+    int origin;
+    int held;
+    int first_held;
+    int last_held;
+    string what = $sformatf("pair beside seals, run %0d", run);
+
+    for (int index = 0; index < PAIR_LONE_CHUNKS; index++) lone_serials.push_back(send(index % PORTS_IN, fresh_destination(slice, macro)));
+    wait_accepted(100, what);
+    wait_cycles(2 * TICK_CYCLES + 1);
+
+    origin = cycle;
+    out_before = delivered_count(lone_serials);
+    send_run(first, destination, 32);
+    send_run(second, destination, 32);
+    accept_watched(100, what, (1 << first) | (1 << second), held, first_held, last_held);
+    wait_cycles(SEAL_TO_EGRESS_LIMIT);
+    out_after = delivered_count(lone_serials);
+    if (out_after > out_before) runs_with_seals++;
+    $display("%s: ingress %0d and %0d to 0x%03h, %0d lone chunks out during the run, %0d port cycles held",
+             what, first, second, destination, out_after - out_before, held);
+    assert (held == 0)
+    else model.error($sformatf("%s: ingress %0d and %0d to 0x%03h held %0d port cycles of 64 messages, cycles %0d to %0d of the run (%0d to %0d)",
+                               what, first, second, destination, held, first_held - origin, last_held - origin, first_held, last_held));
+    wait_idle(SEAL_BOUND + 200, what);
+    destination_used.delete();
+  endtask
+
+  // The lone chunks are opened just before the stream, so every one of them that is out by
+  // the stream's end was sealed by its timeout while the stream ran. The stream waits two
+  // ticks after them, because new destinations in one macro may hold a port now and then.
+  task automatic long_stream_beside_seals();
+    int slice = random.below(SLICES);
+    int macro = random.below(4);
+    int port = random.below(PORTS_IN);
+    int destination = fresh_destination(slice, macro);
+    int lone_serials [$];
+    int origin;
+    int held;
+    int first_held;
+    int last_held;
+    int sealed;
+
+    for (int index = 0; index < LONG_LONE_CHUNKS; index++) begin
+      lone_serials.push_back(send((port + 1 + index % 3) % PORTS_IN, fresh_destination(slice, macro)));
+    end
+    wait_accepted(200, "long stream beside seals");
+    wait_cycles(2 * TICK_CYCLES);
+    origin = cycle;
+    send_run(port, destination, LONG_STREAM);
+    accept_watched(LONG_STREAM + 1000, "long stream beside seals", 1 << port, held, first_held, last_held);
+    sealed = delivered_count(lone_serials);
+    assert (held == 0)
+    else model.error($sformatf("long stream beside seals: ingress %0d to 0x%03h held %0d cycles of %0d messages beside %0d seals, cycles %0d to %0d of the run (%0d to %0d)",
+                               port, destination, held, LONG_STREAM, sealed, first_held - origin, last_held - origin, first_held, last_held));
+    assert (sealed == LONG_LONE_CHUNKS)
+    else model.error($sformatf("long stream beside seals: %0d of %0d lone chunks timed out during the stream", sealed, LONG_LONE_CHUNKS));
+    wait_idle(SEAL_BOUND + 200, "long stream beside seals");
   endtask
 
   task automatic test_interleave();
