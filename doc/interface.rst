@@ -436,8 +436,8 @@ sends fewer (the plan, section Credit loop).
 A stream in which every message goes to one state macro of one slice (equal
 destination bits 3:0), each to a destination not used in the previous five
 cycles, can be held for one cycle in 17, and for one more cycle for each chunk
-that the sweep seals in that macro, because the timeout sweep must read the
-macro and its seals need a free lane on it.
+that the sweep seals in that macro, because the timeout sweep and its seals must
+read the macro.
 
 Seal-to-egress latency. Without contention, the first flit of a packet is valid
 at egress no later than 18 cycles after the cycle in which the chunk's sealing

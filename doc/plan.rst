@@ -195,21 +195,23 @@ addressed by state macro, word and half as in the Names table.
      - Spare, zero
 
 The regfile returns the old word for a read taken in the cycle of a write and in
-the two cycles after, and the new word from the third cycle on. A1 therefore
-forwards the results of the previous five dispatch cycles of every lane (held in
-A1, A2 and the written results kept as A3 to A5), newest first, and within one
-stage the higher lane's result before the lower lane's. Lanes of one cycle on
+the two cycles after, and the new word from the third cycle on. A state write
+can also wait one cycle behind a sweep seal's write (see below). A1 therefore
+forwards the results of the previous six dispatch cycles of every lane and of
+the seal slot (held in A1, A2 and the results kept as A3 to A6), newest first,
+and within one stage the higher lane's result before the lower lane's and the
+lanes' results before the seal slot's. Lanes of one cycle on
 one destination start from the same forwarded word, and each counts the lower
 lanes ahead of it, so no lane waits for the state formed below it. A lower lane
 that opens a chunk hands that chunk to the higher lanes of its group.
 Back-to-back appends, D, E, D patterns and two lanes on one destination all see
 the latest state.
 
-When the destination of a message matches one dispatched in the previous five
+When the destination of a message matches one dispatched in the previous six
 cycles, or a lower lane of the same cycle, A0 does not read the macro, because
-forwarding supplies the state. This leaves the read port to the timeout sweep,
-so a stream to one destination never triggers the sweep's forced idle cycle and
-is accepted in every cycle. A simulation check in A1 fails if a lane skipped its
+forwarding supplies the state. This leaves the read port to the timeout sweep
+and its seals, so a stream to one destination never triggers the sweep's forced
+idle cycle and is accepted in every cycle. A simulation check in A1 fails if a lane skipped its
 read without a forwarded result.
 
 A0 never dispatches two lanes on one state macro with different destinations in
@@ -217,6 +219,27 @@ one cycle. The crossbar already forms rows that way, and A0 holds back the
 higher lane if a row breaks the rule. Each macro has one read and one write
 port, and A2 writes the highest lane's state when several lanes of a cycle share
 a macro, which is correct only because they share the destination.
+
+Sweep seals run in a seal slot of their own beside the lanes, with the same
+three stages, so they never take a lane from the messages. A0 dispatches one
+seal a cycle, in turn over the macros, when:
+
+* no lane reads the seal's macro in that cycle,
+* no earlier seal of that macro is in A1 or A2, and no write to it is deferred,
+* the lanes dispatched in that cycle carry fewer destinations than there are
+  lanes,
+* the descriptor queue has room for it as well as for the lanes.
+
+The seal decides again in A1 on the forwarded state. In A2 its state write goes
+first. A lane's write to another destination of that macro waits one cycle in
+the macro's deferred write, and a deferred write in turn goes ahead of a lane's
+write to another destination. So no write waits longer than one cycle, and
+forwarding over six dispatch cycles still covers every state that the regfile
+does not yet return. Each destination among the lanes seals at most one chunk a
+cycle, so the third condition leaves a free seal output, and the seal takes the
+lowest lane's output that carries no seal of its own. A lane on the seal's own
+destination in the same cycle sees the seal first. If the seal closes the
+chunk, the lane's message opens a new one.
 
 Timeout sweep
 -------------
@@ -236,18 +259,18 @@ The age must exceed the timeout rather than equal it, so that tick rounding
 never seals a chunk before ``O + 16 T`` (the interface specification, section
 Timeout). A1 applies the same rule.
 
-A seal is a maintenance operation that A0 dispatches like an append. It takes
-the lowest lane that carries no message in that cycle, and only on a state
-macro for which the head row has no pending message, so every macro port still
-serves one destination per cycle. The operation decides again in A1 on the
-current state, so a chunk that was filled or sealed meanwhile is left alone, and
-an append racing the seal either joins the chunk before it or opens a new chunk
-after it.
+A seal goes to A0's seal slot (section Append unit). It decides again in A1 on
+the current state, so a chunk that was filled or sealed meanwhile is left alone,
+and an append racing the seal either joins the chunk before it or opens a new
+chunk after it.
 
 After 16 cycles without a read, A0 leaves the lanes idle for the next cycle. A
-pending seal that cannot dispatch forces the idle cycle at once. A pass
-therefore takes at most 128 x 17 = 2,176 cycles plus one idle cycle per seal,
-well within 4,096 cycles. Because the timeout is at most 2,048 ticks and a
+seal that has waited 4 cycles without dispatch forces the idle cycle too. The 4
+cycles cover the other macros' seals ahead of it in turn and the previous seal
+of its own macro, so a seal is held back only by a lane that reads its macro, by
+lanes on two destinations, or by a full descriptor queue. A pass therefore
+takes at most 128 x 17 = 2,176 cycles plus 6 cycles per seal, or 3,712 cycles
+if both halves of every word are sealed, within 4,096 cycles. Because the timeout is at most 2,048 ticks and a
 destination is visited at least every 256 ticks, an age never wraps before it
 is seen.
 
@@ -279,9 +302,9 @@ The sealed list keeps its head and tail in flops. The tail's own descriptor
 link, when the next chunk is sealed. So every seal costs one descriptor write,
 and the reader takes the tail's descriptor straight from the flops.
 
-Descriptor writes go through a queue of ``3 x LANES + 3`` entries that drains
-one write per cycle. A0 reserves one entry per operation and keeps one free for
-a returned chunk's push. Descriptor reads, for the allocator's refills and for
+Descriptor writes go through a queue of ``3 x LANES + 6`` entries that drains
+one write per cycle. A0 reserves one entry per operation, for the seal slot as
+for each lane, and keeps one free for a returned chunk's push. Descriptor reads, for the allocator's refills and for
 the reader's next head, take the newest matching queued write, then the writes
 of one and two cycles before, then the regfile, which covers the regfile's
 two-cycle window. The pressure level is at least 16 chunks. The free count takes
@@ -572,6 +595,13 @@ at most 5 rows follow the third and the FIFO holds at most 8 of its 12 rows. The
 append pipeline model checked a longer loop, 4 cycles from the hold flop to the
 grant decision and 5 from a grant to the FIFO, which needs all 12 rows (the
 protocol models, section Findings).
+
+Every idle cycle of A0 within a stream that fills a row each cycle leaves one
+more row in the FIFO. Once the FIFO holds more than 2 rows, the hold costs the
+ports about six cycles, so one idle cycle holds the stream for six. This is why
+sweep seals have a slot of their own (section Append unit): a stream to one
+destination, on one lane or two, leaves the seal its read port and a seal
+output, and the sweep never idles A0 for it.
 
 Lanes
 =====
@@ -1173,7 +1203,7 @@ Changes from the reviewed plan
 A second review of the architecture found six cases, listed in the design
 review as S1 to S6. The design now has:
 
-* forwarding from the previous five dispatch cycles (A1 to A5), newest first,
+* forwarding from the previous six dispatch cycles (A1 to A6), newest first,
   instead of A1 to A3,
 * one 12-row FIFO per slice instead of per-lane buffers, with hold above 2 rows,
   a simulation check against overflow and the hold loop counted against a
@@ -1207,12 +1237,13 @@ the RTL differs, says why and which check covers it.
   writes. A chunk returns to its free list only after its last read.
 * A seal costs one descriptor write, because the tail's descriptor stays in
   flops until the next seal writes it with its link. The queue has
-  ``3 x LANES + 3`` entries, one reserved per operation.
+  ``3 x LANES + 6`` entries, one reserved per operation.
 * The free lists are last in, first out, and a returned chunk goes straight into
   the prefetch flops when they have room.
-* A maintenance operation takes the lowest lane without a message, only on a
-  state macro with no pending message, and a pending one forces an idle cycle
-  at once if it cannot dispatch.
+* A sweep seal runs in a seal slot beside the lanes. It needs its macro's read
+  port, and its state write can defer a lane's write by one cycle, which is why
+  forwarding reaches A6. A seal that cannot dispatch for 4 cycles forces an
+  idle cycle.
 * The flush pass starts 4 cycles after the marker row leaves A0.
 * A sweep read covers both halves of a word, 128 reads per macro and pass.
 * A chunk is sealed by age when its age exceeds the timeout.

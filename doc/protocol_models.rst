@@ -205,7 +205,7 @@ Verification), and the simulation checks are the RTL's own assertions.
   descriptor and the link in the previous tail) and reserves two queue entries
   per operation. The RTL keeps the tail's descriptor in flops and writes it,
   with its link, when the next chunk seals, so a seal costs one write. A0
-  reserves one entry per operation in a queue of ``3 x LANES + 3`` entries that
+  reserves one entry per operation in a queue of ``3 x LANES + 6`` entries that
   drains one write a cycle, and one entry stays free for a returned chunk's
   push. Reads forward from the newest queued write and then from the writes one
   and two cycles back, as in the model. One write per seal halves the queue
@@ -219,12 +219,19 @@ Verification), and the simulation checks are the RTL's own assertions.
   check in simulation (no chunk taken from an empty prefetch) and the exhaust
   run.
 * Maintenance operations. The model puts a sweep seal in lane 0 ahead of the
-  head row. The RTL gives it the lowest lane that carries no message, and only
-  on a state macro for which the head row has no pending message, so the head
-  row is never delayed by a seal and every macro port serves one destination a
-  cycle. A pending request that cannot dispatch forces an idle cycle at once,
-  so it cannot wait for ever. Covered by the sweep and seals runs and the
-  forwarding check in A1.
+  head row. The RTL gives it a seal slot beside the lanes, which needs its
+  macro's read port, no earlier seal of the macro in A1 or A2, no deferred
+  write to the macro, and fewer destinations among the lanes of the cycle than
+  lanes, so that a seal output is free in A2. Its state write goes first, and a
+  lane's write to another destination of the macro waits one cycle in a
+  deferred write. A lane on the seal's destination in the same cycle sees the
+  seal first. So a stream to one destination is never delayed by a seal. A
+  seal that cannot dispatch for 4 cycles forces an idle cycle, so it cannot
+  wait for ever. Covered by the sweep, seals and backtoback runs, and by the
+  simulation checks on the forwarding in A1, the free seal output and the
+  deferred write.
+* Forwarding depth. Because a state write can wait one cycle in the deferred
+  write, the RTL forwards one stage further than the model, from A1 to A6.
 * Flush start. The model starts the pass in the cycle after the marker row has
   left A0. The RTL starts it 4 cycles after, because its sweep reads the
   regfile without forwarding and must wait until the writes of that row and

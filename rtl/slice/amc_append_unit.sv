@@ -2,7 +2,7 @@
 module amc_append_unit #(
   parameter int LANES = amc_pkg::LANES,
   parameter int BANK_DEPTH = 3 * LANES + 2,
-  parameter int DESCRIPTOR_DEPTH = 3 * LANES + 3,
+  parameter int DESCRIPTOR_DEPTH = 3 * LANES + 6,
   parameter int ROWS = amc_pkg::INPUT_ROWS
 ) (
   input  logic clk,
@@ -45,7 +45,7 @@ module amc_append_unit #(
 );
 
   localparam int BANK_COUNT_BITS = $clog2(BANK_DEPTH+1);
-  localparam int HISTORY = 4;                 // forwarding stages A2 to A5
+  localparam int HISTORY = 5;                 // forwarding stages A2 to A6
 
   // DESTINATION STATE
   // Bit 0 open, bits 8:1 chunk, bits 10:9 messages in the chunk (1 to 3),
@@ -95,14 +95,14 @@ module amc_append_unit #(
 
   // PIPELINE REGISTERS
   logic [LANES-1:0] a1_valid;
-  logic [LANES-1:0] a1_message;
-  logic [LANES-1:0] a1_flush;
   logic [LANES-1:0] a1_read;                  // the state macro was read in A0
   logic [9:0] a1_destination [LANES];
   logic [1:0] a1_list [LANES];
   logic [ROWS-1:0] a1_row [LANES];            // one-hot row of the payload
   logic [LANES-1:0] a1_match_lower [LANES];
   logic [LANES-1:0] a1_match_history [LANES][HISTORY];
+  logic [HISTORY-1:0] a1_match_seal [LANES];  // seal slot results of the history stages
+  logic [LANES-1:0] a1_seal_same;             // the seal in A1 has the lane's destination
 
   logic [LANES-1:0] a2_valid;
   logic [LANES-1:0] a2_write;
@@ -124,6 +124,40 @@ module amc_append_unit #(
   logic [9:0] kept_destination [HISTORY-1][LANES];
   logic [31:0] kept_state [HISTORY-1][LANES];
 
+  // SEAL SLOT
+  // Sweep seals have a slot of their own beside the lanes, with its own results kept for forwarding.
+  logic m1_valid;
+  logic m1_flush;
+  logic [9:0] m1_destination;
+  logic [LANES-1:0] m1_match_history [HISTORY];
+  logic [HISTORY-1:0] m1_match_seal;
+
+  logic m2_valid;
+  logic m2_seal;
+  logic [9:0] m2_destination;
+  logic [31:0] m2_state;
+  logic [7:0] m2_chunk;
+  logic [2:0] m2_count;
+
+  logic seal_history_valid [HISTORY];
+  logic [9:0] seal_history_destination [HISTORY];
+  logic [31:0] seal_history_state [HISTORY];
+
+  logic seal_kept_valid [HISTORY-1];
+  logic [9:0] seal_kept_destination [HISTORY-1];
+  logic [31:0] seal_kept_state [HISTORY-1];
+
+  always_comb begin
+    seal_history_valid[0] = m2_valid;
+    seal_history_destination[0] = m2_destination;
+    seal_history_state[0] = m2_state;
+    for (int stage = 1; stage < HISTORY; stage++) begin
+      seal_history_valid[stage] = seal_kept_valid[stage-1];
+      seal_history_destination[stage] = seal_kept_destination[stage-1];
+      seal_history_state[stage] = seal_kept_state[stage-1];
+    end
+  end
+
   always_comb begin
     history_valid[0] = a2_valid;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -143,6 +177,7 @@ module amc_append_unit #(
   logic [LANES-1:0] candidate;
   logic [LANES-1:0] lane_same [LANES];        // lower lane with the same destination
   logic [LANES-1:0] lane_history [LANES][HISTORY];
+  logic [HISTORY-1:0] lane_seal_history [LANES];
   logic [LANES-1:0] recent;                   // state comes from forwarding, no read
   logic [LANES-1:0] lane_reads;
 
@@ -161,7 +196,12 @@ module amc_append_unit #(
                                           && history_destination[stage-1][other] == lane_destination[lane];
         end
       end
-      recent[lane] = |(lane_same[lane] & candidate);
+      lane_seal_history[lane][0] = m1_valid && m1_destination == lane_destination[lane];
+      for (int stage = 1; stage < HISTORY; stage++) begin
+        lane_seal_history[lane][stage] = seal_history_valid[stage-1]
+                                      && seal_history_destination[stage-1] == lane_destination[lane];
+      end
+      recent[lane] = |(lane_same[lane] & candidate) || lane_seal_history[lane] != '0;
       for (int stage = 0; stage < HISTORY; stage++) begin
         recent[lane] = recent[lane] || lane_history[lane][stage] != '0;
       end
@@ -173,7 +213,7 @@ module amc_append_unit #(
   // Each operation reserves a descriptor-queue entry, and each message a write entry in
   // every bank and a prefetched chunk. The queue levels with A2 counted in are registered
   // a cycle ahead to keep A0 short, and every A2 operation counts as a seal.
-  localparam int LEVEL_BITS = $clog2(BANK_DEPTH + DESCRIPTOR_DEPTH + 2 * LANES + 1);
+  localparam int LEVEL_BITS = $clog2(BANK_DEPTH + DESCRIPTOR_DEPTH + 2 * LANES + 3);
 
   logic [3:0] list_available;
   logic [LEVEL_BITS-1:0] bank_level;
@@ -188,7 +228,7 @@ module amc_append_unit #(
       logic reserved;
       reserved = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (a1_valid[lane] && a1_message[lane] && a1_list[lane] == 2'(list)) begin
+        if (a1_valid[lane] && a1_list[lane] == 2'(list)) begin
           reserved = 1'b1;
         end
       end
@@ -196,11 +236,10 @@ module amc_append_unit #(
     end
 
     a1_messages = '0;
-    a1_operations = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      a1_messages = a1_messages + LEVEL_BITS'(a1_valid[lane] && a1_message[lane]);
-      a1_operations = a1_operations + LEVEL_BITS'(a1_valid[lane]);
+      a1_messages = a1_messages + LEVEL_BITS'(a1_valid[lane]);
     end
+    a1_operations = a1_messages + LEVEL_BITS'(m1_valid);
 
     bank_peak_next = '0;
     for (int bank = 0; bank < 4; bank++) begin
@@ -270,29 +309,36 @@ module amc_append_unit #(
 
   assign issue = lane_issue;
 
-  // A0 MAINTENANCE
-  // A sweep request goes into the lowest lane left free by the messages, and only
-  // for a state macro that no pending message uses, so the macro ports stay single.
-  logic [3:0] macro_busy;
+  // A0 SEAL DISPATCH
+  // A sweep seal reads its state macro when no lane does. Its state write may meet a lane's write to
+  // another destination of that macro, which then waits a cycle in the macro's deferred write, so a
+  // macro takes a new seal only when neither a seal nor a deferred write is in flight on it. A lane
+  // on the seal's own destination sees the seal before its append. Each group of lanes on one
+  // destination seals at most one chunk, so with fewer groups than lanes a seal output is left free
+  // for the seal in A2.
   logic [3:0] macro_read;
+  logic [3:0] macro_pending;
   logic [1:0] maintenance_turn;
   logic maintenance_selected;
   logic [1:0] maintenance_macro;
   logic maintenance_half;
   logic [9:0] maintenance_destination;
   logic maintenance_issue;
-  logic [LANES-1:0] maintenance_lane;
+  logic [LANES-1:0] maintenance_same;
+  logic [3:0] deferred_valid;
 
   always_comb begin
-    macro_busy = '0;
+    int groups;
     macro_read = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (candidate[lane]) begin
-        macro_busy[lane_macro[lane]] = 1'b1;
-      end
       if (lane_reads[lane]) begin
         macro_read[lane_macro[lane]] = 1'b1;
       end
+    end
+    for (int macro = 0; macro < 4; macro++) begin
+      macro_pending[macro] = deferred_valid[macro]
+                          || (m1_valid && m1_destination[1:0] == 2'(macro))
+                          || (m2_valid && m2_destination[1:0] == 2'(macro));
     end
 
     maintenance_selected = 1'b0;
@@ -300,7 +346,7 @@ module amc_append_unit #(
     for (int step = 0; step < 4; step++) begin
       logic [1:0] macro;
       macro = maintenance_turn + 2'(step);
-      if (!maintenance_selected && request_valid[2*macro +: 2] != '0 && !macro_busy[macro]) begin
+      if (!maintenance_selected && request_valid[2*macro +: 2] != '0 && !macro_read[macro] && !macro_pending[macro]) begin
         maintenance_selected = 1'b1;
         maintenance_macro = macro;
       end
@@ -308,16 +354,17 @@ module amc_append_unit #(
     maintenance_half = !request_valid[2*maintenance_macro];
     maintenance_destination = {maintenance_half, request_word[7*maintenance_macro +: 7], maintenance_macro};
 
-    maintenance_lane = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (!lane_issue[lane]) begin
-        maintenance_lane = '0;
-        maintenance_lane[lane] = 1'b1;
+    groups = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_issue[lane] && (lane_same[lane] & lane_issue) == '0) begin
+        groups = groups + 1;
       end
+      maintenance_same[lane] = lane_issue[lane] && lane_destination[lane] == maintenance_destination;
     end
+
     maintenance_issue = maintenance_selected
                      && !init_active
-                     && maintenance_lane != '0
+                     && groups < LANES
                      && int'(descriptor_level) + int'(a1_operations) + int'(issued_count) + 1 <= DESCRIPTOR_DEPTH - 1;
 
     request_taken = '0;
@@ -342,10 +389,8 @@ module amc_append_unit #(
   end
 
   // A0 TO A1
-  // Matches are formed for the message and for the maintenance request alike, and
-  // the issue decision only selects between them.
   logic [LANES-1:0] maintenance_history [HISTORY];
-  logic [LANES-1:0] slot_valid;
+  logic [HISTORY-1:0] maintenance_seal_history;
 
   always_comb begin
     for (int other = 0; other < LANES; other++) begin
@@ -355,18 +400,22 @@ module amc_append_unit #(
                                          && history_destination[stage-1][other] == maintenance_destination;
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      slot_valid[lane] = lane_issue[lane] || (maintenance_issue && maintenance_lane[lane]);
+    maintenance_seal_history[0] = m1_valid && m1_destination == maintenance_destination;
+    for (int stage = 1; stage < HISTORY; stage++) begin
+      maintenance_seal_history[stage] = seal_history_valid[stage-1]
+                                     && seal_history_destination[stage-1] == maintenance_destination;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a1_valid <= '0;
+      m1_valid <= 1'b0;
       list_turn <= '0;
       maintenance_turn <= '0;
     end else begin
-      a1_valid <= slot_valid;
+      a1_valid <= lane_issue;
+      m1_valid <= maintenance_issue;
       list_turn <= list_turn + 1'b1;
       if (maintenance_issue) begin
         maintenance_turn <= maintenance_macro + 1'b1;
@@ -376,17 +425,19 @@ module amc_append_unit #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      a1_message[lane] <= lane_issue[lane];
-      a1_flush[lane] <= request_flush[maintenance_macro];
-      a1_read[lane] <= lane_issue[lane] ? !recent[lane] : 1'b1;
-      a1_destination[lane] <= lane_issue[lane] ? lane_destination[lane] : maintenance_destination;
+      a1_read[lane] <= !recent[lane];
+      a1_destination[lane] <= lane_destination[lane];
       a1_list[lane] <= lane_list[lane];
       a1_row[lane] <= head_select;
       a1_match_lower[lane] <= lane_issue[lane] ? lane_same[lane] & lane_issue : '0;
-      for (int stage = 0; stage < HISTORY; stage++) begin
-        a1_match_history[lane][stage] <= lane_issue[lane] ? lane_history[lane][stage] : maintenance_history[stage];
-      end
+      a1_match_history[lane] <= lane_history[lane];
+      a1_match_seal[lane] <= lane_seal_history[lane];
+      a1_seal_same[lane] <= maintenance_issue && maintenance_same[lane];
     end
+    m1_flush <= request_flush[maintenance_macro];
+    m1_destination <= maintenance_destination;
+    m1_match_history <= maintenance_history;
+    m1_match_seal <= maintenance_seal_history;
   end
 
   // A1 FORWARDING AND NEW STATE
@@ -413,7 +464,9 @@ module amc_append_unit #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_a1
     logic [63:0] word;
     logic [31:0] state;
+    logic [31:0] forwarded;                   // the same without the macro word
     logic open;
+    logic sealed;                             // the seal slot closes the chunk first
     logic [7:0] chunk;
     logic [1:0] fill;
     logic [11:0] open_time;
@@ -424,25 +477,34 @@ module amc_append_unit #(
 
     assign word = read_data[a1_destination[lane][1:0]];
 
-    // newest result first, higher lane first within a stage
+    // newest result first, and within a stage the lanes, higher lane first, ahead of the seal slot
     always_comb begin
-      state = a1_destination[lane][9] ? word[63:32] : word[31:0];
+      forwarded = '0;
       a1_hit[lane] = 1'b0;
       for (int stage = HISTORY - 1; stage >= 0; stage--) begin
+        if (a1_match_seal[lane][stage]) begin
+          forwarded = seal_history_state[stage];
+          a1_hit[lane] = 1'b1;
+        end
         for (int other = 0; other < LANES; other++) begin
           if (a1_match_history[lane][stage][other]) begin
-            state = history_state[stage][other];
+            forwarded = history_state[stage][other];
             a1_hit[lane] = 1'b1;
           end
         end
       end
+      state = a1_hit[lane] ? forwarded : a1_destination[lane][9] ? word[63:32] : word[31:0];
     end
 
-    assign open = state[0];
     assign chunk = state[8:1];
     assign fill = state[10:9];
     assign open_time = state[22:11];
     assign age = tick - open_time;
+    // A seal on the lane's destination is dispatched only while no lane reads that macro, so the lane's
+    // state then comes from the history alone, and the seal's decision is taken from there.
+    assign sealed = a1_seal_same[lane] && forwarded[0]
+                 && (m1_flush || pressure_low || (config_timeout != '0 && tick - forwarded[22:11] > config_timeout));
+    assign open = state[0] && !sealed;
 
     always_comb begin
       group_chunk = '{default: '0};
@@ -465,7 +527,7 @@ module amc_append_unit #(
       a1_slot[lane] = '0;
       a1_count[lane] = {1'b0, fill};
       next_state[lane] = state;
-      if (a1_message[lane]) begin
+      if (a1_valid[lane]) begin
         a1_write[lane] = 1'b1;
         if (open && place < 3'd4) begin
           a1_slot[lane] = place[1:0];
@@ -480,18 +542,52 @@ module amc_append_unit #(
           // a new chunk, opened by this lane or by a lower lane of the group
           a1_slot[lane] = place[1:0];
           a1_chunk[lane] = group_chunk[opener];
-          open_valid[lane] = a1_valid[lane] && place[1:0] == 2'd0;
+          open_valid[lane] = place[1:0] == 2'd0;
           next_state[lane] = state_word(group_chunk[opener], place[1:0] + 2'd1, tick);
         end
-      end else if (open && (a1_flush[lane] || pressure_low || (config_timeout != '0 && age > config_timeout))) begin
-        // The age must exceed the timeout, so tick rounding never seals early.
-        a1_write[lane] = 1'b1;
-        a1_seal[lane] = 1'b1;
-        next_state[lane] = '0;
       end
     end
 
     assign open_list[2*lane +: 2] = a1_list[lane];
+  end
+
+  // A1 SEAL SLOT
+  // The age must exceed the timeout, so tick rounding never seals early.
+  logic [63:0] m1_word;
+  logic [31:0] m1_state;
+  logic m1_seal;
+
+  assign m1_word = read_data[m1_destination[1:0]];
+
+  always_comb begin
+    m1_state = m1_destination[9] ? m1_word[63:32] : m1_word[31:0];
+    for (int stage = HISTORY - 1; stage >= 0; stage--) begin
+      if (m1_match_seal[stage]) begin
+        m1_state = seal_history_state[stage];
+      end
+      for (int other = 0; other < LANES; other++) begin
+        if (m1_match_history[stage][other]) begin
+          m1_state = history_state[stage][other];
+        end
+      end
+    end
+    m1_seal = m1_state[0] && (m1_flush || pressure_low || (config_timeout != '0 && tick - m1_state[22:11] > config_timeout));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m2_valid <= 1'b0;
+    end else begin
+      m2_valid <= m1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m2_seal <= m1_seal;
+    m2_destination <= m1_destination;
+    m2_state <= m1_seal ? '0 : m1_state;
+    m2_chunk <= m1_state[8:1];
+    m2_count <= {1'b0, m1_state[10:9]};
   end
 
   // A1 ENCODE
@@ -532,14 +628,14 @@ module amc_append_unit #(
       a2_chunk[lane] <= a1_chunk[lane];
       a2_slot[lane] <= a1_slot[lane];
       for (int bank = 0; bank < 4; bank++) begin
-        a2_bank_select[lane][bank] <= a1_valid[lane] && a1_message[lane] && a1_slot[lane] + a1_chunk[lane][7:6] == 2'(bank);
+        a2_bank_select[lane][bank] <= a1_valid[lane] && a1_slot[lane] + a1_chunk[lane][7:6] == 2'(bank);
       end
       a2_count[lane] <= a1_count[lane];
     end
 
     amc_clock_gate u_codeword_gate (
       .clk(clk),
-      .enable(a1_valid[lane] && a1_message[lane]),
+      .enable(a1_valid[lane]),
       .test_enable(scan_en),
       .gated_clk(codeword_clock)
     );
@@ -553,25 +649,80 @@ module amc_append_unit #(
 
   // A2 STATE WRITE
   // Lanes of one cycle on one macro carry one destination, so the highest lane holds the newest state.
+  // A seal's write goes first, and a lane's write to another destination of the macro waits in the
+  // deferred write for the next cycle. A deferred write goes ahead of a lane's write in turn, unless
+  // the lane writes the same destination. So no write waits more than one cycle, and every state read
+  // from a macro that is still short of its write is taken from the history instead.
+  logic [3:0] deferred_next;
+  logic [7:0] deferred_index [4];             // half and word
+  logic [31:0] deferred_state [4];
+  logic [3:0] seal_write;
+  logic [3:0] lane_write;
+  logic [7:0] lane_index [4];
+  logic [31:0] lane_state [4];
+
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      write_enable[macro] = 1'b0;
-      write_address[macro] = '0;
-      write_word[macro] = '0;
-      write_mask[macro] = '0;
+      logic [7:0] index;
+      logic [31:0] state;
+
+      lane_write[macro] = 1'b0;
+      lane_index[macro] = '0;
+      lane_state[macro] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (a2_valid[lane] && a2_write[lane] && a2_destination[lane][1:0] == 2'(macro)) begin
-          write_enable[macro] = 1'b1;
-          write_address[macro] = a2_destination[lane][8:2];
-          write_word[macro] = {a2_state[lane], a2_state[lane]};
-          write_mask[macro] = a2_destination[lane][9] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+          lane_write[macro] = 1'b1;
+          lane_index[macro] = {a2_destination[lane][9], a2_destination[lane][8:2]};
+          lane_state[macro] = a2_state[lane];
         end
+      end
+      seal_write[macro] = m2_valid && m2_seal && m2_destination[1:0] == 2'(macro)
+                       && !(lane_write[macro] && lane_index[macro] == {m2_destination[9], m2_destination[8:2]});
+
+      deferred_next[macro] = 1'b0;
+      write_enable[macro] = 1'b1;
+      index = lane_index[macro];
+      state = lane_state[macro];
+      if (seal_write[macro]) begin
+        index = {m2_destination[9], m2_destination[8:2]};
+        state = m2_state;
+        deferred_next[macro] = lane_write[macro];
+      end else if (deferred_valid[macro] && !(lane_write[macro] && lane_index[macro] == deferred_index[macro])) begin
+        index = deferred_index[macro];
+        state = deferred_state[macro];
+        deferred_next[macro] = lane_write[macro];
+      end else begin
+        write_enable[macro] = lane_write[macro];
+      end
+      write_address[macro] = index[6:0];
+      write_word[macro] = {state, state};
+      write_mask[macro] = index[7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= '0;
+    end else begin
+      deferred_valid <= init_active ? '0 : deferred_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      if (deferred_next[macro]) begin
+        deferred_index[macro] <= lane_index[macro];
+        deferred_state[macro] <= lane_state[macro];
       end
     end
   end
 
   // A2 BANK WRITES AND SEALS
+  // The seal slot takes the seal output of the lowest lane that seals nothing.
+  logic seal_placed;
+
   always_comb begin
+    seal_placed = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       logic [287:0] data;
       data = a2_codeword[lane];
@@ -588,6 +739,13 @@ module amc_append_unit #(
       seal_chunk[8*lane +: 8] = a2_chunk[lane];
       seal_destination[10*lane +: 10] = a2_destination[lane];
       seal_count[3*lane +: 3] = a2_count[lane];
+      if (!seal_valid[lane] && !seal_placed && m2_valid && m2_seal) begin
+        seal_placed = 1'b1;
+        seal_valid[lane] = 1'b1;
+        seal_chunk[8*lane +: 8] = m2_chunk;
+        seal_destination[10*lane +: 10] = m2_destination;
+        seal_count[3*lane +: 3] = m2_count;
+      end
     end
   end
 
@@ -596,10 +754,12 @@ module amc_append_unit #(
     if (!rst_n) begin
       for (int stage = 0; stage < HISTORY - 1; stage++) begin
         kept_valid[stage] <= '0;
+        seal_kept_valid[stage] <= 1'b0;
       end
     end else begin
       for (int stage = 0; stage < HISTORY - 1; stage++) begin
         kept_valid[stage] <= history_valid[stage];
+        seal_kept_valid[stage] <= seal_history_valid[stage];
       end
     end
   end
@@ -608,6 +768,8 @@ module amc_append_unit #(
     for (int stage = 0; stage < HISTORY - 1; stage++) begin
       kept_destination[stage] <= history_destination[stage];
       kept_state[stage] <= history_state[stage];
+      seal_kept_destination[stage] <= seal_history_destination[stage];
+      seal_kept_state[stage] <= seal_history_state[stage];
     end
   end
 
@@ -657,6 +819,16 @@ module amc_append_unit #(
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!a1_valid[lane] || a1_read[lane] || a1_hit[lane] || ahead[lane] != '0)
           else $error("lane %0d skipped its state read without a forwarded result", lane);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(a1_valid[lane] && a1_seal_same[lane]) || a1_hit[lane])
+          else $error("lane %0d met a seal on its destination without a forwarded result", lane);
+      end
+      assert (!(m2_valid && m2_seal) || seal_placed)
+        else $error("sweep seal found no free seal output");
+      for (int macro = 0; macro < 4; macro++) begin
+        assert (!(seal_write[macro] && deferred_valid[macro]))
+          else $error("sweep seal met a deferred write on macro %0d", macro);
       end
     end
   end

@@ -1,7 +1,7 @@
 // Pool allocator: free lists with prefetched chunks, the sealed list and the descriptor store.
 module amc_pool_allocator #(
   parameter int LANES = amc_pkg::LANES,
-  parameter int DESCRIPTOR_DEPTH = 3 * LANES + 3
+  parameter int DESCRIPTOR_DEPTH = 3 * LANES + 6
 ) (
   input  logic clk,
   input  logic rst_n,

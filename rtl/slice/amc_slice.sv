@@ -39,7 +39,7 @@ module amc_slice #(
   localparam int ROWS = amc_pkg::INPUT_ROWS;
   localparam int BANK_DEPTH = 3 * LANES + 2;
   localparam int BANK_COUNT_BITS = $clog2(BANK_DEPTH + 1);
-  localparam int DESCRIPTOR_DEPTH = 3 * LANES + 3;
+  localparam int DESCRIPTOR_DEPTH = 3 * LANES + 6;
   localparam int DESCRIPTOR_COUNT_BITS = $clog2(DESCRIPTOR_DEPTH + 1);
 
   // RESET

@@ -29,6 +29,7 @@ module amc_timeout_sweep (
 
   localparam int FLUSH_DELAY = 4;
   localparam int STARVE_CYCLES = 16;
+  localparam int SEAL_PATIENCE = 4;
 
   // TICK
   logic [3:0] prescaler;
@@ -81,6 +82,7 @@ module amc_timeout_sweep (
     logic [11:0] captured_time [2];
     logic [7:0] flush_remaining;
     logic [4:0] since_read;
+    logic [2:0] request_wait;
     logic want;
     logic [1:0] seal;
 
@@ -123,6 +125,7 @@ module amc_timeout_sweep (
         request_valid[2*macro +: 2] <= '0;
         flush_remaining <= '0;
         since_read <= '0;
+        request_wait <= '0;
       end else begin
         capture <= read_request[macro];
         evaluate <= capture;
@@ -147,12 +150,20 @@ module amc_timeout_sweep (
         end else if (since_read != 5'(STARVE_CYCLES)) begin
           since_read <= since_read + 1'b1;
         end
+
+        if (evaluate || request_taken[2*macro +: 2] != '0) begin
+          request_wait <= '0;
+        end else if (request_valid[2*macro +: 2] != '0 && request_wait != 3'(SEAL_PATIENCE)) begin
+          request_wait <= request_wait + 1'b1;
+        end
       end
     end
 
-    // A pending seal makes its macro starve at once, without waiting for the count.
+    // A seal that has waited a few cycles makes its macro starve, without waiting for the count. The
+    // few cycles cover the turns of the other macros' seals and the seal before it on this macro.
     assign starving[macro] = (want && !port_free[macro] && since_read == 5'(STARVE_CYCLES))
-                          || (request_valid[2*macro +: 2] & ~request_taken[2*macro +: 2]) != '0;
+                          || ((request_valid[2*macro +: 2] & ~request_taken[2*macro +: 2]) != '0
+                              && request_wait == 3'(SEAL_PATIENCE));
   end
 
   // FORCED IDLE
