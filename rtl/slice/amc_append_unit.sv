@@ -372,14 +372,16 @@ module amc_append_unit #(
   end
 
   // A0 READ PORTS
+  // A macro with a pending seal is read at the seal's word whenever no lane reads it, whether or not the
+  // seal is selected, which keeps the selection out of the address path. The sweep never reads such a
+  // macro, because it waits for its seal.
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      port_free[macro] = !macro_read[macro] && !(maintenance_selected && maintenance_macro == 2'(macro)) && !init_active;
-      read_enable[macro] = macro_read[macro] || (maintenance_selected && maintenance_macro == 2'(macro)) || sweep_read[macro];
-      read_address[macro] = sweep_word[7*macro +: 7];
-      if (maintenance_selected && maintenance_macro == 2'(macro)) begin
-        read_address[macro] = maintenance_destination[8:2];
-      end
+      logic sealing;
+      sealing = request_valid[2*macro +: 2] != '0;
+      port_free[macro] = !macro_read[macro] && !init_active;
+      read_enable[macro] = macro_read[macro] || sealing || sweep_read[macro];
+      read_address[macro] = sealing ? request_word[7*macro +: 7] : sweep_word[7*macro +: 7];
       for (int lane = LANES - 1; lane >= 0; lane--) begin
         if (lane_reads[lane] && lane_macro[lane] == 2'(macro)) begin
           read_address[macro] = lane_destination[lane][8:2];
