@@ -21,8 +21,8 @@ module amc_crossbar_arbiter
   // GRANT IN PORT ORDER
   // Ports are visited from the pointer on, and each grant takes the next lane, so a
   // lower lane always holds the earlier port in grant order. The pointer moves one past
-  // the first port granted, not the last, so that a port that cannot share a row with
-  // the ports after it still leads a row within four cycles of grants.
+  // the first port granted, so that a port that cannot share a row with the ports after
+  // it still leads a row within four cycles of grants.
   always_comb begin
     grant = '0;
     lane_select = '0;
