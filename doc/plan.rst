@@ -1153,7 +1153,12 @@ runs:
      - Seal-to-egress bound
    * - backtoback
      - Appends to one destination every cycle from one and two ports, repeats
-       at distances 0 to 5
+       at distances 0 to 5; such streams while the sweep seals chunks of their
+       own state macro (timeout 1, pressure 256, a 3,000-message stream), each
+       port's ready checked in every cycle; random bursts into one state macro
+       while the sweep seals its chunks; runs to two destinations of one macro
+       that differ in one bit of their state word, while seals defer their
+       writes
    * - interleave
      - D, E, D patterns in one state macro, and four ports on one slice taken
        in turn
@@ -1181,6 +1186,17 @@ runs:
 
 All 12 runs pass on the current RTL. The workload run measures 4,000 messages
 in and 2,000 flits out per 1,000 cycles.
+
+The random bursts of the backtoback run go from one or two ports to a few
+destinations of one state macro, with gaps of 0 to 8 cycles and repeats at
+distances 1 to 7, beside rows that carry two destinations and first messages
+that read the macro. They run at a timeout of one tick and then at a pressure
+level of 256, so the sweep seals lone chunks of the macro and the bursts' own
+chunks while the seal slot, the deferred writes and forwarding from A6 are in
+use. Only the reference model checks them. Their ports are not held to any
+bound, because a stream that takes turns over two or more destinations of one
+macro keeps a deferred write pending in every cycle after a seal, and each
+further seal in that macro then waits for forced idle cycles.
 
 The SRAM models start every run with random contents and a random read output,
 drawn from a seed and the instance path (``+macro_random_init``), as the macros

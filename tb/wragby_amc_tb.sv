@@ -31,6 +31,13 @@ module wragby_amc_tb;
   localparam int PAIR_LONE_CHUNKS = 20;
   localparam int LONG_STREAM = 3000;
   localparam int LONG_LONE_CHUNKS = 32;
+  localparam int DEFERRED_LONE_CHUNKS = 48;
+  localparam int DEFERRED_ROUNDS = 40;
+  localparam int STRESS_ROUNDS = 20;
+  localparam int STRESS_TIMEOUT_ROUNDS = 8;
+  localparam int STRESS_BURSTS = 16;
+  localparam int STRESS_TARGETS = 6;
+  localparam int STRESS_LONE_WORDS = 12;
 
   // DESIGN
   logic clk;
@@ -700,6 +707,9 @@ module wragby_amc_tb;
 
     // streams while the sweep seals chunks of their own state macro
     streams_beside_seals();
+
+    // random bursts into one state macro while its chunks are sealed
+    seal_slot_stress();
   endtask
 
   task automatic shared_macro_rows(int slice, int alone, int idle);
@@ -784,6 +794,60 @@ module wragby_amc_tb;
     set_config(REG_TIMEOUT, TIMEOUT_RESET);
     long_stream_beside_seals();
     drain("streams beside seals");
+
+    // a state write deferred by a seal, then a write to a destination that differs in one bit
+    set_config(REG_PRESSURE, POOL_CHUNKS);
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) deferred_writes(macro, bit_index);
+    end
+    set_config(REG_PRESSURE, PRESSURE_RESET);
+    drain("deferred writes");
+  endtask
+
+  // Under pressure the sweep seals every open chunk of the macro, so with lone chunks in it
+  // its seals keep meeting the runs, and the state write of a run to one destination is often
+  // deferred just before a run to the other. The two differ in one bit of their state word
+  // index (word and half), and each run outlasts the forwarding, so a deferred write that is
+  // lost or merged with the wrong destination leaves a stale state that the next run reads.
+  task automatic deferred_writes(int macro, int bit_index);
+    int slice = random.below(SLICES);
+    int port = random.below(PORTS_IN);
+    int first;
+    int second;
+    int short_destination;
+    int long_destination;
+    int length;
+    string what = $sformatf("deferred writes, macro %0d, bit %0d", macro, bit_index);
+
+    do begin
+      first = destination_of(slice, random.below(1024));
+      first = (first & ~32'hc & ~(1 << (bit_index + 4))) | (macro << 2);
+      second = first | (1 << (bit_index + 4));
+    end while (destination_used.exists(first) || destination_used.exists(second));
+    destination_used[first] = 1'b1;
+    destination_used[second] = 1'b1;
+    for (int index = 0; index < DEFERRED_LONE_CHUNKS; index++) begin
+      void'(send((port + 1 + index % 3) % PORTS_IN, fresh_destination(slice, macro)));
+    end
+    wait_accepted(100, what);
+
+    // a short run to one, then a long run to the other, in either order
+    for (int round = 0; round < DEFERRED_ROUNDS; round++) begin
+      if (random.below(2) == 0) begin
+        short_destination = first;
+        long_destination = second;
+      end else begin
+        short_destination = second;
+        long_destination = first;
+      end
+      length = 1 + random.below(3);
+      send_run(port, short_destination, length);
+      length = 6 + random.below(4);
+      send_run(port, long_destination, length);
+    end
+    wait_accepted(40 * DEFERRED_ROUNDS, what);
+    wait_idle(SEAL_BOUND + 400, what);
+    destination_used.delete();
   endtask
 
   // The lone message is offered in cycle 0 of the run and the stream from cycle 3, so the
@@ -888,6 +952,204 @@ module wragby_amc_tb;
     else model.error($sformatf("long stream beside seals: %0d of %0d lone chunks timed out during the stream", sealed, LONG_LONE_CHUNKS));
     wait_idle(SEAL_BOUND + 200, "long stream beside seals");
   endtask
+
+  // SEAL SLOT STRESS
+  // Each round sends bursts into one state macro of each of two slices, a pair of ports for
+  // each, after lone chunks have been opened there two ticks before. The first rounds run at a
+  // timeout of one tick and the later ones also at a pressure level of the whole pool, which
+  // seals the bursts' own chunks as well. Ports may be held here, so only the reference model
+  // checks the bursts.
+  task automatic seal_slot_stress();
+    int first_cycle = cycle;
+    int first_accepted = accepted_messages;
+    int first_held = held_cycles;
+
+    set_config(REG_TIMEOUT, 1);
+    for (int round = 0; round < STRESS_ROUNDS; round++) begin
+      if (round == STRESS_TIMEOUT_ROUNDS) begin
+        wait_idle(SEAL_BOUND + 200, "seal slot stress, TIMEOUT 1");
+        set_config(REG_PRESSURE, POOL_CHUNKS);
+      end
+      stress_round(round);
+    end
+    wait_idle(SEAL_BOUND + 200, "seal slot stress, PRESSURE 256");
+    $display("seal slot stress: %0d messages in %0d cycles, %0d port cycles held",
+             accepted_messages - first_accepted, cycle - first_cycle, held_cycles - first_held);
+    set_config(REG_PRESSURE, PRESSURE_RESET);
+    set_config(REG_TIMEOUT, TIMEOUT_RESET);
+    drain("seal slot stress");
+  endtask
+
+  task automatic stress_round(int round);
+    int lead = random.below(PORTS_IN);
+    int mate = (lead + 1 + random.below(PORTS_IN - 1)) % PORTS_IN;
+    int first_slice = random.below(SLICES);
+    int second_slice = (first_slice + 1 + random.below(SLICES - 1)) % SLICES;
+    int first_macro = random.below(4);
+    int second_macro = random.below(4);
+    int rest [$];
+    int first_targets [STRESS_TARGETS];
+    int second_targets [STRESS_TARGETS];
+    int first_start;
+    int second_start;
+    int lone_words = round < STRESS_TIMEOUT_ROUNDS ? STRESS_LONE_WORDS : STRESS_LONE_WORDS / 3;
+    string what = $sformatf("seal slot stress, round %0d", round);
+
+    for (int port = 0; port < PORTS_IN; port++) begin
+      if (port != lead && port != mate) rest.push_back(port);
+    end
+    stress_targets(first_slice, first_macro, lone_words, first_targets);
+    stress_targets(second_slice, second_macro, lone_words, second_targets);
+    wait_accepted(400, what);
+    wait_cycles(2 * TICK_CYCLES);
+
+    first_start = cycle + 1;
+    second_start = cycle + 1;
+    for (int burst = 0; burst < STRESS_BURSTS; burst++) begin
+      first_start = stress_burst(first_slice, first_macro, first_targets, lead, mate, first_start);
+      second_start = stress_burst(second_slice, second_macro, second_targets, rest[0], rest[1], second_start);
+    end
+    wait_accepted(STRESS_BURSTS * 64 + 400, what);
+  endtask
+
+  // Targets come in pairs, often the two halves of one word. Lone chunks go into both halves
+  // of some words of the macro and into half of the targets. Under pressure every open chunk
+  // is sealed anyway, and fewer lone chunks let the sweep come round to the targets sooner.
+  function automatic void stress_targets(int slice, int macro, int lone_words, output int targets [STRESS_TARGETS]);
+    bit halves;
+    int lone;
+    int length;
+
+    for (int index = 0; index < STRESS_TARGETS; index += 2) begin
+      targets[index] = fresh_destination(slice, macro);
+      halves = random.chance(50);
+      if (halves && !destination_used.exists(targets[index] ^ (1 << 11))) begin
+        targets[index + 1] = targets[index] ^ (1 << 11);
+        destination_used[targets[index + 1]] = 1'b1;
+      end else begin
+        targets[index + 1] = fresh_destination(slice, macro);
+      end
+    end
+
+    for (int word = 0; word < lone_words; word++) begin
+      lone = fresh_destination(slice, macro);
+      length = 1 + random.below(CHUNK_MESSAGES - 1);
+      send_run(word % PORTS_IN, lone, length);
+      if (!destination_used.exists(lone ^ (1 << 11))) begin
+        destination_used[lone ^ (1 << 11)] = 1'b1;
+        length = 1 + random.below(CHUNK_MESSAGES - 1);
+        send_run((word + 1) % PORTS_IN, lone ^ (1 << 11), length);
+      end
+    end
+    for (int index = 0; index < STRESS_TARGETS; index += 2) begin
+      length = 1 + random.below(CHUNK_MESSAGES - 1);
+      send_run(index % PORTS_IN, targets[index], length);
+    end
+  endfunction
+
+  // One burst from one or both ports of a pair, after a gap of 0 to 8 cycles from start.
+  // Returns the cycle in which it ends if no port is held.
+  function automatic int stress_burst(int slice, int macro, int targets [STRESS_TARGETS], int lead, int mate, int start);
+    int kind = random.below(7);
+    int gap = random.below(9);
+    int length = 4 + random.below(13);
+    int swap = random.below(2);
+    int port = swap ? mate : lead;
+    int second = swap ? lead : mate;
+    int offset = random.below(STRESS_TARGETS);
+    int step = 1 + random.below(STRESS_TARGETS - 1);
+    int distance = 1 + random.below(7);
+    int first = targets[offset];
+    int other = targets[(offset + step) % STRESS_TARGETS];
+    int elsewhere;
+    int partner;
+    int pick;
+    bit one_port = 1'b1;
+
+    start += gap;
+    case (kind)
+      // random picks among three targets
+      0: begin
+        for (int index = 0; index < length; index++) begin
+          pick = random.below(3);
+          void'(send(port, targets[(offset + pick) % STRESS_TARGETS], start));
+        end
+      end
+
+      // repeats to one target at a fixed distance, with another target of the macro or a
+      // destination in another slice between them
+      1: begin
+        pick = random.below(SLICES - 1);
+        elsewhere = fresh_destination((slice + 1 + pick) % SLICES);
+        length = distance * (2 + random.below(4));
+        for (int index = 0; index < length; index++) begin
+          pick = random.below(2);
+          if (index % distance == 0) void'(send(port, first, start));
+          else if (pick == 0) void'(send(port, other, start));
+          else void'(send(port, elsewhere, start));
+        end
+      end
+
+      // both ports to one target in the same cycles, long enough for the sweep to come by
+      2: begin
+        length = 8 * (1 + random.below(6));
+        send_stream(port, first, length, start);
+        send_stream(second, first, length, start);
+        one_port = 1'b0;
+      end
+
+      // both ports to two targets, which then take turns in A0
+      3: begin
+        send_stream(port, first, length, start);
+        send_stream(second, other, length, start);
+        one_port = 1'b0;
+      end
+
+      // random targets beside a stream to another state macro of the slice, so that rows
+      // carry two destinations
+      4: begin
+        elsewhere = fresh_destination(slice, (macro + step % 3 + 1) % 4);
+        for (int index = 0; index < length; index++) begin
+          pick = random.below(3);
+          void'(send(port, targets[(offset + pick) % STRESS_TARGETS], start));
+        end
+        send_stream(second, elsewhere, length, start);
+        one_port = 1'b0;
+      end
+
+      // whole chunks to two other state macros in the same cycles, so that both lanes of a
+      // row seal a chunk every fourth cycle while the macro's seals wait
+      5: begin
+        elsewhere = fresh_destination(slice, (macro + step % 3 + 1) % 4);
+        partner = fresh_destination(slice, (macro + (step + 1) % 3 + 1) % 4);
+        length = CHUNK_MESSAGES * (2 + random.below(5));
+        send_stream(port, elsewhere, length, start);
+        send_stream(second, partner, length, start);
+        one_port = 1'b0;
+      end
+
+      // in turn over two to six targets, so that each repeats at that distance
+      default: begin
+        step = 2 + random.below(STRESS_TARGETS - 1);
+        length = step * (3 + random.below(4));
+        for (int index = 0; index < length; index++) void'(send(port, targets[(offset + index % step) % STRESS_TARGETS], start));
+      end
+    endcase
+
+    // now and then a first message to the macro from the idle port, which reads the macro in
+    // the middle of the burst
+    pick = random.below(10);
+    if (one_port && pick < 5) begin
+      elsewhere = fresh_destination(slice, macro);
+      pick = random.below(length);
+      void'(send(second, elsewhere, start + pick));
+    end
+    return start + length;
+  endfunction
+
+  function automatic void send_stream(int port, int destination, int length, int earliest);
+    for (int index = 0; index < length; index++) void'(send(port, destination, earliest));
+  endfunction
 
   task automatic test_interleave();
     int slice;
