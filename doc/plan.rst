@@ -265,13 +265,19 @@ the current state, so a chunk that was filled or sealed meanwhile is left alone,
 and an append racing the seal either joins the chunk before it or opens a new
 chunk after it.
 
-After 16 cycles without a read, A0 leaves the lanes idle for the next cycle. A
-seal that has waited 4 cycles without dispatch forces the idle cycle too. The 4
+After 16 cycles without a read, A0 leaves the lanes idle for the next cycle,
+and the read takes the port in that cycle. A seal that has waited 4 cycles
+without dispatch makes A0 idle from the next cycle until it dispatches. The 4
 cycles cover the other macros' seals ahead of it in turn and the previous seal
-of its own macro, so a seal is held back only by a lane that reads its macro, by
-lanes on two destinations, or by a full descriptor queue. A pass therefore
-takes at most 128 x 17 = 2,176 cycles plus 6 cycles per seal, or 3,712 cycles
-if both halves of every word are sealed, within 4,096 cycles. Because the timeout is at most 2,048 ticks and a
+of its own macro, so only a lane that reads its macro, lanes on two
+destinations, a chain of deferred writes (lanes that take turns over
+destinations of its macro) or a full descriptor queue hold a seal back for
+longer. Once A0 is idle, the seal and the deferred write in flight on its macro
+clear within 3 cycles, and the other macros' seals ahead of it take at most 3
+more, so a seal waits at most 11 cycles, or longer only while the descriptor
+queue drains, one entry a cycle. A word then takes at most 3 cycles to read and
+judge, 22 for its two seals and 2 to the next read, and a pass at most
+128 x 27 = 3,456 cycles, within 4,096 cycles. Because the timeout is at most 2,048 ticks and a
 destination is visited at least every 256 ticks, an age never wraps before it
 is seen.
 
@@ -1264,8 +1270,8 @@ the RTL differs, says why and which check covers it.
   the prefetch flops when they have room.
 * A sweep seal runs in a seal slot beside the lanes. It needs its macro's read
   port, and its state write can defer a lane's write by one cycle, which is why
-  forwarding reaches A6. A seal that cannot dispatch for 4 cycles forces an
-  idle cycle.
+  forwarding reaches A6. A seal that cannot dispatch for 4 cycles makes A0
+  idle until it dispatches.
 * The flush pass starts 4 cycles after the marker row leaves A0.
 * A sweep read covers both halves of a word, 128 reads per macro and pass.
 * A chunk is sealed by age when its age exceeds the timeout.

@@ -226,8 +226,8 @@ Verification), and the simulation checks are the RTL's own assertions.
   lane's write to another destination of the macro waits one cycle in a
   deferred write. A lane on the seal's destination in the same cycle sees the
   seal first. So a stream to one destination is never delayed by a seal. A
-  seal that cannot dispatch for 4 cycles forces an idle cycle, so it cannot
-  wait for ever. Covered by the sweep, seals and backtoback runs, and by the
+  seal that cannot dispatch for 4 cycles makes A0 idle until it dispatches,
+  so it cannot wait for ever. Covered by the sweep, seals and backtoback runs, and by the
   simulation checks on the forwarding in A1, the free seal output and the
   deferred write.
 * Forwarding depth. Because a state write can wait one cycle in the deferred

@@ -167,12 +167,14 @@ module amc_timeout_sweep (
   end
 
   // FORCED IDLE
-  // A starving macro makes A0 leave the lanes idle for the next cycle.
+  // A starving macro makes A0 leave the lanes idle from the next cycle until it is served. A read
+  // is served in the first idle cycle. A seal can still wait there for a seal or deferred write in
+  // flight on its macro and for the other macros' seals, which all clear within a few idle cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall <= 1'b0;
     end else begin
-      stall <= |starving && !stall;
+      stall <= |starving;
     end
   end
 
