@@ -22,6 +22,8 @@ module wragby_amc_tb;
   localparam int YOUNG_STREAM = 800;
   localparam int YOUNG_SLACK = 20;
   localparam int SHARED_RUN = 12;
+  localparam int FULL_RATE_TARGETS = 32;
+  localparam int FULL_RATE_MESSAGES = 500;   // per port and slice
   localparam int TURN_PACKETS = 200;
   localparam int PORT_TURN_CYCLES = 300;
   localparam int PORT_TURNS_PASSED = PORTS_IN - 1;   // round robin passes a waiting port over in at most this many cycles
@@ -1159,6 +1161,8 @@ module wragby_amc_tb;
     int serial;
     int choices [6];
     int choice [PORTS_IN];
+    int targets [FULL_RATE_TARGETS];
+    int pick;
     int turn_patterns [4][PORTS_IN] = '{'{0, 1, 2, 0}, '{1, 0, 0, 2}, '{0, 1, 0, 2}, '{0, 0, 1, 1}};
 
     start();
@@ -1235,6 +1239,22 @@ module wragby_amc_tb;
     offer_percent = 100;
     scramble_idle = 1'b0;
     drain("interleave random mix");
+
+    // every port at full rate into one slice, to 32 of its destinations at random
+    // Both lanes then append in every cycle, and bank writes go ahead of reads, so the
+    // reader's queue of flits that wait for bank data runs nearly full while it keeps
+    // taking new chunks.
+    for (slice = 0; slice < SLICES; slice++) begin
+      foreach (targets[index]) targets[index] = fresh_destination(slice);
+      for (int index = 0; index < FULL_RATE_MESSAGES; index++) begin
+        for (int port = 0; port < PORTS_IN; port++) begin
+          pick = random.below(FULL_RATE_TARGETS);
+          serial = send(port, targets[pick]);
+        end
+      end
+      wait_accepted(FULL_RATE_MESSAGES * PORTS_IN, "interleave at full rate");
+    end
+    drain("interleave at full rate");
   endtask
 
   // Port p sends to destination choice[p] of five: three of one state macro, one of another
