@@ -281,13 +281,13 @@ judge, 22 for its two seals and 2 to the next read, and a pass at most
 destination is visited at least every 256 ticks, an age never wraps before it
 is seen.
 
-A flush marker starts a complete pass of all four pointers 4 cycles after its
+A flush marker starts a complete pass of all four pointers 5 cycles after its
 row has left A0. The pass covers the next 128 reads of every pointer, wherever
 it stands. The delay is needed because the sweep reads the regfile without
-forwarding. The marker row's last write is taken two cycles after A0 and
-becomes visible to reads from the third cycle after that. Every chunk open when
-the pass starts is sealed when its destination is visited. A later marker
-restarts the count of 128.
+forwarding. The marker row's last write is taken two cycles after A0, or three
+if a seal defers it, and becomes visible to reads from the third cycle after
+that. Every chunk open when the pass starts is sealed when its destination is
+visited. A later marker restarts the count of 128.
 
 Pool allocator
 --------------
@@ -1272,7 +1272,7 @@ the RTL differs, says why and which check covers it.
   port, and its state write can defer a lane's write by one cycle, which is why
   forwarding reaches A6. A seal that cannot dispatch for 4 cycles makes A0
   idle until it dispatches.
-* The flush pass starts 4 cycles after the marker row leaves A0.
+* The flush pass starts 5 cycles after the marker row leaves A0.
 * A sweep read covers both halves of a word, 128 reads per macro and pass.
 * A chunk is sealed by age when its age exceeds the timeout.
 * A0 never dispatches two lanes on one state macro with different destinations.

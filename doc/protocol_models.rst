@@ -233,9 +233,9 @@ Verification), and the simulation checks are the RTL's own assertions.
 * Forwarding depth. Because a state write can wait one cycle in the deferred
   write, the RTL forwards one stage further than the model, from A1 to A6.
 * Flush start. The model starts the pass in the cycle after the marker row has
-  left A0. The RTL starts it 4 cycles after, because its sweep reads the
+  left A0. The RTL starts it 5 cycles after, because its sweep reads the
   regfile without forwarding and must wait until the writes of that row and
-  the rows before it are visible. Covered by the seals run (flush), which checks
+  the rows before it are visible, a write deferred behind a seal included. Covered by the seals run (flush), which checks
   that the messages sent on port 0 before a FLUSH leave within the flush
   deadline.
 * Sweep reads. The model has one sweep pointer that dispatches one seal per

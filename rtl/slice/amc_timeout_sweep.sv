@@ -27,7 +27,7 @@ module amc_timeout_sweep (
   output logic stall
 );
 
-  localparam int FLUSH_DELAY = 4;
+  localparam int FLUSH_DELAY = 5;
   localparam int STARVE_CYCLES = 16;
   localparam int SEAL_PATIENCE = 4;
 
@@ -57,7 +57,8 @@ module amc_timeout_sweep (
 
   // FLUSH START
   // The pass starts a few cycles after the marker row leaves A0, so that the state
-  // written by that row and the rows before it is visible to the sweep reads.
+  // written by that row and the rows before it is visible to the sweep reads, a write
+  // deferred behind a seal included.
   logic [FLUSH_DELAY-1:0] flush_delay;
 
   always_ff @(posedge clk) begin
