@@ -48,6 +48,8 @@ if {![info exists ::abstract_view]} {
 set_load 4 [all_outputs]
 # Each scan chain leaves the slice for a pin on the die's south edge, 113 um away.
 set_load 30 [get_ports scan_out*]
+# The scan enable reaches 20,000 flops; its buffer tree is held to 64 loads a net, as every other net.
+set_max_fanout 64 [current_design]
 
 # PORT BUDGETS
 # Both sides register every slice port next to the pin, so each side gets 0.45 of the period
