@@ -111,3 +111,74 @@ Every item below also stands in the README with its figure. The clock and stream
    * - Slice equivalence
      - 182 of 63,122 compare points by 20,000 random cycles
      - Sign-off's proof did not close on them, so its note says that this is not a full proof.
+
+After release 1.0: layout g2
+============================
+
+Commit ``267298a`` builds run g2, which is not a release. Against 1.0 it mends two RTL bugs and two
+gaps, each named in the run record Seal slot and crossbar turns:
+
+* Sweep seals run in a seal slot beside the append lanes. A stream to one destination, from one
+  port or two, is no longer held for a seal due in its own state macro, as the interface
+  specification's Throughput and latency section promises. The descriptor queue grew to
+  ``3 x LANES + 6`` entries, forwarding reaches A6, and a starving seal keeps A0 idle until it
+  dispatches.
+* The crossbar's round-robin pointer moves one past the first port granted in a cycle, so no port
+  of a slice is starved.
+* Both top modes derate the slices' register files by 10%, as the slice's own constraints do. The
+  hand-off's top SDC changes with them.
+* CI runs the top through detailed routing and proves its routed netlist.
+
+The RTL of the slice and of the top changed, so both layouts, their views and the slice budgets
+of ``doc/integration.rst`` (generated on g2, unchanged but for the taps) are new. The ports, clocks
+and pins are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``amc_slice``
+     - not signed off
+     - The whole run on g1 (commit ``7054155``) failed on the mutants bar alone (23 of 30; 25 of 30
+       with the bench of ``2982740``, 26 needed), with setup +33.1 ps at SS and hold +10.3 ps at FF.
+       Sign-off's slack check on the slice of ``39c4a39`` reads hold -0.8 ps at FF at one state
+       macro's write-data pin.
+   * - ``wragby_amc``
+     - SIGNOFF FAIL
+     - The whole run on g2 fails on hold at FF, -3.0 ps on one path from the clock trunk's west
+       branch to its east one; setup +8.7 ps at SS, drop 1.24% on VDD and 1.20% on VSS (2%).
+   * - Flat, both netlists
+     - own check passes
+     - Setup +11.8 ps at SS and hold +10.0 ps at FF in ``func``; setup +2,462.8 ps in ``shift``
+
+Open items on g2, beyond those of 1.0 that still stand (``signoff/pending`` and the README list
+them all with their figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Item
+     - Figure (limit)
+     - Reason
+   * - Sign-off hold, top
+     - -3.0 ps at FF, one path (0 ps)
+     - Sign-off keeps the trunk's straight 162 um east leg as few resistors with the coupling at the
+       far end, and reads the east branch buffer 16.5 ps slower than the flow does.
+   * - Sign-off hold, slice
+     - -0.8 ps at FF at one SRAM write-data pin (0 ps)
+     - Seen on the slice of ``39c4a39`` in sign-off's slack check; the routed slice's pads at SRAM
+       inputs did not reach this pin.
+   * - Slice mutants
+     - 25 of 30 (26 needed)
+     - Survivors 2, 5, 19, 20 and 28 change no output of the block; each is argued in the run
+       records Closure round and Seal slot and crossbar turns.
+   * - Top hold buffers
+     - 7.36% of cell area at the end (7%)
+     - The hold repair after global routing pads endpoints that meet hold with under 10 ps.
+   * - Staging write margin
+     - +11.9 ps at SS (25 ps); an estimate
+     - The write register beside each staging SRAM needs wider channels between them.

@@ -438,3 +438,39 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - drop 1.09% on VDD, 0.87% on VSS; 1.82% with the slice's (3%)
+   * - g1, commit ``7054155`` (seal slot, crossbar pointer, register-file derate) (record 15)
+     - both
+     - GDS
+     - slice +30.7, top +19.7 final
+     - 0
+     - slice +10.6, top +3.2 final
+     -
+     - 0
+     - slice 27,721 um2, 64%
+   * - whole sign-off of the slice of g1, ``--record`` (record 15)
+     - slice
+     - sign-off
+     - +33.1 at SS; SIGNOFF FAIL on mutants alone (23 of 30)
+     - 0
+     - +10.3 at FF
+     -
+     - 0
+     - figures not committed
+   * - g2, commit ``267298a`` (a starving seal keeps A0 idle) (record 15)
+     - both
+     - GDS
+     - slice +22.5, top +10.6 final; flat +11.8
+     - 0
+     - slice +10.6, top +10.0 final; flat +10.0 at FF
+     -
+     - 0
+     - taps 327.3 to 341.5 ps, flat insertion 653.8 ps, top hold buffers 7.36%
+   * - whole sign-off of the top of g2, ``--record`` (record 15)
+     - top
+     - sign-off
+     - +8.7 at SS; SIGNOFF FAIL on hold at FF
+     - 0
+     - -3.0 at FF, one path
+     -
+     - 0
+     - drop 1.24% on VDD, 1.20% on VSS; figures not committed

@@ -443,3 +443,90 @@ left out:
 
 From its reports: setup +14.6 ps at SS, hold +0.3 ps at FF (``ingress3_data[235]`` into its head
 register), drop 1.09% on VDD and 0.87% on VSS (2%; 1.82% with the slice's, against 3%).
+
+Whole run of the slice of run g1
+--------------------------------
+
+``signoff run signoff/amc_slice.toml -j 6 --record`` in the main checkout, on the slice that commit
+``7054155`` builds (run g1), 47 min. It failed on the mutants bar alone. The 16 figures it wrote to
+``runs/signoff.csv`` were not committed, since the run did not pass; the file still holds those of the
+slice's run of f5. Notes are left out but for the failing item. Its reports give setup +33.1 ps at SS
+and hold +10.3 ps at FF. The bench sections added after g1 raise the mutants to 25 of 30 (run record
+Seal slot and crossbar turns).
+
+::
+
+   signoff 1.6d: amc_slice (block, asap7); logs in build/signoff/amc_slice
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  structure    6 of 6 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 81 s
+   PASS  crossings    2 of 2 items passed, 181 s
+   PASS  lvs          7 of 7 items passed, 371 s
+   PASS  equiv        6 of 6 items passed, 510 s
+   PASS  coverage     3 of 3 items passed, 700 s
+   PASS  electrical   13 of 13 items passed, 860 s
+   PASS  parasitics   3 of 3 items passed, 864 s
+   PASS  corners      11 of 11 items passed, 869 s
+   PASS  slack        36 of 36 items passed, 870 s
+   PASS  bench        15 of 15 items passed, 1097 s
+   PASS  rtl          7 of 7 items passed, 1116 s
+   PASS  macros       19 of 19 items passed, 1653 s
+   PASS  power        3 of 3 items passed, 1723 s
+   PASS  routing      6 of 6 items passed, 1956 s
+   PASS  ir           2 of 2 items passed, 2213 s
+   PASS  gatesim      24 of 24 items passed, 2414 s
+   PASS  exceptions   3 of 3 items passed, 2467 s
+   PASS  clocks       10 of 10 items passed, 2469 s
+   PASS  constrained  19 of 19 items passed, 2469 s
+   PASS  sdc          20 of 20 items passed, 2470 s
+   PASS  drc          3 of 3 items passed, 2640 s
+   FAIL  mutants      1 of 2 items passed, 2840 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/amc_slice/mutants/mutants.csv
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL amc_slice (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Whole run of the top of run g2
+------------------------------
+
+``signoff run signoff/wragby_amc.toml -j 8 --record`` in the main checkout, on the top that commit
+``267298a`` builds (run g2), started at once after its build. The lines it had printed when this
+record landed, notes left out but for the failing items:
+
+::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in build/signoff/wragby_amc
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  size         2 of 2 items passed, 94 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 160 s
+   PASS  bench        15 of 15 items passed, 199 s
+   PASS  coverage     3 of 3 items passed, 251 s
+   PASS  placement    4 of 4 items passed, 300 s
+   PASS  crossings    2 of 2 items passed, 391 s
+   PASS  rtl          6 of 6 items passed, 587 s
+   PASS  equiv        6 of 6 items passed, 639 s
+   PASS  grid         7 of 7 items passed, 1108 s
+   PASS  electrical   19 of 19 items passed, 1739 s
+   PASS  parasitics   3 of 3 items passed, 1750 s
+   PASS  corners      11 of 11 items passed, 1757 s
+   FAIL  slack        34 of 36 items passed, 1758 s
+           fail hold/func/FF: -0.003042 ns (at least 0), u_crossbar.g_slice[3].g_lane[1].lane_q[73]$_DFF_P_/QN to g_strip[3].u_strip.g_lane[1].lane_q[73]$_DFF_P_/D; 1 of 83399 endpoints miss, by 0.003042 ns in all
+           fail hold/shift/FF: -0.003042 ns (at least 0), u_crossbar.g_slice[3].g_lane[1].lane_q[73]$_DFF_P_/QN to g_strip[3].u_strip.g_lane[1].lane_q[73]$_DFF_P_/D; 1 of 83399 endpoints miss, by 0.003042 ns in all
+   PASS  power        3 of 3 items passed, 1846 s
+   PASS  macros       15 of 15 items passed, 2253 s
+   PASS  gatesim      24 of 24 items passed, 2381 s
+   PASS  ir           2 of 2 items passed, 2930 s
+   PASS  mutants      2 of 2 items passed, 5029 s
+   PASS  drc          3 of 3 items passed, 7095 s

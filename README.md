@@ -22,7 +22,7 @@ pass on it but for the clock figures listed below. Its layouts are those of run 
 commit `13f296c` and the top of commit `2ef00cf`, which the commits from `2ef00cf` to `e0545fc` build,
 with 15 pads on 13 of the top's outputs for the flat view's hold at FF. Every figure in this table is
 of the release run on i5 unless named; the layouts that the later commits build, and their figures,
-are in section Toward release 1.1 below.
+are in section Layout g2 below and in the run records Clock targets and Seal slot and crossbar turns.
 
 Paths that start or end at an SRAM are estimates, since every SRAM view of the kit is characterized
 at the typical corner only (sign-off notes them so): at the top the address tables and the egress
@@ -62,37 +62,68 @@ count the SRAMs by those views too.
 | Die area | 44,200 um2 slice, 297,000 um2 top | 44,104.6 and 296,834.4 um2 | floorplan |
 | Cells | about 285,000 | 4 x 52,942 + 86,439 = 298,207 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
-## Toward release 1.1
+## Layout g2
 
-Release 1.1 is to meet the clock targets on a new layout (run record Clock targets). Commit `743e533`
-builds run f5, whose figures stand below: the slice with its straps reaching the last row beside each
-macro, its clock buffers on straps, its SRAM inputs padded against sign-off's hold and a hold margin
-of 8 ps on the routed slice; the top with the flat port reference, the take-back of hold pads near a
-setup miss, a setup repair on the routed layout and the slices' arrival as the clock balance target.
-The figures are the project's own checks on f5 (`make checks`), at SS in `func` unless named, and
-sign-off's where named. Paths at the top's SRAMs are estimates, since their views are typical only.
+Commit `267298a` builds run g2 (run record Seal slot and crossbar turns). Against run f5 (run record
+Clock targets), it mends two RTL bugs and two gaps in constraints and checks, and each bug has a
+bench section that failed before its mend and passes after it:
 
-| target | limit | release 1.0 (i5) | run f5 |
+- Sweep seals run in a slot of their own beside the append lanes, so a stream to one destination,
+  from one port or two, is no longer held for a seal due in its own state macro (plan, sections
+  Append unit, Timeout sweep and Hold loop). The backtoback run watches every stream port's ready
+  in every cycle: before the mend a 200-message stream was held for 6 cycles, a 3,000-message one
+  for 108, and two-port runs of 32 in 6 of 10; after it, none.
+- The crossbar's round-robin pointer moves one past the first port granted, not the last, so no
+  port of a slice is starved (plan, section Ingress and crossbar). In the interleave run's new
+  section, ports 1 and 2 took 2 messages in 300 cycles before and 74 and 73 after.
+- Both top modes derate the slices' register files by 10%, as the slice's constraints do.
+- CI runs the top through detailed routing to its final step, gates its route DRC report and final
+  timing, and proves the routed netlist equal to the RTL.
+
+After g2, commit `2982740` starts the sweep's flush pass one cycle later, because a seal can now
+defer the state write of a message that rides with the flush marker, and commit `39c4a39` holds every
+net of the slice to 64 loads, as the top's constraints do, since the slice's scan enable tree had
+reached 66. The layout of `39c4a39`, which CI builds, has had no whole sign-off run. Every ECO of both
+layouts is a scripted stage of the flow (router ECO, hold take-back, flat hold pads), so no script or
+patch outside the build applies to them. The figures are the project's own checks on g2 (`make
+checks`), at SS in `func` unless named, and sign-off's where named. Paths at the SRAMs are estimates,
+since their views are typical only.
+
+| target | limit | run f5 | run g2 |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (`--record`, setup +12.2, hold +7.3 ps) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS | not finished: 23 checks passed (setup +14.6, hold +0.3 ps, drop 1.09% VDD), the timing-constraint and clock groups still running when this commit landed |
-| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 656.4 ps | **654.4 ps** |
-| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 332.5 to 347.6 ps | **326.7 to 340.4 ps** at SS, **247.4 to 258.8 ps** at FF, spread 13.7 ps |
-| Slice insertion, its own check | 306 ps (plan, section Clock) | 318.6 ps | **313.9 ps** |
-| Skew within a slice | 60 ps | 61.0 ps | 55.6 ps, 45.4 ps at FF |
-| Skew across the hierarchy | 120 ps | 76.0 ps | 79.9 ps |
-| SRAM clock lead over their registers | 0 to 60 ps | slice -4.4 to 42.1 ps | slice 9.6 to 30.8 ps, top 17.8 to 38.5 ps |
-| Slice clock slew at TT | 60 ps | 41.4 ps (sign-off) | 47.4 ps (sign-off) |
-| Top setup / hold, flow final | 0 ps | +8.1 / +5.4 ps | +8.2 / +4.9 ps |
-| Slice setup / hold, flow final | 0 ps | +29.7 / +3.4 ps | +19.5 / +11.6 ps |
-| Staging write setup slack at SS, beyond the views' setup time (estimate) | 25 ps (plan, section Timing budgets) | +30.1 ps | **+12.9 ps** (egress port 1) |
-| Setup / hold across the hierarchy (flat), func | 0 ps | SS +4.1, FF +2.7 ps | SS +6.6, FF +4.9 ps |
-| Static IR drop, slice | 1% per rail | 0.82% VDD | 0.73% VDD, 0.64% VSS (sign-off) |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (setup +12.2, hold +7.3 ps) | not run whole on g2; on g1 (`7054155`, `--record`) SIGNOFF FAIL on mutants alone, 27 checks passed, setup +33.1, hold +10.3 ps; mutants 25 of 30 (26 needed) with the bench of `2982740` |
+| Sign-off, top | SIGNOFF PASS | not finished: 23 checks passed | **SIGNOFF FAIL** on hold at FF, -3.0 ps on one path (`--record`; 20 checks had passed when this commit landed, with lvs, routing and the timing-constraint and clock groups still running); setup +8.7 ps, drop 1.24% VDD, 1.20% VSS |
+| Back-to-back streams beside seals of their own macro | ready high in every cycle | 6 to 108 held cycles a run | none held (bench `backtoback`) |
+| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 654.4 ps | **653.8 ps** |
+| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 326.7 to 340.4 ps at SS | **327.3 to 341.5 ps** at SS, **247.9 to 261.1 ps** at FF, spread 14.2 ps |
+| Slice insertion, its own check | 306 ps (plan, section Clock) | 313.9 ps | **318.2 ps** |
+| Skew within a slice | 60 ps | 55.6 ps | 54.9 ps, 46.2 ps at FF |
+| Skew across the hierarchy | 120 ps | 79.9 ps | 90.0 ps |
+| SRAM clock lead over their registers | 0 to 60 ps | slice 9.6 to 30.8 ps, top 17.8 to 38.5 ps | slice 0.5 to 29.6 ps, top 21.4 to 43.2 ps |
+| Slice setup / hold, flow final | 0 ps | +19.5 / +11.6 ps | +22.5 / +10.6 ps |
+| Top setup / hold, flow final | 0 ps | +8.2 / +4.9 ps | +10.6 / +10.0 ps |
+| Setup / hold across the hierarchy (flat), func | 0 ps | SS +6.6, FF +4.9 ps | SS +11.8, FF +10.0 ps |
+| Setup across the hierarchy (flat), shift | 0 ps | pass | SS +2,462.8 ps |
+| Staging write setup slack at SS, beyond the views' setup time (estimate) | 25 ps (plan, section Timing budgets) | +12.9 ps | **+11.9 ps** (egress port 1) |
+| Hold buffers, at the first tree and at the end | under 7% of cell area | pass | slice 1.02% / 1.86%, top 2.15% / **7.36%** |
+| Scan enable tree, loads on a net | 64 | pass | slice **66** (64 or less from `39c4a39`), top 64 or less |
+| SLVT share | 28% | pass | 6.1% slice, 14.4% top, 9.0% chip |
+| Cells, synthesized | about 285,000 | 4 x 52,942 + 86,439 (release 1.0) | 4 x 56,154 + 88,732 = 313,348 |
+| Slice design area, flow final | | 27,251 um2, 63% | 27,690 um2, 64% |
 
-The top's whole run with `--record` on f5 had passed 23 checks (among them slack, electrical, ir, lvs, drc and mutants) when this commit landed, with the timing-constraint and clock groups still running; it did not write the top's rows of `runs/signoff.csv`. The lines it had printed, and the slice's whole run with its figures, are in `runs/signoff-excerpts.rst`; the slice's rows
-of `runs/signoff.csv` come from it. SLVT, hold-buffer share, scan shift, four-state and floorplan checks
-pass on f5. The routed top of f5 is drawn in `doc/images/wragby_amc_f5_routed.png`, by
-`flow/common/picture.tcl` with the settings that `make doc-images` gives `wragby_amc_routed.png`.
+The top's whole run on g2 (`--record`, in the main checkout) fails on one hold path at FF: sign-off
+reads the trunk's east leg to `clock_branch_buffer_1` 16.5 ps slower than the flow, because it keeps
+that leg's straight 162 um run on M6 as few resistors with the coupling at the far end, so a path
+launched from the west branch and captured on the east one reads -3.0 ps where the flow reads
++17.5 ps. Its other checks are listed in `runs/signoff-excerpts.rst`. The slice's whole run was made
+on g1 and failed only on the mutants bar; the five survivors left after the new bench sections change
+no output of the block (`signoff/pending`). A run of sign-off's electrical and slack checks on the
+slice that `39c4a39` builds passes fanout and setup (+25.3 ps) and reads hold -0.8 ps at one state
+macro's write-data pin. Neither level is signed off on the commits of this section, and the failing
+runs' figures were not committed to `runs/signoff.csv`, which holds those of the top's run on i4
+and the slice's on f5. The routed top of g2 is drawn in `doc/images/wragby_amc_g2_routed.png` and its slice in
+`doc/images/amc_slice_g2_routed.png`, by `flow/common/picture.tcl` with the settings of `make
+doc-images`.
 
 ## What is closed and what is open
 
@@ -116,20 +147,34 @@ registers, as the integration notes and sign-off's session of the top count them
 derived again with a margin for sign-off's extraction; the cause of sign-off's later clock (its
 extraction keeps each trunk wire as one resistor with its coupling at the far end, 16 to 18 ps at the
 taps); the route ECO steps that rerouted an unchanged layout; one copy of the flat derates; the layer
-check of the top.
+check of the top. On run g2: the streams held for sweep seals of their own state macro and the ports
+starved at the crossbar, each mended in the RTL with a bench section that failed before its mend; the
+top's derate of the slices' register files; CI through the top's detailed routing; flat timing
+(+11.8 ps at SS, +10.0 ps at FF); the ten points of the interface specification and the plan that a
+reader had to guess.
 
-Open, each with its figure above; the clock misses of run f5, the staging margin and the stream hold
-also stand in `signoff/pending`:
+Open, each with its figure above; the misses of the layouts since f5 also stand in `signoff/pending`:
 
-- Release 1.1 itself: the top's whole sign-off run on f5 did not finish before this commit landed, and the release run from a clean checkout has not been made.
-- Clock on f5: the flat insertion of 654.4 ps at SS against 650 ps, set by the registers of an ingress
-  port's head gate, which its enable places about 100 um from them (run f2 read 642.0 ps, and moving
-  every gate to its registers gave 663.4 ps); the taps of slices 2 and 3 at 340.4 and 336.9 ps against
-  the window of 315 to 330 ps, since the routes of the trunk's east leg vary by 10 to 20 ps between
-  layouts (a trial on the slice of `02e2e45` had all four at 322.6 to 324.5 ps); the slice's insertion
-  of 313.9 ps against its 306 ps. With the difference of sign-off's extraction measured on i5 (about
-  18 ps) the flat insertion would read about 670 ps, so the budget's margin of 20 ps is not kept.
-- The egress staging writes of port 1 keep +12.9 ps of the 25 ps that the plan asks beyond the
+- Sign-off of the mended design: neither level has a whole run that passes on one layout of the
+  commits since f5. The top of g2 fails hold at FF by 3.0 ps on one path from the west branch of the
+  clock trunk to the east one (`wragby_amc:slack` in `signoff/pending`); the slice of `39c4a39` reads
+  -0.8 ps at one state macro's write-data pin in sign-off's slack check (`amc_slice:slack`); the
+  slice's mutants stand at 25 of 30 against 26 (`amc_slice:mutants`). The top's miss comes from
+  sign-off's later clock on the trunk's long straight east leg, which the flow's extraction does not
+  show; the slice's is of the kind that its pads at SRAM inputs are meant to cover (sign-off's later
+  clocks at the SRAMs, not examined further on this pin). The next layout should mend them at the
+  cause, with repeated trunk legs and a hold repair read on sign-off's parasitics, and the next
+  release waits for that.
+- Clock on g2: the flat insertion of 653.8 ps at SS against 650 ps, at a bank write-entry register of
+  slice 1, whose tap is late; the taps of slices 0 and 1 at 340.9 and 341.5 ps against the window of
+  315 to 330 ps, since the routes of the trunk's legs vary by 10 to 20 ps between layouts (the late
+  pair was the east one on f5; a trial on the slice of `02e2e45` had all four at 322.6 to 324.5 ps);
+  the slice's insertion of 318.2 ps against its 306 ps. With the difference of sign-off's extraction
+  measured on i5 (about 18 ps) the flat insertion would read about 670 ps, so the budget's margin of
+  20 ps is not kept.
+- The top's hold buffers end at 7.36% of its cell area against 7%: the hold repair after global
+  routing pads 3,103 endpoints that meet hold with under 10 ps, mostly scan links.
+- The egress staging writes of port 1 keep +11.9 ps of the 25 ps that the plan asks beyond the
   views' setup time (an estimate). A register for the write data beside each staging macro was built,
   verified and reviewed, and taken back: the 10 um channels between the staging macros hold no rows, so
   its flops stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
@@ -137,19 +182,16 @@ also stand in `signoff/pending`:
   which sign-off runs, on the same files, so the own flat check is the stricter one on outputs; sign-off
   also reads the ingress inputs' hold about 8 ps tighter than either (record 12). The flow's input-port
   hold pass therefore keeps a 10 ps margin in its own view.
-- Sign-off reads the slice's SRAM write data and some shift links several ps under the project's FF
-  session (by 11 ps and more on the SRAM write data of the slice of `e60d7f1`), from its later clocks
-  on long clock wires; the routed slice keeps margins of 20 ps at SRAM inputs and 8 ps elsewhere for
-  it, and the cause is not mended.
-- Survivors left by the mutants at the slice: 2 (a double-error compare of a data bit whose
-  correction only a weight-4 syndrome reaches), 5, 17 and 18; each is argued equivalent in record
-  10, and the slice is at 26 of 30 against 26 needed.
 - The interface specification gives a stream into one state macro a hold of one cycle in 17; the
   bench measures about one in 5 (174 held cycles in 875) and holds the design only to its own
   behaviour after a change of TIMEOUT. Each idle cycle that the sweep forces on A0 makes the hold loop
   stop grants for about six cycles, and the specification's figure counts the idle cycle alone, so
   either the figure or the hold loop needs a decision (run record Release 1.0). The same probe found
   that the forced idle comes in the 18th cycle after a sweep read, one later than the plan says.
+- Streams that take turns over two or more destinations of one state macro are held after a sweep
+  seal in that macro, since a deferred write stays pending in every cycle in which they write and the
+  seal then waits for forced idle cycles (plan, section Verification); no figure of the interface
+  specification covers such streams.
 - The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
   section Verification).
 
@@ -163,8 +205,9 @@ the top, the lock and the recorded figures compared), and the project's checks a
 both levels. `doc/release.rst` lists what 1.0 holds and every open item, the run record Release 1.0
 gives the runs, and `doc/integration.rst` describes the views. The commits from `50d6973` to
 `e0545fc` change documents, run records, the pending list and the simulator's bench targets, and no
-layout input; from `7e8f566` on the commits build the layouts toward release 1.1 (section Toward
-release 1.1), and the release's layout is built from a checkout of `50d6973`.
+layout input; from `7e8f566` on the commits build new layouts (runs f1 to f5 in run record Clock
+targets, g1 and g2 in section Layout g2), and the release's layout is built from a checkout of
+`50d6973`. The release notes list the changes after 1.0 (section After release 1.0: layout g2).
 
 ## Layout of the repository
 
