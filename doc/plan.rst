@@ -212,8 +212,8 @@ When the destination of a message matches one dispatched in the previous six
 cycles, or a lower lane of the same cycle, A0 does not read the macro, because
 forwarding supplies the state. This leaves the read port to the timeout sweep
 and its seals, so a stream to one destination never triggers the sweep's forced
-idle cycle and is accepted in every cycle. A simulation check in A1 fails if a lane skipped its
-read without a forwarded result.
+idle cycle and is accepted in every cycle. A simulation check in A1 fails if a
+lane skipped its read without a forwarded result.
 
 A0 never dispatches two lanes on one state macro with different destinations in
 one cycle. The crossbar already forms rows that way, and A0 holds back the
@@ -265,21 +265,20 @@ the current state, so a chunk that was filled or sealed meanwhile is left alone,
 and an append racing the seal either joins the chunk before it or opens a new
 chunk after it.
 
-After 16 cycles without a read, A0 leaves the lanes idle for the next cycle,
-and the read takes the port in that cycle. A seal that has waited 4 cycles
-without dispatch makes A0 idle from the next cycle until it dispatches. The 4
-cycles cover the other macros' seals ahead of it in turn and the previous seal
-of its own macro, so only a lane that reads its macro, lanes on two
-destinations, a chain of deferred writes (lanes that take turns over
-destinations of its macro) or a full descriptor queue hold a seal back for
-longer. Once A0 is idle, the seal and the deferred write in flight on its macro
-clear within 3 cycles, and the other macros' seals ahead of it take at most 3
-more, so a seal waits at most 11 cycles, or longer only while the descriptor
-queue drains, one entry a cycle. A word then takes at most 3 cycles to read and
-judge, 22 for its two seals and 2 to the next read, and a pass at most
-128 x 27 = 3,456 cycles, within 4,096 cycles. Because the timeout is at most 2,048 ticks and a
-destination is visited at least every 256 ticks, an age never wraps before it
-is seen.
+After 16 cycles without a read, A0 leaves the lanes idle for the next cycle, and
+the read takes the port in that cycle. A seal that has waited 4 cycles without
+dispatch makes A0 idle from the next cycle until it dispatches. The 4 cycles
+cover the other macros' seals ahead of it in turn and the previous seal of its
+own macro, so only a lane that reads its macro, lanes on two destinations, a
+chain of deferred writes (lanes that take turns over destinations of its macro)
+or a full descriptor queue hold a seal back for longer. Once A0 is idle, the
+seal and the deferred write in flight on its macro clear within 3 cycles, and
+the other macros' seals ahead of it take at most 3 more, so a seal waits at most
+11 cycles, or longer only while the descriptor queue drains, one entry a cycle.
+A word then takes at most 3 cycles to read and judge, 22 for its two seals and 2
+to the next read, and a pass at most 128 x 27 = 3,456 cycles, within 4,096
+cycles. Because the timeout is at most 2,048 ticks and a destination is visited
+at least every 256 ticks, an age never wraps before it is seen.
 
 A flush marker starts a complete pass of all four pointers 5 cycles after its
 row has left A0. The pass covers the next 128 reads of every pointer, wherever
@@ -311,11 +310,12 @@ and the reader takes the tail's descriptor straight from the flops.
 
 Descriptor writes go through a queue of ``3 x LANES + 6`` entries that drains
 one write per cycle. A0 reserves one entry per operation, for the seal slot as
-for each lane, and keeps one free for a returned chunk's push. Descriptor reads, for the allocator's refills and for
-the reader's next head, take the newest matching queued write, then the writes
-of one and two cycles before, then the regfile, which covers the regfile's
-two-cycle window. The pressure level is at least 16 chunks. The free count takes
-openings one cycle late, which only shifts the pressure threshold.
+for each lane, and keeps one free for a returned chunk's push. Descriptor reads,
+for the allocator's refills and for the reader's next head, take the newest
+matching queued write, then the writes of one and two cycles before, then the
+regfile, which covers the regfile's two-cycle window. The pressure level is at
+least 16 chunks. The free count takes openings one cycle late, which only shifts
+the pressure threshold.
 
 Data banks
 ----------
@@ -1101,17 +1101,18 @@ the registers' mean clock arrival once the tree is built:
 
 The scan chains are stitched again after the tree, branch by branch and leaf net
 by leaf net, so that shift paths do not cross the skew between clock-gate
-branches where they can stay on one. On the layouts of commit ``13f296c`` the hold
-buffers are 0.86% of the slice's cell area after the tree and 1.66% at the end,
-and 2.16% and 4.59% at the top (the same on the final layouts of ``90dabc3`` and of release 1.0). Most
-of them stand on functional paths: on a trial top the scan order cut the hold
-buffers on scan inputs from 3,986 to 968 of 20,754 and 12,105 (run record
-Closure round). Sign-off reads hold at FF +1.2 ps at the top in both modes, on a
-path between two of the top's registers, and +4.0 ps in the slice. Release 1.0's
-flat view counted the output budgets from the mean over the slices' registers
-too, which needed 15 output pads. Since then the flat view counts them from the
-top's own registers, as the integration notes state and as sign-off's session of
-the top does, and no output has needed a pad (run record Clock targets).
+branches where they can stay on one. On the layouts of commit ``13f296c`` the
+hold buffers are 0.86% of the slice's cell area after the tree and 1.66% at the
+end, and 2.16% and 4.59% at the top (the same on the final layouts of
+``90dabc3`` and of release 1.0). Most of them stand on functional paths: on a
+trial top the scan order cut the hold buffers on scan inputs from 3,986 to 968
+of 20,754 and 12,105 (run record Closure round). Sign-off reads hold at FF +1.2
+ps at the top in both modes, on a path between two of the top's registers, and
++4.0 ps in the slice. Release 1.0's flat view counted the output budgets from
+the mean over the slices' registers too, which needed 15 output pads. Since then
+the flat view counts them from the top's own registers, as the integration notes
+state and as sign-off's session of the top does, and no output has needed a pad
+(run record Clock targets).
 
 Results so far
 ==============
