@@ -147,8 +147,8 @@ and pins are unchanged.
        Sign-off's slack check on the slice of ``39c4a39`` reads hold -0.8 ps at FF at one state
        macro's write-data pin.
    * - ``wragby_amc``
-     - SIGNOFF FAIL
-     - The whole run on g2 fails on hold at FF, -3.0 ps on one path from the clock trunk's west
+     - not signed off
+     - The whole run on g2, stopped at landing with 20 checks passed, fails on hold at FF, -3.0 ps on one path from the clock trunk's west
        branch to its east one; setup +8.7 ps at SS, drop 1.24% on VDD and 1.20% on VSS (2%).
    * - Flat, both netlists
      - own check passes

@@ -208,11 +208,13 @@ Sign-off
 --------
 
 Both whole runs were made in the main checkout with ``--record``; neither passed, so their figures
-were not committed to ``runs/signoff.csv``. Their lines are in ``runs/signoff-excerpts.rst``.
+were not committed to ``runs/signoff.csv``. The top's run was stopped after 3 h 9 min so that the
+session could land between runs, with lvs, routing and the timing-constraint and clock groups not yet
+reported. Their lines are in ``runs/signoff-excerpts.rst``.
 
 * Slice of g1: SIGNOFF FAIL on the mutants bar alone, 27 checks passed, setup +33.1 ps at SS, hold
   +10.3 ps at FF. The slice of g2 differs only in the forced idle rule and had no whole run.
-* Top of g2: SIGNOFF FAIL on hold at FF (above), setup +8.7 ps at SS on ``ingress0_data[10]``, drop
+* Top of g2: fails hold at FF (above), stopped before its verdict, setup +8.7 ps at SS on ``ingress0_data[10]``, drop
   1.24% on VDD and 1.20% on VSS.
 
 The mutants check of the slice drew 30 mutants, 7 of which survived g1's bench. Better bench runs

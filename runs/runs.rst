@@ -468,7 +468,7 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
    * - whole sign-off of the top of g2, ``--record`` (record 15)
      - top
      - sign-off
-     - +8.7 at SS; SIGNOFF FAIL on hold at FF
+     - +8.7 at SS; fails hold at FF; stopped at landing, 20 checks passed
      - 0
      - -3.0 at FF, one path
      -

@@ -498,8 +498,11 @@ Whole run of the top of run g2
 ------------------------------
 
 ``signoff run signoff/wragby_amc.toml -j 8 --record`` in the main checkout, on the top that commit
-``267298a`` builds (run g2), started at once after its build. The lines it had printed when this
-record landed, notes left out but for the failing items:
+``267298a`` builds (run g2), started at once after its build. It was stopped after 3 h 9 min so that
+the session could land between runs: lvs, routing, exceptions, constrained, clocks, sdc, levels,
+goals and record had not reported, and the timing audits at SS of both modes had run for 2 h 36 min.
+It wrote no figures to ``runs/signoff.csv``. The lines it had printed, notes left out but for the
+failing items:
 
 ::
 

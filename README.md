@@ -92,7 +92,7 @@ since their views are typical only.
 | target | limit | run f5 | run g2 |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (setup +12.2, hold +7.3 ps) | not run whole on g2; on g1 (`7054155`, `--record`) SIGNOFF FAIL on mutants alone, 27 checks passed, setup +33.1, hold +10.3 ps; mutants 25 of 30 (26 needed) with the bench of `2982740` |
-| Sign-off, top | SIGNOFF PASS | not finished: 23 checks passed | **SIGNOFF FAIL** on hold at FF, -3.0 ps on one path (`--record`; 20 checks had passed when this commit landed, with lvs, routing and the timing-constraint and clock groups still running); setup +8.7 ps, drop 1.24% VDD, 1.20% VSS |
+| Sign-off, top | SIGNOFF PASS | not finished: 23 checks passed | **fails hold** at FF, -3.0 ps on one path (`--record`; stopped at landing after 3 h 9 min with 20 checks passed, while lvs, routing and the timing-constraint and clock groups still ran); setup +8.7 ps, drop 1.24% VDD, 1.20% VSS |
 | Back-to-back streams beside seals of their own macro | ready high in every cycle | 6 to 108 held cycles a run | none held (bench `backtoback`) |
 | Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 654.4 ps | **653.8 ps** |
 | Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 326.7 to 340.4 ps at SS | **327.3 to 341.5 ps** at SS, **247.9 to 261.1 ps** at FF, spread 14.2 ps |
