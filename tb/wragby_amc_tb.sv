@@ -397,9 +397,9 @@ module wragby_amc_tb;
     return item.serial;
   endfunction
 
-  function automatic void send_run(int port, int destination, int length = CHUNK_MESSAGES);
+  function automatic void send_run(int port, int destination, int length = CHUNK_MESSAGES, int earliest = 0);
     int serial;
-    for (int index = 0; index < length; index++) serial = send(port, destination);
+    for (int index = 0; index < length; index++) serial = send(port, destination, earliest);
   endfunction
 
   function automatic logic [ADDRESS_BITS-1:0] random_address();
@@ -1095,15 +1095,15 @@ module wragby_amc_tb;
       // both ports to one target in the same cycles, long enough for the sweep to come by
       2: begin
         length = 8 * (1 + random.below(6));
-        send_stream(port, first, length, start);
-        send_stream(second, first, length, start);
+        send_run(port, first, length, start);
+        send_run(second, first, length, start);
         one_port = 1'b0;
       end
 
       // both ports to two targets, which then take turns in A0
       3: begin
-        send_stream(port, first, length, start);
-        send_stream(second, other, length, start);
+        send_run(port, first, length, start);
+        send_run(second, other, length, start);
         one_port = 1'b0;
       end
 
@@ -1115,7 +1115,7 @@ module wragby_amc_tb;
           pick = random.below(3);
           void'(send(port, targets[(offset + pick) % STRESS_TARGETS], start));
         end
-        send_stream(second, elsewhere, length, start);
+        send_run(second, elsewhere, length, start);
         one_port = 1'b0;
       end
 
@@ -1125,8 +1125,8 @@ module wragby_amc_tb;
         elsewhere = fresh_destination(slice, (macro + step % 3 + 1) % 4);
         partner = fresh_destination(slice, (macro + (step + 1) % 3 + 1) % 4);
         length = CHUNK_MESSAGES * (2 + random.below(5));
-        send_stream(port, elsewhere, length, start);
-        send_stream(second, partner, length, start);
+        send_run(port, elsewhere, length, start);
+        send_run(second, partner, length, start);
         one_port = 1'b0;
       end
 
@@ -1147,10 +1147,6 @@ module wragby_amc_tb;
       void'(send(second, elsewhere, start + pick));
     end
     return start + length;
-  endfunction
-
-  function automatic void send_stream(int port, int destination, int length, int earliest);
-    for (int index = 0; index < length; index++) void'(send(port, destination, earliest));
   endfunction
 
   task automatic test_interleave();
