@@ -438,6 +438,15 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - drop 1.09% on VDD, 0.87% on VSS; 1.82% with the slice's (3%)
+   * - slice trial, seal slot with forwarding to A6 (before ``c22598a``) (record 15)
+     - slice
+     - GDS
+     - +11.6 final, from the head row's destination into a state macro's read address
+     - 0
+     - +11.2 final
+     -
+     - 0
+     - 27,743 um2; led to the seal's word addressing its macro without the selection
    * - g1, commit ``7054155`` (seal slot, crossbar pointer, register-file derate) (record 15)
      - both
      - GDS
@@ -474,3 +483,12 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - drop 1.24% on VDD, 1.20% on VSS; figures not committed
+   * - slice of ``39c4a39`` (flush delay, fanout limit), sign-off's electrical and slack checks alone (record 15)
+     - slice
+     - GDS, sign-off checks
+     - +34.2 final; +25.3 at SS in sign-off
+     - 0
+     - +6.6 final; -0.8 at FF in sign-off, one SRAM write-data pin
+     -
+     - 0
+     - scan enable tree at most 64 loads a net; every net within the fanout limit

@@ -533,3 +533,18 @@ failing items:
    PASS  ir           2 of 2 items passed, 2930 s
    PASS  mutants      2 of 2 items passed, 5029 s
    PASS  drc          3 of 3 items passed, 7095 s
+
+Electrical and slack checks of the slice of 39c4a39
+---------------------------------------------------
+
+``signoff run signoff/amc_slice.toml --only electrical,slack -j 4`` on the slice that commit
+``39c4a39`` builds at eight threads, in a separate build folder. No sign-off, since ``--only`` leaves
+the other checks out::
+
+   signoff 1.6d: amc_slice (block, asap7); logs in build/signoff/amc_slice
+   PASS  electrical   19 of 19 items passed, 501 s
+   FAIL  slack        34 of 36 items passed, 504 s
+           fail hold/func/FF: -0.000785 ns (at least 0), u_append.deferred_state[0][25]$_DFFE_PP_/QN to u_append.g_state[0].u_state.u_macro/wdata_in[25]; 1 of 43495 endpoints miss, by 0.000785 ns in all
+           fail hold/shift/FF: -0.000785 ns (at least 0), u_append.deferred_state[0][25]$_DFFE_PP_/QN to u_append.g_state[0].u_state.u_macro/wdata_in[25]; 1 of 43495 endpoints miss, by 0.000785 ns in all
+   figures: period_ns=0.909 setup_slack_ns=0.025342 hold_slack_ns=-0.000785
+   SIGNOFF FAIL amc_slice (not signed off): 1 passed; failed: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record

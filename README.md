@@ -122,7 +122,8 @@ slice that `39c4a39` builds passes fanout and setup (+25.3 ps) and reads hold -0
 macro's write-data pin. Neither level is signed off on the commits of this section, and the failing
 runs' figures were not committed to `runs/signoff.csv`, which holds those of the top's run on i4
 and the slice's on f5. The routed top of g2 is drawn in `doc/images/wragby_amc_g2_routed.png` and its slice in
-`doc/images/amc_slice_g2_routed.png`, by `flow/common/picture.tcl` with the settings of `make
+`doc/images/amc_slice_g2_routed.png`, and the slice that `39c4a39` builds in
+`doc/images/amc_slice_39c4a39_routed.png`, by `flow/common/picture.tcl` with the settings of `make
 doc-images`.
 
 ## What is closed and what is open
