@@ -1,9 +1,15 @@
 include = "signoff/amc_slice.limits.toml"
 design = "designs/amc_slice.json"
 
+# The layout judged: the final one, or, with -D layout=prehold, the routed layout before the flow's
+# hold repair on sign-off's parasitics, which this configuration's parasitics check extracts for it
+# (flow makefile, section Sign-off hold).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/amc_slice/amc_slice.v"
-def = "build/flow/amc_slice/amc_slice_final.def"
+def = "build/flow/amc_slice/amc_slice_$layout.def"
 gds = "build/flow/amc_slice/results/asap7/amc_slice/base/6_final.gds"
 
 # ROUTING

@@ -9,9 +9,15 @@ patience = 6
 [power]
 macro_mw.fakeram7_2048x39 = 0.85
 
+# The layout judged: the final one, or, with -D layout=prehold, the routed layout before the flow's
+# hold repair on sign-off's parasitics, which this configuration's parasitics check extracts for it
+# (flow makefile, section Sign-off hold).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/wragby_amc/wragby_amc.v"
-def = "build/flow/wragby_amc/wragby_amc_final.def"
+def = "build/flow/wragby_amc/wragby_amc_$layout.def"
 gds = "build/flow/wragby_amc/results/asap7/wragby_amc/base/6_final.gds"
 
 # ROUTING

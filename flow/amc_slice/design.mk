@@ -14,3 +14,9 @@ amc_slice_TARGETS = TARGET_UTILIZATION=62 TARGET_TOLERANCE=2 TARGET_PINS='*:bott
 # The routed slice repairs the hold misses that only its extracted layout shows: with the clock trunk and
 # the chains stitched again after the tree, a shift link read -1.1 ps at the end of the flow.
 amc_slice_HOLD_TAKEBACK = 1
+
+# The routed slice then repairs the hold endpoints that sign-off's own parasitics read under 3 ps
+# (flow/common/signoff_hold.tcl): sign-off read an SRAM write-data pin at -0.8 ps at FF that the flow
+# read at +6.6 ps or more (run record Sign-off parasitics).
+amc_slice_SIGNOFF_HOLD = 1
+amc_slice_SIGNOFF_HOLD_MARGIN = 3

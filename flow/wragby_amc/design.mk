@@ -40,3 +40,9 @@ wragby_amc_TARGETS = TARGET_UTILIZATION=max:75 TARGET_TOLERANCE=0 \
   TARGET_CHANNEL=8 TARGET_CHAINS=8 TARGET_BLOCK_CHAINS=8 TARGET_ENABLE_FANOUT=64 TARGET_TOP_LAYER=M9 \
   TARGET_SIGNAL_LAYER=M7
 wragby_amc_CHECK_LEFS = $(wragby_amc_SLICE_LEF)
+
+# Last, the routed top repairs the hold endpoints that sign-off's own parasitics read under 3 ps
+# (flow/common/signoff_hold.tcl): sign-off read one path between two branches of the clock trunk at
+# -3.0 ps at FF that the flow read at +17.5 ps (run record Sign-off parasitics).
+wragby_amc_SIGNOFF_HOLD = 1
+wragby_amc_SIGNOFF_HOLD_MARGIN = 3
