@@ -124,7 +124,9 @@ cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/$(1)_cts_timing.rpt
 # as made. The last step's database and marker report are then copied to 5_route.odb and
 # 5_route_drc.rpt, the names that the finish step and the reports read. LEVEL_HOLD_TAKEBACK must be
 # set in the level's design.mk, since the prerequisites below are expanded as this file is read.
-$(1)_ROUTE_LAST = $$(if $$($(1)_FLAT_HOLD),5_6_flat_hold,$$(if $$($(1)_HOLD_TAKEBACK),5_5_hold_takeback,5_4_route_eco))
+$(1)_PRE_SIGNOFF_HOLD = $$(if $$($(1)_FLAT_HOLD),5_6_flat_hold,$$(if $$($(1)_HOLD_TAKEBACK),5_5_hold_takeback,5_4_route_eco))
+$(1)_PRE_SIGNOFF_STAMP = $$(if $$($(1)_FLAT_HOLD),flat_hold,$$(if $$($(1)_HOLD_TAKEBACK),hold_takeback,route_eco))
+$(1)_ROUTE_LAST = $$(if $$($(1)_SIGNOFF_HOLD),5_7_signoff_hold,$$($(1)_PRE_SIGNOFF_HOLD))
 $(1)_OBJECTS = build/flow/$(1)/objects/asap7/$(1)/base
 
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
@@ -178,6 +180,28 @@ $$($(1)_RESULTS)/5_6_flat_hold.odb: $$($(1)_STAMPS)/flat_hold $$($(1)_RESULTS)/5
 	FLAT_HOLD_MARGIN=$$($(1)_FLAT_HOLD_MARGIN) \
 	  FLAT_HOLD_LISTS='$$(foreach mode,$$($(1)_FLAT_MODES),$$(abspath $$($(1)_OBJECTS))/5_6_flat_hold_$$(mode).txt)' \
 	  $$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/$(1)/flat_hold_pad.tcl) RUN_LOG_NAME_STEM=5_6_flat_hold
+	mv $$(basename $$@).tmp.odb $$@
+
+# SIGN-OFF HOLD
+# For a level with LEVEL_SIGNOFF_HOLD set, a last step repairs hold on sign-off's own parasitics: the
+# routed database is written as DEF (LEVEL_prehold.def, which the level's sign-off configuration names
+# when its variable layout is prehold), sign-off's parasitics check alone extracts it, and
+# flow/common/signoff_hold.tcl repairs every hold endpoint under LEVEL_SIGNOFF_HOLD_MARGIN ps on those
+# parasitics and routes the new cells' nets.
+$(1)_SIGNOFF_RC = $$($(1)_WORK)/signoff_rc
+
+$$($(1)_STAMPS)/signoff_hold: $$($(1)_STAMPS)/$$($(1)_PRE_SIGNOFF_STAMP) FORCE
+	@scripts/stamp.sh $$@ $$< -t '$$($(1)_SIGNOFF_HOLD_MARGIN)' flow/common/signoff_hold.tcl flow/common/eco_route.tcl \
+	  signoff/$(1).toml
+
+$$($(1)_RESULTS)/5_7_signoff_hold.odb: $$($(1)_STAMPS)/signoff_hold $$($(1)_RESULTS)/$$($(1)_PRE_SIGNOFF_HOLD).odb
+	rm -f $$(basename $$@).tmp.odb
+	$$(call write_def,$(1),$$($(1)_RESULTS)/$$($(1)_PRE_SIGNOFF_HOLD).odb,$$($(1)_WORK)/$(1)_prehold.def)
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -D layout=prehold --out $$($(1)_SIGNOFF_RC) \
+	  -j $$(FLOW_THREADS) > $$($(1)_WORK)/signoff_rc.log 2>&1 || { cat $$($(1)_WORK)/signoff_rc.log; exit 1; }
+	SIGNOFF_HOLD_INPUT=$$($(1)_PRE_SIGNOFF_HOLD).odb SIGNOFF_HOLD_MARGIN=$$($(1)_SIGNOFF_HOLD_MARGIN) \
+	  SIGNOFF_SPEF_DIR=$$(abspath $$($(1)_SIGNOFF_RC))/parasitics \
+	  $$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/signoff_hold.tcl) RUN_LOG_NAME_STEM=5_7_signoff_hold
 	mv $$(basename $$@).tmp.odb $$@
 
 # The stamp holds the last step's name, so that setting or clearing LEVEL_HOLD_TAKEBACK copies again.
