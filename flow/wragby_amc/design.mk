@@ -46,3 +46,5 @@ wragby_amc_CHECK_LEFS = $(wragby_amc_SLICE_LEF)
 # -3.0 ps at FF that the flow read at +17.5 ps (run record Sign-off parasitics).
 wragby_amc_SIGNOFF_HOLD = 1
 wragby_amc_SIGNOFF_HOLD_MARGIN = 3
+# Its port hold budgets there are sign-off's own at FF (flow/common/signoff_hold.tcl, Port hold budgets).
+wragby_amc_SIGNOFF_HOLD_PORTS = 1
