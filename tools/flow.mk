@@ -185,22 +185,28 @@ $$($(1)_RESULTS)/5_6_flat_hold.odb: $$($(1)_STAMPS)/flat_hold $$($(1)_RESULTS)/5
 # SIGN-OFF HOLD
 # For a level with LEVEL_SIGNOFF_HOLD set, a last step repairs hold on sign-off's own parasitics: the
 # routed database is written as DEF (LEVEL_prehold.def, which the level's sign-off configuration names
-# when its variable layout is prehold), sign-off's parasitics check alone extracts it, and
+# when its variable layout is prehold), sign-off's parasitics check alone extracts it (and times it,
+# 5 minutes at the slice and 22 at the top, which is why it has a stamp of its own), and
 # flow/common/signoff_hold.tcl repairs every hold endpoint under LEVEL_SIGNOFF_HOLD_MARGIN ps on those
 # parasitics and routes the new cells' nets.
 $(1)_SIGNOFF_RC = $$($(1)_WORK)/signoff_rc
 
-$$($(1)_STAMPS)/signoff_hold: $$($(1)_STAMPS)/$$($(1)_PRE_SIGNOFF_STAMP) FORCE
-	@scripts/stamp.sh $$@ $$< -t '$$($(1)_SIGNOFF_HOLD_MARGIN)' flow/common/signoff_hold.tcl flow/common/eco_route.tcl \
-	  signoff/$(1).toml
+$$($(1)_STAMPS)/signoff_rc: $$($(1)_STAMPS)/$$($(1)_PRE_SIGNOFF_STAMP) FORCE
+	@scripts/stamp.sh $$@ $$< signoff/$(1).toml
 
-$$($(1)_RESULTS)/5_7_signoff_hold.odb: $$($(1)_STAMPS)/signoff_hold $$($(1)_RESULTS)/$$($(1)_PRE_SIGNOFF_HOLD).odb
-	rm -f $$(basename $$@).tmp.odb
+$$($(1)_SIGNOFF_RC)/parasitics/FF.spef: $$($(1)_STAMPS)/signoff_rc $$($(1)_RESULTS)/$$($(1)_PRE_SIGNOFF_HOLD).odb
 	$$(call write_def,$(1),$$($(1)_RESULTS)/$$($(1)_PRE_SIGNOFF_HOLD).odb,$$($(1)_WORK)/$(1)_prehold.def)
 	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -D layout=prehold --out $$($(1)_SIGNOFF_RC) \
 	  -j $$(FLOW_THREADS) > $$($(1)_WORK)/signoff_rc.log 2>&1 || { cat $$($(1)_WORK)/signoff_rc.log; exit 1; }
+
+$$($(1)_STAMPS)/signoff_hold: $$($(1)_STAMPS)/signoff_rc FORCE
+	@scripts/stamp.sh $$@ $$< -t '$$($(1)_SIGNOFF_HOLD_MARGIN) $$($(1)_SIGNOFF_HOLD_PORTS)' flow/common/signoff_hold.tcl \
+	  flow/common/eco_route.tcl
+
+$$($(1)_RESULTS)/5_7_signoff_hold.odb: $$($(1)_STAMPS)/signoff_hold $$($(1)_SIGNOFF_RC)/parasitics/FF.spef
+	rm -f $$(basename $$@).tmp.odb
 	SIGNOFF_HOLD_INPUT=$$($(1)_PRE_SIGNOFF_HOLD).odb SIGNOFF_HOLD_MARGIN=$$($(1)_SIGNOFF_HOLD_MARGIN) \
-	  SIGNOFF_SPEF_DIR=$$(abspath $$($(1)_SIGNOFF_RC))/parasitics \
+	  SIGNOFF_HOLD_PORTS=$$($(1)_SIGNOFF_HOLD_PORTS) SIGNOFF_RC=$$(abspath $$($(1)_SIGNOFF_RC)) \
 	  $$($(1)_FLOW) run RUN_SCRIPT=$$(abspath flow/common/signoff_hold.tcl) RUN_LOG_NAME_STEM=5_7_signoff_hold
 	mv $$(basename $$@).tmp.odb $$@
 
