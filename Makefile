@@ -175,6 +175,15 @@ flow-gate-selftest:
 	@if python3 scripts/flow_gate.py /dev/null amc_slice:place:tests/cases/flow_gate_negative_setup.rpt; then \
 	  echo "selftest: the gate passed a negative slack"; exit 1; fi
 	@echo "selftest: the gate failed on a negative slack, as it must"
+	@printf 'flow:amc_slice:cts  another stage\n' > build/flow_gate_selftest.pending
+	@if python3 scripts/flow_gate.py build/flow_gate_selftest.pending \
+	  amc_slice:place:tests/cases/flow_gate_negative_setup.rpt; then \
+	  echo "selftest: a row of another stage covered a negative slack"; exit 1; fi
+	@printf 'flow:amc_slice:place  this stage\n' > build/flow_gate_selftest.pending
+	@python3 scripts/flow_gate.py build/flow_gate_selftest.pending \
+	  amc_slice:place:tests/cases/flow_gate_negative_setup.rpt > /dev/null \
+	  || { echo "selftest: a row of the stage did not cover its negative slack"; exit 1; }
+	@echo "selftest: a flow:LEVEL:STAGE row covers that stage alone"
 
 # CONTINUOUS CHECKS
 TEST_STEPS = signoff-quick signoff-mutants flow-slice equiv-amc_slice check-floorplan-amc_slice \

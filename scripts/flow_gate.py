@@ -6,6 +6,7 @@ from pathlib import Path
 # ARGUMENTS
 # flow_gate.py PENDING LEVEL:STAGE:REPORT ...
 # Setup is judged at every stage, hold from the clock tree on, router violations after routing.
+# Negative slack passes where PENDING has a row LEVEL:slack (sign-off's key) or flow:LEVEL:STAGE.
 pending_file = Path(sys.argv[1])
 entries = sys.argv[2:]
 if not entries:
@@ -20,10 +21,16 @@ if pending_file.exists():
             pending.append(line.split()[0])
 
 
-def listed(level, check):
+def listed(level, check, stage=None):
     for key in pending:
         parts = key.split(":")
         if len(parts) >= 2 and parts[0] in (level, "*") and parts[1] == check:
+            return True
+        # The project's own rows flow:LEVEL:STAGE cover negative slack at one stage of the flow
+        # only, which sign-off does not judge (such as hold after the clock tree, before the routed
+        # repair).
+        if check == "slack" and stage and len(parts) == 3 and parts[0] == "flow" \
+                and parts[1] == level and parts[2] == stage:
             return True
     return False
 
@@ -62,7 +69,7 @@ for entry in entries:
             continue
         slack = figures[kind]
         print(f"FIGURE {level}_{stage}_{name}_slack_ps {slack}")
-        if slack < 0 and not listed(level, "slack"):
+        if slack < 0 and not listed(level, "slack", stage):
             print(f"FAIL {level} {stage}: {name} slack {slack} ps, not listed in {pending_file}")
             failed = True
         elif slack < 0:
