@@ -112,11 +112,12 @@ Every item below also stands in the README with its figure. The clock and stream
      - 182 of 63,122 compare points by 20,000 random cycles
      - Sign-off's proof did not close on them, so its note says that this is not a full proof.
 
-After release 1.0: layout g2
-============================
+After release 1.0: layouts g2 and h1
+====================================
 
-Commit ``267298a`` builds run g2, which is not a release. Against 1.0 it mends two RTL bugs and two
-gaps, each named in the run record Seal slot and crossbar turns:
+Commit ``267298a`` builds run g2 and commit ``289dacc`` builds run h1; neither is a release. Against
+1.0 the design mends two RTL bugs and two gaps, each named in the run record Seal slot and crossbar
+turns:
 
 * Sweep seals run in a seal slot beside the append lanes. A stream to one destination, from one
   port or two, is no longer held for a seal due in its own state macro, as the interface
@@ -129,32 +130,34 @@ gaps, each named in the run record Seal slot and crossbar turns:
   hand-off's top SDC changes with them.
 * CI runs the top through detailed routing and proves its routed netlist.
 
-The RTL of the slice and of the top changed, so both layouts, their views and the slice budgets
-of ``doc/integration.rst`` (generated on g2, unchanged but for the taps) are new. The ports, clocks
-and pins are unchanged.
+After g2 the sweep's flush pass starts one cycle later (``2982740``) and the slice's constraints hold
+every net to 64 loads (``39c4a39``). Run h1 (run record Sign-off parasitics) adds one step to the end
+of each level's route: the hold endpoints that sign-off's own extraction reads under 3 ps are
+repaired on those parasitics, at the top with sign-off's port hold budgets. The RTL of the slice
+and of the top changed, so both layouts, their views and the slice budgets of
+``doc/integration.rst`` (generated on h1) are new. The ports, clocks and pins are unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 60
 
    * - Level
-     - Verdict
+     - Verdict on h1
      - Main figures
    * - ``amc_slice``
      - not signed off
-     - The whole run on g1 (commit ``7054155``) failed on the mutants bar alone (23 of 30; 25 of 30
-       with the bench of ``2982740``, 26 needed), with setup +33.1 ps at SS and hold +10.3 ps at FF.
-       Sign-off's slack check on the slice of ``39c4a39`` reads hold -0.8 ps at FF at one state
-       macro's write-data pin.
+     - The whole run (``--record``) fails on the static drop alone, 1.06% on VSS against 1% at one
+       row end beside a state macro; the mutants bar is open (25 of 30, 26 needed). Setup +25.3 ps
+       at SS, hold +9.2 ps at FF.
    * - ``wragby_amc``
      - not signed off
-     - The whole run on g2, stopped at landing with 20 checks passed, fails on hold at FF, -3.0 ps on one path from the clock trunk's west
-       branch to its east one; setup +8.7 ps at SS, drop 1.24% on VDD and 1.20% on VSS (2%).
+     - The whole run (``--record``) passes slack (setup +28.0 ps at SS, hold +9.4 ps at FF) and fails
+       electrical on 175 slews at slice outputs, up to 412.8 ps against 320 ps.
    * - Flat, both netlists
      - own check passes
-     - Setup +11.8 ps at SS and hold +10.0 ps at FF in ``func``; setup +2,462.8 ps in ``shift``
+     - Setup +14.9 ps at SS and hold +9.4 ps at FF in ``func``; setup +2,475.5 ps in ``shift``
 
-Open items on g2, beyond those of 1.0 that still stand (``signoff/pending`` and the README list
+Open items on h1, beyond those of 1.0 that still stand (``signoff/pending`` and the README list
 them all with their figures):
 
 .. list-table::
@@ -164,21 +167,24 @@ them all with their figures):
    * - Item
      - Figure (limit)
      - Reason
-   * - Sign-off hold, top
-     - -3.0 ps at FF, one path (0 ps)
-     - Sign-off keeps the trunk's straight 162 um east leg as few resistors with the coupling at the
-       far end, and reads the east branch buffer 16.5 ps slower than the flow does.
-   * - Sign-off hold, slice
-     - -0.8 ps at FF at one SRAM write-data pin (0 ps)
-     - Seen on the slice of ``39c4a39`` in sign-off's slack check; the routed slice's pads at SRAM
-       inputs did not reach this pin.
+   * - Static drop, slice
+     - VSS 1.06%, VDD 0.93% (1%)
+     - The root buffer of the register tree stands at a row end beside a state macro; the core's M5
+       strap over that end falls in the macro grid's halo and is cut, so its rails are fed from one
+       strap 4.3 um away.
+   * - Slew at the top
+     - 412.8 ps at slice outputs, 175 pins at SS (320 ps)
+     - Each of these outputs is driven by a small buffer 167 um inside the slice, and the view gives
+       the pin 340 ps of transition at its least load; the slice's own sign-off reads them within the
+       limit.
    * - Slice mutants
      - 25 of 30 (26 needed)
      - Survivors 2, 5, 19, 20 and 28 change no output of the block; each is argued in the run
        records Closure round and Seal slot and crossbar turns.
-   * - Top hold buffers
-     - 7.36% of cell area at the end (7%)
-     - The hold repair after global routing pads endpoints that meet hold with under 10 ps.
+   * - Clock
+     - slice insertion 344.7 ps (306), skew 75.8 ps (60), SRAM lead down to -11.7 ps (0); taps
+       337.3 to 345.2 ps (315 to 330); flat insertion 684.2 ps (650)
+     - Worse than g2 at the slice; the change lies in ``2982740`` or ``39c4a39`` and was not isolated.
    * - Staging write margin
-     - +11.9 ps at SS (25 ps); an estimate
+     - +33.2 ps at SS in sign-off; the flow's own figure not read on h1 (25 ps); an estimate
      - The write register beside each staging SRAM needs wider channels between them.

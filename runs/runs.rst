@@ -492,3 +492,39 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - scan enable tree at most 64 loads a net; every net within the fanout limit
+   * - h0, the top of ``289dacc``'s first build: hold step on sign-off's parasitics without sign-off's port budgets (record 16)
+     - top
+     - GDS
+     - +4.7 final
+     - 0
+     - +9.6 final; sign-off's timing of its pre-step layout read -4.1 at FF on an ingress input
+     -
+     - 0
+     - not kept: the step then took sign-off's port hold budgets
+   * - h1, commit ``289dacc`` (hold step on sign-off's parasitics) (record 16)
+     - both
+     - GDS
+     - slice +31.2, top -1.7 final (an ingress input, by the flow's port budget); flat +14.9
+     - top -2.9
+     - slice +9.4, top +9.6 final; flat +9.4 at FF
+     -
+     - 0
+     - taps 337.3 to 345.2 ps, flat insertion 684.2 ps, slice skew 75.8 ps, top hold buffers 5.10%
+   * - whole sign-off of the slice of h1, ``--record`` (record 16)
+     - slice
+     - sign-off
+     - +25.3 at SS
+     - 0
+     - +9.2 at FF
+     -
+     - 0
+     - SIGNOFF FAIL on the drop alone (VSS 1.06%), mutants open; figures committed
+   * - whole sign-off of the top of h1, ``--record`` (record 16)
+     - top
+     - sign-off
+     - +28.0 at SS
+     - 0
+     - +9.4 at FF
+     -
+     - 0
+     - fails electrical: 175 slews at slice outputs, worst 412.8 ps

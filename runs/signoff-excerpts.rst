@@ -548,3 +548,53 @@ the other checks out::
            fail hold/shift/FF: -0.000785 ns (at least 0), u_append.deferred_state[0][25]$_DFFE_PP_/QN to u_append.g_state[0].u_state.u_macro/wdata_in[25]; 1 of 43495 endpoints miss, by 0.000785 ns in all
    figures: period_ns=0.909 setup_slack_ns=0.025342 hold_slack_ns=-0.000785
    SIGNOFF FAIL amc_slice (not signed off): 1 passed; failed: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Whole run of the slice of run h1
+--------------------------------
+
+``signoff run signoff/amc_slice.toml --record -j 7`` on the slice of ``bca7de6`` (the layout of
+``17e4058``, which ``289dacc`` builds again unchanged), in a worktree inside the project's workspace,
+37 min (run record Sign-off parasitics). Its figures went to ``runs/signoff.csv``. Notes are left out,
+and the mutants line's pending text is shortened to the row's key.
+
+::
+
+   signoff 1.6d: amc_slice (block, asap7); logs in /var/cache/wragby/g3s-build/signoff/amc_slice
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 38 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  structure    6 of 6 items passed, 51 s
+   PASS  grid         7 of 7 items passed, 68 s
+   PASS  lvs          7 of 7 items passed, 296 s
+   PASS  crossings    2 of 2 items passed, 503 s
+   PASS  coverage     3 of 3 items passed, 549 s
+   PASS  equiv        6 of 6 items passed, 550 s
+   PASS  bench        15 of 15 items passed, 596 s
+   PASS  parasitics   3 of 3 items passed, 717 s
+   PASS  electrical   19 of 19 items passed, 717 s
+   PASS  corners      11 of 11 items passed, 719 s
+   PASS  slack        36 of 36 items passed, 720 s
+   PASS  routing      6 of 6 items passed, 905 s
+   PASS  rtl          7 of 7 items passed, 1171 s
+   PASS  power        3 of 3 items passed, 1721 s
+   PASS  macros       19 of 19 items passed, 1744 s
+   PASS  exceptions   3 of 3 items passed, 1763 s
+   PASS  clocks       10 of 10 items passed, 1765 s
+   PASS  constrained  19 of 19 items passed, 1765 s
+   PASS  sdc          20 of 20 items passed, 1766 s
+   FAIL  ir           1 of 2 items passed, 1918 s
+           fail drop/VSS: 1.0601 % (at most 1), 7.42 mV at clkbuf_0_clock_register (105.084, 56.7)
+   PASS  gatesim      24 of 24 items passed, 1975 s
+   PASS  drc          3 of 3 items passed, 2108 s
+   OPEN  mutants      1 of 2 items passed, 2219 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/wragby/g3s-build/signoff/amc_slice/mutants/mutants.csv [open: the row amc_slice:mutants]
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=56781 die_area_um2=44105 core_area_um2=43171 cell_area_um2=12960 wire_length_um=9.0542e+05 power_mw=106.93 period_ns=0.909 setup_slack_ns=0.025343 hold_slack_ns=0.009231 timed_endpoints=88068 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL amc_slice (not signed off): 26 passed; failed: ir; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record

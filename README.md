@@ -22,7 +22,8 @@ pass on it but for the clock figures listed below. Its layouts are those of run 
 commit `13f296c` and the top of commit `2ef00cf`, which the commits from `2ef00cf` to `e0545fc` build,
 with 15 pads on 13 of the top's outputs for the flat view's hold at FF. Every figure in this table is
 of the release run on i5 unless named; the layouts that the later commits build, and their figures,
-are in section Layout g2 below and in the run records Clock targets and Seal slot and crossbar turns.
+are in section Layout h1 below and in the run records Clock targets, Seal slot and crossbar turns and
+Sign-off parasitics.
 
 Paths that start or end at an SRAM are estimates, since every SRAM view of the kit is characterized
 at the typical corner only (sign-off notes them so): at the top the address tables and the egress
@@ -62,11 +63,22 @@ count the SRAMs by those views too.
 | Die area | 44,200 um2 slice, 297,000 um2 top | 44,104.6 and 296,834.4 um2 | floorplan |
 | Cells | about 285,000 | 4 x 52,942 + 86,439 = 298,207 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
-## Layout g2
+## Layout h1
 
-Commit `267298a` builds run g2 (run record Seal slot and crossbar turns). Against run f5 (run record
-Clock targets), it mends two RTL bugs and two gaps in constraints and checks, and each bug has a
-bench section that failed before its mend and passes after it:
+Commit `289dacc` builds run h1 (run record Sign-off parasitics); the commits after it up to this
+README's change the pending list, the flow gate's own rows and documents, and build the same
+layouts. Against g2 (commit `267298a`, run record Seal slot and crossbar turns) the RTL and the
+constraints are those of `39c4a39`, and each level's route ends with one more scripted step: the
+routed layout is handed to sign-off's parasitics check, and the hold endpoints that sign-off's own
+extraction reads under 3 ps are repaired on those parasitics and routed again (at the top with
+sign-off's port hold budgets). Sign-off's extraction reads some long clock wires later than the
+flow's, which had left g2's top at -3.0 ps and the slice of `39c4a39` at -0.8 ps at FF. Every ECO of
+the layout is a scripted stage of the flow (router ECO, hold take-back, flat hold pads, hold on
+sign-off's parasitics), so no script or patch outside the build applies to it.
+
+Against release 1.0, the design that g2 and h1 lay out mends two RTL bugs and two gaps in
+constraints and checks, and each bug has a bench section that failed before its mend and passes
+after it:
 
 - Sweep seals run in a slot of their own beside the append lanes, so a stream to one destination,
   from one port or two, is no longer held for a seal due in its own state macro (plan, sections
@@ -80,51 +92,58 @@ bench section that failed before its mend and passes after it:
 - CI runs the top through detailed routing to its final step, gates its route DRC report and final
   timing, and proves the routed netlist equal to the RTL.
 
-After g2, commit `2982740` starts the sweep's flush pass one cycle later, because a seal can now
-defer the state write of a message that rides with the flush marker, and commit `39c4a39` holds every
-net of the slice to 64 loads, as the top's constraints do, since the slice's scan enable tree had
-reached 66. The layout of `39c4a39`, which CI builds, has had no whole sign-off run. Every ECO of both
-layouts is a scripted stage of the flow (router ECO, hold take-back, flat hold pads), so no script or
-patch outside the build applies to them. The figures are the project's own checks on g2 (`make
-checks`), at SS in `func` unless named, and sign-off's where named. Paths at the SRAMs are estimates,
-since their views are typical only.
+After g2, commit `2982740` starts the sweep's flush pass one cycle later, because a seal can defer
+the state write of a message that rides with the flush marker, and commit `39c4a39` holds every net
+of the slice to 64 loads, as the top's constraints do, since the slice's scan enable tree had reached
+66.
 
-| target | limit | run f5 | run g2 |
+Both levels had whole sign-off runs with `--record` on h1, in worktrees inside the project's
+workspace so that the lock check compared the limits; their figures are in `runs/signoff.csv`.
+Neither passes:
+
+- Slice (37 min): **SIGNOFF FAIL** on the static drop alone, 1.06% on VSS against 1% at the root
+  buffer of the register tree, at a row end beside a state macro whose rails are fed from one strap;
+  the mutants bar is open (25 of 30 against 26). Setup +25.3 ps at SS, hold +9.2 ps at FF.
+- Top: the whole run was still running when this section was written; its slack check passes
+  (setup +28.0 ps at SS, hold +9.4 ps at FF) and its electrical check fails on 175 slews over the
+  limit at slice outputs (412.8 ps against 320 ps).
+
+The figures are the project's own checks on h1 (`make checks`), at SS in `func` unless named, and
+sign-off's where named. Paths at the SRAMs are estimates, since their views are typical only.
+
+| target | limit | run g2 | run h1 |
 |---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks (setup +12.2, hold +7.3 ps) | not run whole on g2; on g1 (`7054155`, `--record`) SIGNOFF FAIL on mutants alone, 27 checks passed, setup +33.1, hold +10.3 ps; mutants 25 of 30 (26 needed) with the bench of `2982740` |
-| Sign-off, top | SIGNOFF PASS | not finished: 23 checks passed | **fails hold** at FF, -3.0 ps on one path (`--record`; stopped at landing after 3 h 9 min with 20 checks passed, while lvs, routing and the timing-constraint and clock groups still ran); setup +8.7 ps, drop 1.24% VDD, 1.20% VSS |
-| Back-to-back streams beside seals of their own macro | ready high in every cycle | 6 to 108 held cycles a run | none held (bench `backtoback`) |
-| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 654.4 ps | **653.8 ps** |
-| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 326.7 to 340.4 ps at SS | **327.3 to 341.5 ps** at SS, **247.9 to 261.1 ps** at FF, spread 14.2 ps |
-| Slice insertion, its own check | 306 ps (plan, section Clock) | 313.9 ps | **318.2 ps** |
-| Skew within a slice | 60 ps | 55.6 ps | 54.9 ps, 46.2 ps at FF |
-| Skew across the hierarchy | 120 ps | 79.9 ps | 90.0 ps |
-| SRAM clock lead over their registers | 0 to 60 ps | slice 9.6 to 30.8 ps, top 17.8 to 38.5 ps | slice 0.5 to 29.6 ps, top 21.4 to 43.2 ps |
-| Slice setup / hold, flow final | 0 ps | +19.5 / +11.6 ps | +22.5 / +10.6 ps |
-| Top setup / hold, flow final | 0 ps | +8.2 / +4.9 ps | +10.6 / +10.0 ps |
-| Setup / hold across the hierarchy (flat), func | 0 ps | SS +6.6, FF +4.9 ps | SS +11.8, FF +10.0 ps |
-| Setup across the hierarchy (flat), shift | 0 ps | pass | SS +2,462.8 ps |
-| Staging write setup slack at SS, beyond the views' setup time (estimate) | 25 ps (plan, section Timing budgets) | +12.9 ps | **+11.9 ps** (egress port 1) |
-| Hold buffers, at the first tree and at the end | under 7% of cell area | pass | slice 1.02% / 1.86%, top 2.15% / **7.36%** |
-| Scan enable tree, loads on a net | 64 | pass | slice **66** (64 or less from `39c4a39`), top 64 or less |
-| SLVT share | 28% | pass | 6.1% slice, 14.4% top, 9.0% chip |
-| Cells, synthesized | about 285,000 | 4 x 52,942 + 86,439 (release 1.0) | 4 x 56,154 + 88,732 = 313,348 |
-| Slice design area, flow final | | 27,251 um2, 63% | 27,690 um2, 64% |
+| Sign-off, slice | SIGNOFF PASS | not run whole (g1: FAIL on mutants alone) | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open; setup +25.3, hold +9.2 ps |
+| Sign-off, top | SIGNOFF PASS | **fails hold** at FF, -3.0 ps; stopped after 3 h 9 min | running; slack passes (setup +28.0, hold +9.4 ps); **electrical fails** on slew at slice outputs |
+| Hold at sign-off, FF | 0 ps | slice -0.8 ps (`39c4a39`), top -3.0 ps | slice **+9.2 ps**, top **+9.4 ps** |
+| Slice setup / hold, flow final | 0 ps | +22.5 / +10.6 ps | +31.2 / +9.4 ps |
+| Top setup / hold, flow final | 0 ps | +10.6 / +10.0 ps | **-1.7** / +9.6 ps (an ingress input, by the flow's own port budget; sign-off's slack check passes) |
+| Setup / hold across the hierarchy (flat), func | 0 ps | SS +11.8, FF +10.0 ps | SS +14.9, FF +9.4 ps |
+| Setup across the hierarchy (flat), shift | 0 ps | SS +2,462.8 ps | SS +2,475.5 ps |
+| Static IR drop, slice (sign-off) | 1% per rail | not run | VDD 0.93%, **VSS 1.06%** |
+| Slew at the top (sign-off) | 320 ps | met | **412.8 ps** at slice outputs, 175 pins at SS |
+| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 653.8 ps | **684.2 ps** |
+| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 327.3 to 341.5 ps | **337.3 to 345.2 ps** at SS, **257.3 to 264.4 ps** at FF, spread 7.9 ps |
+| Slice insertion, its own check | 306 ps (plan, section Clock) | 318.2 ps | **344.7 ps** |
+| Skew within a slice | 60 ps | 54.9 ps | **75.8 ps**, 58.9 ps at FF |
+| Skew across the hierarchy | 120 ps | 90.0 ps | 110.0 ps |
+| SRAM clock lead over their registers | 0 to 60 ps | slice 0.5 to 29.6 ps, top 21.4 to 43.2 ps | slice **-11.7** to 38.8 ps (9 of 48 pins under 0), top 21.5 to 43.1 ps |
+| Staging write setup slack at SS, beyond the views' setup time (estimate) | 25 ps (plan, section Timing budgets) | +11.9 ps (flow) | +33.2 ps (sign-off, egress port 1); the flow's figure not read |
+| Hold buffers, at the first tree and at the end | under 7% of cell area | slice 1.02% / 1.86%, top 2.15% / **7.36%** | slice 1.17% / 2.43%, top 2.34% / 5.10% |
+| Scan enable tree, loads on a net | 64 | slice **66**, top 64 or less | 64 or less at both levels |
+| SLVT share | 28% | 6.1% slice, 14.4% top, 9.0% chip | 5.5% slice, 15.3% top, 8.7% chip |
+| Cells, synthesized | about 285,000 | 4 x 56,154 + 88,732 = 313,348 | 4 x 56,801 + 86,806 = 314,010 |
 
-The top's whole run on g2 (`--record`, in the main checkout) fails on one hold path at FF: sign-off
-reads the trunk's east leg to `clock_branch_buffer_1` 16.5 ps slower than the flow, because it keeps
-that leg's straight 162 um run on M6 as few resistors with the coupling at the far end, so a path
-launched from the west branch and captured on the east one reads -3.0 ps where the flow reads
-+17.5 ps. Its other checks are listed in `runs/signoff-excerpts.rst`. The slice's whole run was made
-on g1 and failed only on the mutants bar; the five survivors left after the new bench sections change
-no output of the block (`signoff/pending`). A run of sign-off's electrical and slack checks on the
-slice that `39c4a39` builds passes fanout and setup (+25.3 ps) and reads hold -0.8 ps at one state
-macro's write-data pin. Neither level is signed off on the commits of this section, and the failing
-runs' figures were not committed to `runs/signoff.csv`, which holds those of the top's run on i4
-and the slice's on f5. The routed top of g2 is drawn in `doc/images/wragby_amc_g2_routed.png` and its slice in
-`doc/images/amc_slice_g2_routed.png`, and the slice that `39c4a39` builds in
-`doc/images/amc_slice_39c4a39_routed.png`, by `flow/common/picture.tcl` with the settings of `make
-doc-images`.
+The slice's clock figures are worse than g2's although the hold step moved no clock cell: the tree
+of h1 is that of `39c4a39`, so the change lies in `2982740` or `39c4a39`, whose limit of 64 loads on
+every net also binds the tree's nets; it was not isolated. The top's slews come from the slice's
+view: these outputs are driven inside the slice by a small buffer about 167 um from the pin edge,
+and the view gives such a pin 340 ps of transition at SS at its least load, with 38 fF of wire on the
+pin (`flit_data[406]`; g2's view gave 135 ps), while the slice's own sign-off reads every port within
+the limit. The output buffers should stand at their pins. Both, and the drop, are listed in
+`signoff/pending` with their next steps. The routed top of h1 is drawn in
+`doc/images/wragby_amc_h1_routed.png` and its slice in `doc/images/amc_slice_h1_routed.png`, by
+`flow/common/picture.tcl` with the settings of `make doc-images`; g2's are kept beside them.
 
 ## What is closed and what is open
 
@@ -154,31 +173,37 @@ top's derate of the slices' register files; CI through the top's detailed routin
 (+11.8 ps at SS, +10.0 ps at FF); the ten points of the interface specification and the plan that a
 reader had to guess.
 
+On run h1: hold at sign-off at both levels (slice +9.2 ps at FF; the top's slack check passes in both
+modes), by the route's last step on sign-off's own parasitics; the top's hold buffers at 5.10% of its
+cell area at the end; the slice's scan enable tree at 64 loads a net or fewer.
+
 Open, each with its figure above; the misses of the layouts since f5 also stand in `signoff/pending`:
 
 - Sign-off of the mended design: neither level has a whole run that passes on one layout of the
-  commits since f5. The top of g2 fails hold at FF by 3.0 ps on one path from the west branch of the
-  clock trunk to the east one (`wragby_amc:slack` in `signoff/pending`); the slice of `39c4a39` reads
-  -0.8 ps at one state macro's write-data pin in sign-off's slack check (`amc_slice:slack`); the
-  slice's mutants stand at 25 of 30 against 26 (`amc_slice:mutants`). The top's miss comes from
-  sign-off's later clock on the trunk's long straight east leg, which the flow's extraction does not
-  show; the slice's is of the kind that its pads at SRAM inputs are meant to cover (sign-off's later
-  clocks at the SRAMs, not examined further on this pin). The next layout should mend them at the
-  cause, with repeated trunk legs and a hold repair read on sign-off's parasitics, and the next
-  release waits for that.
-- Clock on g2: the flat insertion of 653.8 ps at SS against 650 ps, at a bank write-entry register of
-  slice 1, whose tap is late; the taps of slices 0 and 1 at 340.9 and 341.5 ps against the window of
-  315 to 330 ps, since the routes of the trunk's legs vary by 10 to 20 ps between layouts (the late
-  pair was the east one on f5; a trial on the slice of `02e2e45` had all four at 322.6 to 324.5 ps);
-  the slice's insertion of 318.2 ps against its 306 ps. With the difference of sign-off's extraction
-  measured on i5 (about 18 ps) the flat insertion would read about 670 ps, so the budget's margin of
-  20 ps is not kept.
-- The top's hold buffers end at 7.36% of its cell area against 7%: the hold repair after global
-  routing pads 3,103 endpoints that meet hold with under 10 ps, mostly scan links.
-- The egress staging writes of port 1 keep +11.9 ps of the 25 ps that the plan asks beyond the
-  views' setup time (an estimate). A register for the write data beside each staging macro was built,
-  verified and reviewed, and taken back: the 10 um channels between the staging macros hold no rows, so
-  its flops stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
+  commits since f5. On h1 the slice fails the static drop on VSS (1.06% against 1%) at the root
+  buffer of its register tree, which stands at a row end beside a state macro whose rails are fed
+  from one strap 4.3 um away (`amc_slice:ir`); the next slice layout should put a strap pair over
+  each row end beside a macro. The slice's mutants stand at 25 of 30 against 26 (`amc_slice:mutants`).
+  On h1 the top's slack check passes, and its electrical check fails on 175 slews at slice outputs
+  (412.8 ps against 320 ps, `wragby_amc:electrical`): each is driven by a small buffer 167 um inside
+  the slice, which the slice's view gives 340 ps of transition; its output buffers should stand at
+  their pins.
+- Clock on h1, worse than on g2: the slice's insertion is 344.7 ps against 306 ps, its skew 75.8 ps
+  against 60 ps, and 9 of 48 SRAM clock pins at the descriptor queues lag their registers by up to
+  11.7 ps; the taps at the top come 337.3 to 345.2 ps against the window of 315 to 330 ps, and the
+  flat insertion 684.2 ps against 650 ps. The tree of h1 is that of `39c4a39`, so the change lies in
+  `2982740` or in `39c4a39`'s limit of 64 loads on every net, which also binds the tree's nets; it
+  was not isolated. With the difference of sign-off's extraction measured on i5 (about 18 ps) the
+  flat insertion would read about 700 ps.
+- The egress staging writes: sign-off reads +33.2 ps at SS at egress port 1 on h1, but the flow's
+  own figure, which read +11.9 ps on g2 against the plan's 25 ps, was not read on h1 (an estimate
+  either way). A register for the write data beside each staging macro was built, verified and
+  reviewed, and taken back: the 10 um channels between the staging macros hold no rows, so its flops
+  stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
+- The top's flow reads its final setup at -1.7 ps, and -5.5 ps after the tree in CI's four-thread
+  build, on ingress inputs: the flow's session, with both corners loaded, counts the port budgets from
+  another register than sign-off's one-corner sessions. The flow gate takes these from the project's
+  own rows `flow:wragby_amc:cts` and `flow:wragby_amc:final`.
 - Port timing: the project's timer reads an output's hold at FF 27 ps tighter than OpenROAD's timer,
   which sign-off runs, on the same files, so the own flat check is the stricter one on outputs; sign-off
   also reads the ingress inputs' hold about 8 ps tighter than either (record 12). The flow's input-port
@@ -207,8 +232,9 @@ both levels. `doc/release.rst` lists what 1.0 holds and every open item, the run
 gives the runs, and `doc/integration.rst` describes the views. The commits from `50d6973` to
 `e0545fc` change documents, run records, the pending list and the simulator's bench targets, and no
 layout input; from `7e8f566` on the commits build new layouts (runs f1 to f5 in run record Clock
-targets, g1 and g2 in section Layout g2), and the release's layout is built from a checkout of
-`50d6973`. The release notes list the changes after 1.0 (section After release 1.0: layout g2).
+targets, g1 and g2 in run record Seal slot and crossbar turns, h1 in section Layout h1), and the
+release's layout is built from a checkout of `50d6973`. The release notes list the changes after 1.0
+(section After release 1.0: layouts g2 and h1).
 
 ## Layout of the repository
 
