@@ -184,7 +184,9 @@ them all with their figures):
    * - Clock
      - slice insertion 344.7 ps (306), skew 75.8 ps (60), SRAM lead down to -11.7 ps (0); taps
        337.3 to 345.2 ps (315 to 330); flat insertion 684.2 ps (650)
-     - Worse than g2 at the slice; the change lies in ``2982740`` or ``39c4a39`` and was not isolated.
+     - Worse than g2 at the slice. The limit of 64 loads on every net (``39c4a39``) costs about 22 ps
+       of the slice's insertion (a probe without it read 322.7 ps); the skew and SRAM lead came with
+       the layout of ``2982740``'s RTL.
    * - Staging write margin
      - +33.2 ps at SS in sign-off; the flow's own figure not read on h1 (25 ps); an estimate
      - The write register beside each staging SRAM needs wider channels between them.

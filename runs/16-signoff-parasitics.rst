@@ -123,8 +123,11 @@ three clock checks:
 The hold step moved, resized or added no clock cell at either level (each level's DEF before and after
 the step were compared cell by cell), so the slice's tree is that of ``39c4a39``. Between g2 and h1
 the slice's inputs changed in ``2982740`` (the flush delay, a few gates) and ``39c4a39`` (a limit of
-64 loads on every net, the tree's nets among them). Which of the two moved the tree was not isolated
-in this run. The worst clock slew in the slice is 133 ps at the input of one of the leaf copies that
+64 loads on every net, the tree's nets among them). A probe build of the slice at ``094d717`` without
+that limit, and without the hold step, at eight threads, read an insertion of 322.7 ps (22 ps less),
+a skew of 74.1 ps and SRAM leads down to -7.6 ps at SS (8 of 48 pins under 0 at FF): the limit costs
+insertion, and the skew and SRAM lead came with the layout of ``2982740``'s RTL. The next layout
+should hold only the scan enable tree to 64 loads. The worst clock slew in the slice is 133 ps at the input of one of the leaf copies that
 the global-route step adds for bank 3's write entries, whose registers are the latest.
 
 The top's hold buffers end at 5.10%: the hold take-back removed 1,322 of them, and the step on

@@ -135,8 +135,10 @@ sign-off's where named. Paths at the SRAMs are estimates, since their views are 
 | Cells, synthesized | about 285,000 | 4 x 56,154 + 88,732 = 313,348 | 4 x 56,801 + 86,806 = 314,010 |
 
 The slice's clock figures are worse than g2's although the hold step moved no clock cell: the tree
-of h1 is that of `39c4a39`, so the change lies in `2982740` or `39c4a39`, whose limit of 64 loads on
-every net also binds the tree's nets; it was not isolated. The top's slews come from the slice's
+of h1 is that of `39c4a39`. A probe build without `39c4a39`'s limit of 64 loads on every net, which
+also binds the tree's nets, read the slice's insertion at 322.7 ps (22 ps less), its skew at 74.1 ps
+and its SRAM lead down to -7.6 ps, so the limit costs insertion and the rest came with the layout of
+`2982740`'s RTL. The top's slews come from the slice's
 view: these outputs are driven inside the slice by a small buffer about 167 um from the pin edge,
 and the view gives such a pin 340 ps of transition at SS at its least load, with 38 fF of wire on the
 pin (`flit_data[406]`; g2's view gave 135 ps), while the slice's own sign-off reads every port within
@@ -191,9 +193,11 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
 - Clock on h1, worse than on g2: the slice's insertion is 344.7 ps against 306 ps, its skew 75.8 ps
   against 60 ps, and 9 of 48 SRAM clock pins at the descriptor queues lag their registers by up to
   11.7 ps; the taps at the top come 337.3 to 345.2 ps against the window of 315 to 330 ps, and the
-  flat insertion 684.2 ps against 650 ps. The tree of h1 is that of `39c4a39`, so the change lies in
-  `2982740` or in `39c4a39`'s limit of 64 loads on every net, which also binds the tree's nets; it
-  was not isolated. With the difference of sign-off's extraction measured on i5 (about 18 ps) the
+  flat insertion 684.2 ps against 650 ps. The tree of h1 is that of `39c4a39`. A probe build of the
+  slice without `39c4a39`'s limit of 64 loads on every net, which also binds the tree's nets, read
+  322.7 ps, 74.1 ps and -7.6 ps: the limit costs about 22 ps of insertion, and the skew and SRAM lead
+  came with the layout of `2982740`'s RTL. The next layout should hold only the scan enable tree to
+  64 loads. With the difference of sign-off's extraction measured on i5 (about 18 ps) the
   flat insertion would read about 700 ps.
 - The egress staging writes: sign-off reads +33.2 ps at SS at egress port 1 on h1, but the flow's
   own figure, which read +11.9 ps on g2 against the plan's 25 ps, was not read on h1 (an estimate
