@@ -138,11 +138,10 @@ The slice's clock figures are worse than g2's although the hold step moved no cl
 of h1 is that of `39c4a39`. A probe build without `39c4a39`'s limit of 64 loads on every net, which
 also binds the tree's nets, read the slice's insertion at 322.7 ps (22 ps less), its skew at 74.1 ps
 and its SRAM lead down to -7.6 ps, so the limit costs insertion and the rest came with the layout of
-`2982740`'s RTL. The top's slews come from the slice's
-view: these outputs are driven inside the slice by a small buffer about 167 um from the pin edge,
-and the view gives such a pin 340 ps of transition at SS at its least load, with 38 fF of wire on the
-pin (`flit_data[406]`; g2's view gave 135 ps), while the slice's own sign-off reads every port within
-the limit. The output buffers should stand at their pins. Both, and the drop, are listed in
+`2982740`'s RTL. The top's slews come from the slice's view: these outputs are driven inside the
+slice by a small buffer about 167 um from the pin edge, and the view gives such a pin 340 ps of
+transition at SS at its least load, with 38 fF of wire on the pin (`flit_data[406]`; g2's view gave
+135 ps), while the slice's own sign-off reads every port within the limit. The output buffers should stand at their pins. Both, and the drop, are listed in
 `signoff/pending` with their next steps. The routed top of h1 is drawn in
 `doc/images/wragby_amc_h1_routed.png` and its slice in `doc/images/amc_slice_h1_routed.png`, by
 `flow/common/picture.tcl` with the settings of `make doc-images`; g2's are kept beside them.
