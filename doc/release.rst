@@ -151,8 +151,9 @@ and of the top changed, so both layouts, their views and the slice budgets of
        at SS, hold +9.2 ps at FF.
    * - ``wragby_amc``
      - not signed off
-     - The whole run (``--record``) passes slack (setup +28.0 ps at SS, hold +9.4 ps at FF) and fails
-       electrical on 175 slews at slice outputs, up to 412.8 ps against 320 ps.
+     - The whole run (``--record``) ends in SIGNOFF FAIL (failed: electrical, clocks, levels). It
+       passes slack (setup +28.0 ps at SS, hold +9.4 ps at FF) and fails electrical on 175 slews at
+       slice outputs, up to 412.8 ps against 320 ps.
    * - Flat, both netlists
      - own check passes
      - Setup +14.9 ps at SS and hold +9.4 ps at FF in ``func``; setup +2,475.5 ps in ``shift``

@@ -160,8 +160,15 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/wragby_amc.toml --record -j 10`` ran on the top of ``50f76dd`` (the layouts of
-``289dacc``, copied into a worktree inside the project's workspace) from 08:13. The lines that it had printed by 09:20 are
-below; the run went on.
+``289dacc``, copied into a worktree inside the project's workspace) from 08:13, and ended after
+4 h 9 min in ``SIGNOFF FAIL (failed: clocks, electrical, levels)``. Its audits at SS run single-threaded over every port twice; the
+first pass took 2 h 16 min in ``func`` (about 6 s a port on the ingress inputs). The
+timing-constraint and clock groups reported: PASS exceptions; FAIL clocks; PASS constrained; PASS sdc.
+``clocks`` fails on port skew: 65.4 ps at SS against 45.5 ps, 280 of 4,560 port registers over, the
+latest ``g_ingress[3].u_port.head_q[199]`` at 664.3 ps against a mean of 598.9 ps. ``levels`` fails
+since no run of the slice's own judged the slice GDS that the top read: the slice's run judged a copy
+of its first build's GDS, and the top read the rebuild's, whose DEF is the same; whether the two
+GDS files differ only in time stamps was not checked. Both stand in ``signoff/pending``.
 
 * ``slack`` passes in both modes at every corner: the hold step's reading of sign-off's parasitics
   and port budgets holds. Setup at SS in ``func`` is +28.0 ps (``ingress1_data[210]`` into its head
@@ -178,7 +185,9 @@ below; the run went on.
   failure.
 * Every other check that had reported by then passed: lock, size, design, structure, placement,
   bench, coverage, crossings, equiv, rtl, grid, parasitics, macros, corners, power, lvs, gatesim,
-  mutants (29 of 30 caught, control logic 18 of 20, the same survivors as on g2) and ir.
+  mutants (29 of 30 caught, control logic 18 of 20, the same survivors as on g2), ir (with the
+  slices' own power from their views), routing and drc. lvs traced the GDS's metal to the cells'
+  pins, as on every ASAP7 run (the kit has no LVS deck).
 
 Its figures went to ``runs/signoff.csv``.
 
@@ -190,6 +199,7 @@ Not checked, and weaknesses found
   move there; the step keeps 3 ps for that.
 * On the slice the repair went on for six more passes after the worst endpoint had reached +9.2 ps,
   and inserted most of its 370 buffers then; which endpoints those passes served was not examined.
+* ``make sim`` passed its 24 runs at ``475d334``; sign-off's bench check passed in both whole runs.
 * At the top, the step sets the minimum port delays as sign-off's FF session wrote them, and checks
   only that each is read; the maximum delays, and the budgets at SS, stay as the flow's session
   counts them.

@@ -527,4 +527,4 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      - +9.4 at FF
      -
      - 0
-     - fails electrical: 175 slews at slice outputs, worst 412.8 ps
+     - SIGNOFF FAIL, failed: electrical, clocks, levels; 175 slews at slice outputs, worst 412.8 ps; figures committed

@@ -598,3 +598,60 @@ and the mutants line's pending text is shortened to the row's key.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=56781 die_area_um2=44105 core_area_um2=43171 cell_area_um2=12960 wire_length_um=9.0542e+05 power_mw=106.93 period_ns=0.909 setup_slack_ns=0.025343 hold_slack_ns=0.009231 timed_endpoints=88068 exceptions=2 excepted_endpoints=0
    SIGNOFF FAIL amc_slice (not signed off): 26 passed; failed: ir; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Whole run of the top of run h1
+------------------------------
+
+``signoff run signoff/wragby_amc.toml --record -j 10`` on the top of ``50f76dd`` (the layouts of
+``289dacc``), in a worktree inside the project's workspace, 4 h 9 min (run record Sign-off
+parasitics). Its figures went to ``runs/signoff.csv``. Notes are left out.
+
+::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in /var/cache/wragby/h1top-build/signoff/wragby_amc
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  structure    6 of 6 items passed, 101 s
+   PASS  placement    4 of 4 items passed, 129 s
+   PASS  bench        15 of 15 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 182 s
+   PASS  crossings    2 of 2 items passed, 283 s
+   PASS  equiv        6 of 6 items passed, 327 s
+   PASS  rtl          6 of 6 items passed, 446 s
+   PASS  grid         7 of 7 items passed, 998 s
+   FAIL  electrical   13 of 19 items passed, 1571 s
+           fail slew/func/SS: 175 pins over; worst u_slice3/flit_data[406] 0.4128 ns (at most 0.32), wire66423/A 0.4128 ns (at most 0.32)
+           fail slew/func/TT: 82 pins over; worst u_slice3/flit_data[406] 0.3826 ns (at most 0.32), wire66423/A 0.3826 ns (at most 0.32)
+           fail slew/func/FF: 48 pins over; worst u_slice3/flit_data[406] 0.3665 ns (at most 0.32), wire66423/A 0.3665 ns (at most 0.32)
+           fail slew/shift/SS: 175 pins over; worst u_slice3/flit_data[406] 0.4128 ns (at most 0.32), wire66423/A 0.4128 ns (at most 0.32)
+           fail slew/shift/TT: 82 pins over; worst u_slice3/flit_data[406] 0.3826 ns (at most 0.32), wire66423/A 0.3826 ns (at most 0.32)
+           fail slew/shift/FF: 48 pins over; worst u_slice3/flit_data[406] 0.3665 ns (at most 0.32), wire66423/A 0.3665 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1575 s
+   PASS  macros       15 of 15 items passed, 1576 s
+   PASS  corners      11 of 11 items passed, 1586 s
+   PASS  slack        36 of 36 items passed, 1587 s
+   PASS  power        3 of 3 items passed, 1718 s
+   PASS  lvs          7 of 7 items passed, 1882 s
+   PASS  gatesim      24 of 24 items passed, 2045 s
+   PASS  mutants      2 of 2 items passed, 2726 s
+   PASS  ir           2 of 2 items passed, 3133 s
+   PASS  routing      6 of 6 items passed, 5316 s
+   PASS  drc          3 of 3 items passed, 5661 s
+   PASS  exceptions   3 of 3 items passed, 14913 s
+   FAIL  clocks       7 of 10 items passed, 14915 s
+           fail port_skew/func/SS/clk: 0.065366 ns (at most 0.04545), g_ingress[3].u_port.head_q[199]$_DFF_P_/CLK at 0.6643, mean 0.5989; 280 of 4560 port registers over
+           fail port_skew/func/TT/clk: 0.068572 ns (at most 0.04545), g_ingress[3].u_port.head_q[263]$_DFF_P_/CLK at 0.5546, mean 0.486; 280 of 4560 port registers over
+           fail port_skew/func/FF/clk: 0.070944 ns (at most 0.04545), g_ingress[3].u_port.head_q[263]$_DFF_P_/CLK at 0.498, mean 0.427; 536 of 4560 port registers over
+   PASS  constrained  19 of 19 items passed, 14915 s
+   PASS  sdc          20 of 20 items passed, 14917 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail amc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=86796 die_area_um2=2.9683e+05 core_area_um2=2.96e+05 cell_area_um2=23963 wire_length_um=2.758e+06 power_mw=96.413 period_ns=0.909 setup_slack_ns=0.028006 hold_slack_ns=0.009422 timed_endpoints=1.6919e+05 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL wragby_amc (not signed off): 26 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record

@@ -104,9 +104,9 @@ Neither passes:
 - Slice (37 min): **SIGNOFF FAIL** on the static drop alone, 1.06% on VSS against 1% at the root
   buffer of the register tree, at a row end beside a state macro whose rails are fed from one strap;
   the mutants bar is open (25 of 30 against 26). Setup +25.3 ps at SS, hold +9.2 ps at FF.
-- Top: the whole run was still running when this section was written; its slack check passes
-  (setup +28.0 ps at SS, hold +9.4 ps at FF) and its electrical check fails on 175 slews over the
-  limit at slice outputs (412.8 ps against 320 ps).
+- Top (4 h 9 min): **SIGNOFF FAIL (failed: clocks, electrical, levels)**. Its slack check passes (setup +28.0 ps at SS, hold +9.4 ps
+  at FF); its electrical check fails on 175 slews over the limit at slice outputs (412.8 ps against
+  320 ps); failed checks: electrical, clocks, levels.
 
 The figures are the project's own checks on h1 (`make checks`), at SS in `func` unless named, and
 sign-off's where named. Paths at the SRAMs are estimates, since their views are typical only.
@@ -114,7 +114,7 @@ sign-off's where named. Paths at the SRAMs are estimates, since their views are 
 | target | limit | run g2 | run h1 |
 |---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | not run whole (g1: FAIL on mutants alone) | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open; setup +25.3, hold +9.2 ps |
-| Sign-off, top | SIGNOFF PASS | **fails hold** at FF, -3.0 ps; stopped after 3 h 9 min | running; slack passes (setup +28.0, hold +9.4 ps); **electrical fails** on slew at slice outputs |
+| Sign-off, top | SIGNOFF PASS | **fails hold** at FF, -3.0 ps; stopped after 3 h 9 min | **SIGNOFF FAIL**, failed: electrical, clocks, levels; slack passes (setup +28.0, hold +9.4 ps) |
 | Hold at sign-off, FF | 0 ps | slice -0.8 ps (`39c4a39`), top -3.0 ps | slice **+9.2 ps**, top **+9.4 ps** |
 | Slice setup / hold, flow final | 0 ps | +22.5 / +10.6 ps | +31.2 / +9.4 ps |
 | Top setup / hold, flow final | 0 ps | +10.6 / +10.0 ps | **-1.7** / +9.6 ps (an ingress input, by the flow's own port budget; sign-off's slack check passes) |
