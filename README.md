@@ -189,6 +189,9 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   (412.8 ps against 320 ps, `wragby_amc:electrical`): each is driven by a small buffer 167 um inside
   the slice, which the slice's view gives 340 ps of transition; its output buffers should stand at
   their pins.
+- The top's whole run of h1 also fails port skew (65.4 ps against 45.5 ps at ingress port 3's
+  registers, `wragby_amc:clocks`) and levels (the slice's run judged another copy of its GDS,
+  `wragby_amc:levels`).
 - Clock on h1, worse than on g2: the slice's insertion is 344.7 ps against 306 ps, its skew 75.8 ps
   against 60 ps, and 9 of 48 SRAM clock pins at the descriptor queues lag their registers by up to
   11.7 ps; the taps at the top come 337.3 to 345.2 ps against the window of 315 to 330 ps, and the
