@@ -35,8 +35,8 @@ register nearest the mean clock arrival, which it picks in a session of one corn
 session loads both corners and picks another register, so at FF the budgets count from different
 clock arrivals. At the top, the step now sets each minimum port delay as sign-off's FF session of
 ``func`` wrote it (``2cacd93``, only where ``LEVEL_SIGNOFF_HOLD_PORTS`` is set). The slice's inputs
-met hold at sign-off without this, and its step runs as before: the slice built at ``2cacd93`` has
-the same final DEF as the one at ``17e4058`` (MD5 ``3430de28``).
+met hold at sign-off without this, and its step runs as before: the slice built again at ``289dacc``
+has the same final DEF as the one at ``17e4058`` (MD5 ``3430de28``).
 
 Run h1
 ------
@@ -44,11 +44,12 @@ Run h1
 Both levels were built from synthesis at eight threads in the main checkout, the slice at
 ``17e4058`` and again, unchanged, at ``289dacc``, and the top at ``289dacc``. The top's final setup
 in the flow's own timing is -1.7 ps, on ``ingress3_data[207]`` into
-``g_ingress[3].u_port.skid_q[207]``: the hold step padded that input's minimum path against sign-off's FF budget, and the flow counts its
-maximum budget from another register than sign-off does. Sign-off's slack check of this layout
-passes at SS in both modes. The flow gate takes the figure from the project's own row
-``flow:wragby_amc:final``, and the top's setup of -5.5 ps after the tree in CI's four-thread build
-from ``flow:wragby_amc:cts`` (commit ``29d9651`` gave the gate these keys).
+``g_ingress[3].u_port.skid_q[207]``: the hold step padded that input's minimum path against
+sign-off's FF budget, and the flow counts its maximum budget from another register than sign-off
+does. Sign-off's slack check of this layout passes at SS in both modes. The flow gate takes the
+figure from the project's own row ``flow:wragby_amc:final``, and the top's setup of -5.5 ps after
+the tree in CI's four-thread build from ``flow:wragby_amc:cts`` (commit ``29d9651`` gave the gate
+these keys).
 
 .. list-table::
    :header-rows: 1
@@ -72,10 +73,10 @@ from ``flow:wragby_amc:cts`` (commit ``29d9651`` gave the gate these keys).
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty home folder, on a clean clone of ``29d9651`` (the flow of ``289dacc`` and the
-gate's new keys), passed 13 of 13 steps in 88 min 50 s at four threads, 36 min more than before,
-almost all of it in the two parasitics checks. Its final DEF of each level equals that of h1 built at
-eight threads (MD5 ``3430de28`` for the slice, ``23764a64`` for the top). Its gate read the top's
+``.ci/run`` with an empty home folder, on a clean clone of ``29d9651`` (the flow of ``289dacc`` and
+the gate's new keys), passed 13 of 13 steps in 88 min 50 s at four threads, 36 min more than before,
+almost all of it in the two parasitics checks. Its final DEF of each level equals that of h1 built
+at eight threads (MD5 ``3430de28`` for the slice, ``23764a64`` for the top). Its gate read the top's
 setup at -5.5 ps after the tree and -1.7 ps at the final step, both under the pending row
 ``wragby_amc:slack`` of that commit; the rows ``flow:wragby_amc:cts`` and ``flow:wragby_amc:final``
 that replace it (``094d717``) pass the same reports through ``scripts/flow_gate.py``.
@@ -120,15 +121,16 @@ three clock checks:
      - 6.1% slice, 14.4% top, 9.0% chip
      - 5.5% slice, 15.3% top, 8.7% chip
 
-The hold step moved, resized or added no clock cell at either level (each level's DEF before and after
-the step were compared cell by cell), so the slice's tree is that of ``39c4a39``. Between g2 and h1
-the slice's inputs changed in ``2982740`` (the flush delay, a few gates) and ``39c4a39`` (a limit of
-64 loads on every net, the tree's nets among them). A probe build of the slice at ``094d717`` without
-that limit, and without the hold step, at eight threads, read an insertion of 322.7 ps (22 ps less),
-a skew of 74.1 ps and SRAM leads down to -7.6 ps at SS (8 of 48 pins under 0 at FF): the limit costs
-insertion, and the skew and SRAM lead came with the layout of ``2982740``'s RTL. The next layout
-should hold only the scan enable tree to 64 loads. The worst clock slew in the slice is 133 ps at the input of one of the leaf copies that
-the global-route step adds for bank 3's write entries, whose registers are the latest.
+The hold step moved, resized or added no clock cell at either level (each level's DEF before and
+after the step were compared cell by cell), so the slice's tree is that of ``39c4a39``. Between g2
+and h1 the slice's inputs changed in ``2982740`` (the flush delay, a few gates) and ``39c4a39`` (a
+limit of 64 loads on every net, the tree's nets among them). A probe build of the slice at
+``094d717`` without that limit, and without the hold step, at eight threads, read an insertion of
+322.7 ps (22 ps less), a skew of 74.1 ps and SRAM leads down to -7.6 ps at SS (8 of 48 pins under 0
+at FF): the limit costs insertion, and the skew and SRAM lead came with the layout of ``2982740``'s
+RTL. The next layout should hold only the scan enable tree to 64 loads. The worst clock slew in the
+slice is 133 ps at the input of one of the leaf copies that the global-route step adds for bank 3's
+write entries, whose registers are the latest.
 
 The top's hold buffers end at 5.10%: the hold take-back removed 1,322 of them, and the step on
 sign-off's parasitics added 602.
@@ -160,15 +162,16 @@ Sign-off of the top
 -------------------
 
 ``signoff run signoff/wragby_amc.toml --record -j 10`` ran on the top of ``50f76dd`` (the layouts of
-``289dacc``, copied into a worktree inside the project's workspace) from 08:13, and ended after
-4 h 9 min in ``SIGNOFF FAIL (failed: clocks, electrical, levels)``. Its audits at SS run single-threaded over every port twice; the
-first pass took 2 h 16 min in ``func`` (about 6 s a port on the ingress inputs). The
-timing-constraint and clock groups reported: PASS exceptions; FAIL clocks; PASS constrained; PASS sdc.
-``clocks`` fails on port skew: 65.4 ps at SS against 45.5 ps, 280 of 4,560 port registers over, the
-latest ``g_ingress[3].u_port.head_q[199]`` at 664.3 ps against a mean of 598.9 ps. ``levels`` fails
-since no run of the slice's own judged the slice GDS that the top read: the slice's run judged a copy
-of its first build's GDS, and the top read the rebuild's, whose DEF is the same; whether the two
-GDS files differ only in time stamps was not checked. Both stand in ``signoff/pending``.
+``289dacc``, copied into a worktree inside the project's workspace) from 08:13, and ended after 4 h
+9 min in ``SIGNOFF FAIL (failed: clocks, electrical, levels)``. Its audits at SS run single-threaded
+over every port twice; the first pass took 2 h 16 min in ``func`` (about 6 s a port on the ingress
+inputs). The timing-constraint and clock groups reported: PASS exceptions; FAIL clocks; PASS
+constrained; PASS sdc. ``clocks`` fails on port skew: 65.4 ps at SS against 45.5 ps, 280 of 4,560
+port registers over, the latest ``g_ingress[3].u_port.head_q[199]`` at 664.3 ps against a mean of
+598.9 ps. ``levels`` fails since no run of the slice's own judged the slice GDS that the top read:
+the slice's run judged a copy of its first build's GDS, and the top read the rebuild's, whose DEF is
+the same; whether the two GDS files differ only in time stamps was not checked. Both stand in
+``signoff/pending``.
 
 * ``slack`` passes in both modes at every corner: the hold step's reading of sign-off's parasitics
   and port budgets holds. Setup at SS in ``func`` is +28.0 ps (``ingress1_data[210]`` into its head
@@ -183,7 +186,7 @@ GDS files differ only in time stamps was not checked. Both stand in ``signoff/pe
   edge. The output buffers should stand at their pins, which is a change of the slice's layout; the
   miss is listed in ``signoff/pending``, added after the run started, so the run itself reads it as a
   failure.
-* Every other check that had reported by then passed: lock, size, design, structure, placement,
+* Every other check passed: lock, size, design, structure, placement,
   bench, coverage, crossings, equiv, rtl, grid, parasitics, macros, corners, power, lvs, gatesim,
   mutants (29 of 30 caught, control logic 18 of 20, the same survivors as on g2), ir (with the
   slices' own power from their views), routing and drc. lvs traced the GDS's metal to the cells'
