@@ -79,7 +79,9 @@ almost all of it in the two parasitics checks. Its final DEF of each level equal
 at eight threads (MD5 ``3430de28`` for the slice, ``23764a64`` for the top). Its gate read the top's
 setup at -5.5 ps after the tree and -1.7 ps at the final step, both under the pending row
 ``wragby_amc:slack`` of that commit; the rows ``flow:wragby_amc:cts`` and ``flow:wragby_amc:final``
-that replace it (``094d717``) pass the same reports through ``scripts/flow_gate.py``.
+that replace it (``094d717``) pass the same reports through ``scripts/flow_gate.py``. A second run on
+``85b12ed``, with those rows, passed 13 of 13 in 87 min 7 s with the same DEFs; the commits after it
+change documents and the pending list only.
 
 The project's checks of h1
 --------------------------
