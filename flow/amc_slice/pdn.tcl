@@ -17,10 +17,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
 # The SRAM and regfile supply pins are M4 rails across the macro; M5 straps over each macro join
-# them to the core's M6 straps. The core's M5 straps stop 1 um above and below a macro, inside the
-# rows' keep-out of 2 um, so that they reach the outer rail of the last row. With 2 um here a rail
-# that fell just inside that edge lost its vias and was fed only from its far end, 17 um away.
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 1.0}
+# them to the core's M6 straps. The core's M5 straps stop 1 um from a macro on every side, inside the
+# rows' keep-out of 2 um, so that each row end beside a macro keeps the straps over it. With 2 um
+# here a rail that fell just inside the edge lost its vias (17 um from its feed, above a macro), and
+# a strap pair astride a row end lost its VSS strap, which left the row's end fed from 4.3 um away
+# (1.06% of static drop on VSS, beside state macro 3).
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
