@@ -57,6 +57,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DESIGN_DIR)/clock_gates.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DESIGN_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export TNS_END_PERCENT = 100
