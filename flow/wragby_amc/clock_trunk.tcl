@@ -53,14 +53,17 @@ foreach inst [$block getInsts] {
 set slices [lsort -real -index 1 $slices]
 set centres [lmap slice $slices { lindex $slice 1 }]
 set strip_top [lindex $slices 0 2]
+set column_edge [expr {[[[lindex $slices 0 0] getBBox] xMin] / double($dbu)}]
 set groups [dict create]
 foreach sink [$pin_net getITerms] {
   set inst [$sink getInst]
   set master [[$inst getMaster] getName]
   if {$master eq "amc_slice"} continue
   set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+  set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
   set quarter 0
   while {$quarter < 3 && $x > ([lindex $centres $quarter] + [lindex $centres [expr {$quarter + 1}]]) / 2} { incr quarter }
+  if {$x < $column_edge && $y > $strip_top} { set quarter 4 }
   if {[string match ICG* $master]} {
     set kind gate
   } elseif {[[$inst getMaster] isBlock]} {
@@ -129,6 +132,48 @@ foreach slice $slices centre $centres index {0 1 2 3} {
     set net [clock_net clock_${kind}_$index]
     clock_buffer $tap_master clock_${kind}_tap_$index $tee_net $net $centre [expr {$trunk_y - $offset}]
     foreach sink [dict get $groups $kind,$index] { $sink connect $net }
+    lappend tree_nets [$net getName]
+    set offset [expr {$offset + 2.0}]
+  }
+}
+
+# COLUMN
+# The sinks in the west column beside slice 0, which are the gates and registers of ingress ports 1 to 3,
+# stand up to 200 um from quarter 0's taps. Under those taps the tree builder balanced them against the
+# gates beside the crossbar by long legs that routing made slower than its estimate (ingress port 0's
+# gates there came 47 ps after the mean of the port registers at SS on i3). They get taps of their own
+# in the column, fed from quarter 0's branch by a repeater every 70 um or less.
+set column {}
+foreach kind {gate register macro} {
+  if {[dict exists $groups $kind,4]} { lappend column {*}[dict get $groups $kind,4] }
+}
+if {[llength $column]} {
+  set column_x [expr {$column_edge / 2.0}]
+  set column_y [expr {[tcl::mathop::+ {*}[lmap sink $column { lindex [[$sink getInst] getLocation] 1 }]] / double([llength $column]) / $dbu}]
+  set start_x [expr {[lindex $centres 0] - 4.0}]
+  set start_y [expr {$trunk_y - 2.0}]
+  set length [expr {($start_x - $column_x) + ($column_y - $start_y)}]
+  set count [expr {int(ceil($length / 70.0))}]
+  set input [lindex $branch_nets 0]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$index * $length / $count}]
+    if {$along < $start_x - $column_x} {
+      set x [expr {$start_x - $along}]
+      set y $start_y
+    } else {
+      set x $column_x
+      set y [expr {$start_y + $along - ($start_x - $column_x)}]
+    }
+    set output [clock_net clock_column_$index clock_trunk]
+    clock_buffer $repeater_master clock_column_buffer_$index $input $output $x $y
+    set input $output
+  }
+  set offset 0.0
+  foreach kind {gate register macro} {
+    if {![dict exists $groups $kind,4]} continue
+    set net [clock_net clock_${kind}_4]
+    clock_buffer $tap_master clock_${kind}_tap_4 $input $net $column_x [expr {$column_y - $offset}]
+    foreach sink [dict get $groups $kind,4] { $sink connect $net }
     lappend tree_nets [$net getName]
     set offset [expr {$offset + 2.0}]
   }
