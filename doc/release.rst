@@ -112,10 +112,11 @@ Every item below also stands in the README with its figure. The clock and stream
      - 182 of 63,122 compare points by 20,000 random cycles
      - Sign-off's proof did not close on them, so its note says that this is not a full proof.
 
-After release 1.0: layouts g2 and h1
-====================================
+After release 1.0: layouts g2, h1, i1 and i6
+============================================
 
-Commit ``267298a`` builds run g2 and commit ``289dacc`` builds run h1; neither is a release. Against
+Commit ``267298a`` builds run g2, commit ``289dacc`` builds run h1, commit ``16c66d8`` builds run i1
+and commit ``baf379b`` builds run i6; none is a release. Against
 1.0 the design mends two RTL bugs and two gaps, each named in the run record Seal slot and crossbar
 turns:
 
@@ -190,4 +191,71 @@ them all with their figures):
        the layout of ``2982740``'s RTL.
    * - Staging write margin
      - +33.2 ps at SS in sign-off; the flow's own figure not read on h1 (25 ps); an estimate
+     - The write register beside each staging SRAM needs wider channels between them.
+
+Layouts i1 and i6
+-----------------
+
+Run i1 (run record Output buffers and clock gates) changes the layout alone, against h1: each
+output of the slice is driven from the row beside its pin, the slice's macro grid keeps 1 um from a
+macro on every side so that every core strap over a row stays, and each clock gate of the top stands
+at the centre of its registers. Run i6 (``baf379b``) keeps i1's slice and gives the top copies of the
+gates that move far, for the registers they leave behind, and clock taps of their own for the west
+column. The RTL, the constraints, the ports, clocks and pins are those of h1; the views of both levels
+and the tap table of ``doc/integration.rst`` (generated on i6) are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Verdict
+     - Main figures
+   * - ``amc_slice`` (i1, kept by i6)
+     - not signed off: SIGNOFF OPEN
+     - The whole run (``--record``) is open on the mutants bar alone (25 of 30, 26 needed); the drop
+       passes at 0.91%. Setup +46.8 ps at SS, hold +5.6 ps at FF.
+   * - ``wragby_amc`` (i1)
+     - no verdict
+     - The whole run (``--record``) was stopped by the out-of-memory killer after 48 min; the 20
+       checks that had reported passed, electrical (the slice outputs' slews) and slack among them.
+   * - ``wragby_amc`` (i6)
+     - no whole run
+     - Sign-off's slack (setup +5.4 ps at SS, hold +7.6 ps at FF) and electrical checks, run alone,
+       pass; its timing sessions read every port register within 17.7 ps of the mean (45.5 ps).
+   * - Flat, both netlists (i6)
+     - own check fails setup
+     - Setup -7.8 ps at SS in ``func`` at egress port 1's staging enable, by the project's count of the
+       port budgets; hold +8.0 ps at FF; setup +2,443.2 ps in ``shift``
+
+Open items on i6, beyond those of 1.0 that still stand (``signoff/pending`` and the README list
+them all with their figures):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Item
+     - Figure (limit)
+     - Reason
+   * - Sign-off of the top
+     - no whole run has reached a verdict since f5
+     - i1's run was stopped by the machine; i6's runs so far are of single checks. The levels check
+       can give no more than SIGNOFF OPEN while the slice's mutants are open.
+   * - Slice mutants
+     - 25 of 30 (26 needed)
+     - Survivors 2, 5, 19, 20 and 28 change no output of the block; each is argued in the run
+       records Closure round and Seal slot and crossbar turns.
+   * - Clock
+     - taps 344.3 to 353.7 ps (315 to 330); flat insertion 692.5 ps (650); slice insertion 344.7 ps
+       (306); slice SRAM lead down to -0.5 ps (0)
+     - The trunk's 172 um legs, one buffer each, move the taps by 10 to 25 ps between layouts: i1
+       met the window at 317.7 to 321.6 ps. The limit of 64 loads on every net of the slice costs
+       about 22 ps of its insertion.
+   * - Flat setup
+     - -7.8 ps at SS (0)
+     - The project's flat check counts the port budgets from the top's registers, and the egress
+       input carries 156 ps of hold cells for its FF budget; sign-off's slack check reads +5.4 ps.
+   * - Staging write margin
+     - +33.2 ps at SS in sign-off on h1; the flow's own figure not read (25 ps); an estimate
      - The write register beside each staging SRAM needs wider channels between them.

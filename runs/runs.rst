@@ -528,3 +528,84 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - SIGNOFF FAIL, failed: electrical, clocks, levels; 175 slews at slice outputs, worst 412.8 ps; figures committed
+   * - i1, slice of ``b3c9545`` and top of ``16c66d8`` (output buffers at the pins, grid halo of 1 um, clock gates at their registers) (record 17)
+     - both
+     - GDS
+     - slice +40.9, top +18.1 final; flat +18.1
+     - 0
+     - slice +8.0, top +9.4 final; flat +8.0 at FF
+     -
+     - 0
+     - taps 317.7 to 321.6 ps, flat insertion 660.2 ps, slice skew 52.1 ps; port skew up to 52.7 ps at FF (sign-off's sessions)
+   * - whole sign-off of the slice of i1, ``--record`` (record 17)
+     - slice
+     - sign-off
+     - +46.8 at SS
+     - 0
+     - +5.6 at FF
+     -
+     - 0
+     - SIGNOFF OPEN, mutants alone (25 of 30); drop 0.91%; figures committed
+   * - whole sign-off of the top of i1, ``--record`` (record 17)
+     - top
+     - sign-off
+     - slack passed
+     - 0
+     - slack passed
+     -
+     -
+     - stopped by the out-of-memory killer after 48 min, 20 checks passed (electrical among them), no verdict, no figures
+   * - probe, tree legs held to 60 um (record 17)
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - stopped: ingress port 3's skid group 642.5 ps against the target of 539.8 ps
+   * - i2, the balance target within 18 ps of the latest group (record 17)
+     - top
+     - GDS
+     - -7.6 final (an egress input, by the flow's port budget)
+     - -12.9
+     - +5.9 final
+     -
+     - 0
+     - port skew 40.4 / 44.2 / 46.4 ps at SS / TT / FF, 6 registers over at FF
+   * - i3, i2 and copies of gates moved over 100 um (record 17)
+     - top
+     - route
+     - +20.2 after the tree, +9.8 routed
+     - 0
+     - +4.6 routed
+     -
+     - 0
+     - port skew 47.5 ps at SS (10 registers over), 38.8 ps at FF
+   * - i4, i3 without the bound on the latest group (record 17)
+     - top
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - stopped: the tree of i3
+   * - i5, i3 and taps of their own for the west column (record 17)
+     - top
+     - GDS
+     - +6.5 final
+     - 0
+     - +9.3 final
+     -
+     - 0
+     - port skew 43.4 / 37.5 / 35.8 ps, none over; routed top proved equal to the RTL
+   * - i6, commit ``baf379b``: i5 with gates copied from 80 um (record 17)
+     - top
+     - GDS
+     - +17.0 after the tree, +4.9 final; flat -7.8 (an egress input, by the project's port budget); sign-off's slack alone +5.4
+     - 0
+     - +5.3 final; flat +8.0 at FF; sign-off's slack alone +7.6
+     -
+     - 0
+     - port skew 17.3 / 14.4 / 17.7 ps; taps 344.3 to 353.7 ps, flat insertion 692.5 ps

@@ -655,3 +655,88 @@ parasitics). Its figures went to ``runs/signoff.csv``. Notes are left out.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=86796 die_area_um2=2.9683e+05 core_area_um2=2.96e+05 cell_area_um2=23963 wire_length_um=2.758e+06 power_mw=96.413 period_ns=0.909 setup_slack_ns=0.028006 hold_slack_ns=0.009422 timed_endpoints=1.6919e+05 exceptions=2 excepted_endpoints=0
    SIGNOFF FAIL wragby_amc (not signed off): 26 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Whole run of the slice of run i1
+--------------------------------
+
+``signoff run signoff/amc_slice.toml --record -j 6`` on the slice of ``fd2f0fd`` (the layout of
+``b3c9545``), in a worktree inside the project's workspace, 37 min (run record Output buffers and
+clock gates). The top's run of i1 below started on the same GDS. Its figures went to
+``runs/signoff.csv``. Notes are left out, and the mutants line's pending text is shortened to the
+row's key.
+
+::
+
+   signoff 1.6d: amc_slice (block, asap7); logs in /var/cache/wragby/wt-i1s-build/signoff/amc_slice
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 44 s
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  grid         7 of 7 items passed, 62 s
+   PASS  crossings    2 of 2 items passed, 135 s
+   PASS  lvs          7 of 7 items passed, 239 s
+   PASS  equiv        6 of 6 items passed, 454 s
+   PASS  electrical   19 of 19 items passed, 607 s
+   PASS  parasitics   3 of 3 items passed, 609 s
+   PASS  corners      11 of 11 items passed, 610 s
+   PASS  slack        36 of 36 items passed, 612 s
+   PASS  rtl          7 of 7 items passed, 953 s
+   PASS  routing      6 of 6 items passed, 1236 s
+   PASS  macros       19 of 19 items passed, 1257 s
+   PASS  coverage     3 of 3 items passed, 1356 s
+   PASS  bench        15 of 15 items passed, 1467 s
+   PASS  power        3 of 3 items passed, 1506 s
+   PASS  ir           2 of 2 items passed, 1767 s
+   PASS  gatesim      24 of 24 items passed, 1837 s
+   PASS  drc          3 of 3 items passed, 1936 s
+   PASS  exceptions   3 of 3 items passed, 1944 s
+   PASS  clocks       10 of 10 items passed, 1945 s
+   PASS  constrained  19 of 19 items passed, 1945 s
+   PASS  sdc          20 of 20 items passed, 1946 s
+   OPEN  mutants      1 of 2 items passed, 2062 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/wragby/wt-i1s-build/signoff/amc_slice/mutants/mutants.csv [open: the row amc_slice:mutants]
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_workload_window_start_ns=407 bench_workload_window_end_ns=4043 bench_ingress_messages_per_kcycle=4000 bench_egress_flits_per_kcycle=2000 synth_cells=56781 die_area_um2=44105 core_area_um2=43171 cell_area_um2=13037 wire_length_um=9.086e+05 power_mw=107.22 period_ns=0.909 setup_slack_ns=0.046846 hold_slack_ns=0.005608 timed_endpoints=88068 exceptions=2 excepted_endpoints=0
+   SIGNOFF OPEN amc_slice (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top of run i1, stopped
+----------------------
+
+``signoff run signoff/wragby_amc.toml --record -j 8`` on the top of ``9cffefa`` in the same worktree,
+on the slice GDS that the slice's run above judged (run record Output buffers and clock gates). The
+machine's out-of-memory killer stopped it after 48 min (exit 137), so it printed no verdict and wrote
+no figures. The lines it had printed, notes left out:
+
+::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in /var/cache/wragby/wt-i1s-build/signoff/wragby_amc
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 42 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  structure    6 of 6 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 118 s
+   PASS  bench        15 of 15 items passed, 120 s
+   PASS  crossings    2 of 2 items passed, 210 s
+   PASS  coverage     3 of 3 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  rtl          6 of 6 items passed, 541 s
+   PASS  grid         7 of 7 items passed, 780 s
+   PASS  electrical   19 of 19 items passed, 1073 s
+   PASS  parasitics   3 of 3 items passed, 1079 s
+   PASS  corners      11 of 11 items passed, 1084 s
+   PASS  slack        36 of 36 items passed, 1085 s
+   PASS  power        3 of 3 items passed, 1534 s
+   PASS  macros       15 of 15 items passed, 1666 s
+   PASS  lvs          7 of 7 items passed, 1753 s
+   PASS  gatesim      24 of 24 items passed, 1783 s
+   PASS  ir           2 of 2 items passed, 2653 s

@@ -3,18 +3,18 @@ amc_slice,bench_egress_flits_per_kcycle,2000
 amc_slice,bench_ingress_messages_per_kcycle,4000
 amc_slice,bench_workload_window_end_ns,4043
 amc_slice,bench_workload_window_start_ns,407
-amc_slice,cell_area_um2,12960.2
+amc_slice,cell_area_um2,13036.6
 amc_slice,core_area_um2,43171.4
 amc_slice,die_area_um2,44104.6
 amc_slice,excepted_endpoints,0
 amc_slice,exceptions,2
-amc_slice,hold_slack_ns,0.009231
+amc_slice,hold_slack_ns,0.005608
 amc_slice,period_ns,0.909
-amc_slice,power_mw,106.928
-amc_slice,setup_slack_ns,0.025343
+amc_slice,power_mw,107.216
+amc_slice,setup_slack_ns,0.046846
 amc_slice,synth_cells,56781
 amc_slice,timed_endpoints,88068
-amc_slice,wire_length_um,905418
+amc_slice,wire_length_um,908603
 wragby_amc,bench_egress_flits_per_kcycle,2000
 wragby_amc,bench_ingress_messages_per_kcycle,4000
 wragby_amc,bench_workload_window_end_ns,4043

@@ -22,8 +22,8 @@ pass on it but for the clock figures listed below. Its layouts are those of run 
 commit `13f296c` and the top of commit `2ef00cf`, which the commits from `2ef00cf` to `e0545fc` build,
 with 15 pads on 13 of the top's outputs for the flat view's hold at FF. Every figure in this table is
 of the release run on i5 unless named; the layouts that the later commits build, and their figures,
-are in section Layout h1 below and in the run records Clock targets, Seal slot and crossbar turns and
-Sign-off parasitics.
+are in section Layouts i1 and i6 below and in the run records Clock targets, Seal slot and crossbar
+turns, Sign-off parasitics and Output buffers and clock gates.
 
 Paths that start or end at an SRAM are estimates, since every SRAM view of the kit is characterized
 at the typical corner only (sign-off notes them so): at the top the address tables and the egress
@@ -63,20 +63,27 @@ count the SRAMs by those views too.
 | Die area | 44,200 um2 slice, 297,000 um2 top | 44,104.6 and 296,834.4 um2 | floorplan |
 | Cells | about 285,000 | 4 x 52,942 + 86,439 = 298,207 synthesized | synthesis (`build/synth/LEVEL/cell_count.txt`) |
 
-## Layout h1
+## Layouts i1 and i6
 
-Commit `289dacc` builds run h1 (run record Sign-off parasitics); the commits after it up to this
-README's change the pending list, the flow gate's own rows and documents, and build the same
-layouts. Against g2 (commit `267298a`, run record Seal slot and crossbar turns) the RTL and the
-constraints are those of `39c4a39`, and each level's route ends with one more scripted step: the
-routed layout is handed to sign-off's parasitics check, and the hold endpoints that sign-off's own
-extraction reads under 3 ps are repaired on those parasitics and routed again (at the top with
-sign-off's port hold budgets). Sign-off's extraction reads some long clock wires later than the
-flow's, which had left g2's top at -3.0 ps and the slice of `39c4a39` at -0.8 ps at FF. Every ECO of
-the layout is a scripted stage of the flow (router ECO, hold take-back, flat hold pads, hold on
-sign-off's parasitics), so no script or patch outside the build applies to it.
+Commit `baf379b` builds layout i6; the commits after it change the pending list, run records and
+documents. Its slice is that of i1 (commit `b3c9545`); its top is i1's (commit `16c66d8`) with a
+new clock tree below the trunk. Both are described, with the probes between them, in the run record
+Output buffers and clock gates. Against h1 (commit `289dacc`, run record Sign-off parasitics), the
+RTL and the constraints are unchanged; the layouts change in four ways:
 
-Against release 1.0, the design that g2 and h1 lay out mends two RTL bugs and two gaps in
+- Slice: the driver of each output stands on the row beside its pin, and the repair buffers the net
+  in front of it. On h1 a small buffer drove up to 170 um of wire to the pin, which the slice's view
+  handed to the top as 340 ps of transition at the pin (`flow/common/output_buffers.tcl`).
+- Slice: the macro grid's halo is 1 um on every side, so the core's strap pair over a row end beside
+  a macro keeps both straps; on h1 one row end beside a state macro lost its VSS strap.
+- Top: each clock gate over 40 um from the centre of its registers moves there before the placement
+  repair; a gate that moves over 80 um keeps the few registers left within 60 um of it, and a copy of
+  the gate on the same clock and enable takes the others (8 gates, `flow/wragby_amc/clock_gates.tcl`).
+- Top (i6): the gates and registers in the west column beside slice 0, those of ingress ports 1 to 3,
+  get clock taps of their own there, fed by repeaters from quarter 0's branch
+  (`flow/wragby_amc/clock_trunk.tcl`).
+
+Against release 1.0, the design that g2, h1, i1 and i6 lay out mends two RTL bugs and two gaps in
 constraints and checks, and each bug has a bench section that failed before its mend and passes
 after it:
 
@@ -94,57 +101,58 @@ after it:
 
 After g2, commit `2982740` starts the sweep's flush pass one cycle later, because a seal can defer
 the state write of a message that rides with the flush marker, and commit `39c4a39` holds every net
-of the slice to 64 loads, as the top's constraints do, since the slice's scan enable tree had reached
-66.
+of the slice to 64 loads, as the top's constraints do. Run h1 ends each level's route with a hold
+repair on sign-off's own parasitics (at the top with sign-off's port hold budgets).
 
-Both levels had whole sign-off runs with `--record` on h1, in worktrees inside the project's
-workspace so that the lock check compared the limits; their figures are in `runs/signoff.csv`.
-Neither passes:
+Sign-off of these layouts, with `--record` in a worktree inside the project's workspace so that the
+lock check compared the limits:
 
-- Slice (37 min): **SIGNOFF FAIL** on the static drop alone, 1.06% on VSS against 1% at the root
-  buffer of the register tree, at a row end beside a state macro whose rails are fed from one strap;
-  the mutants bar is open (25 of 30 against 26). Setup +25.3 ps at SS, hold +9.2 ps at FF.
-- Top (4 h 9 min): **SIGNOFF FAIL (failed: clocks, electrical, levels)**. Its slack check passes (setup +28.0 ps at SS, hold +9.4 ps
-  at FF); its electrical check fails on 175 slews over the limit at slice outputs (412.8 ps against
-  320 ps); failed checks: electrical, clocks, levels.
+- Slice of i1, which i6 keeps (37 min): **SIGNOFF OPEN**, open on the mutants bar alone (25 of 30
+  against 26; the survivors change no output of the block). The static drop now passes (0.91%),
+  setup +46.8 ps at SS, hold +5.6 ps at FF. Its figures are in `runs/signoff.csv`.
+- Top of i1: the whole run was stopped by the machine's out-of-memory killer after 48 min, while two
+  probe layouts were built beside it. The 20 checks that had reported passed, among them slack
+  (setup and hold in both modes), electrical (every slew within 320 ps, where h1 failed 175),
+  lvs, ir, equiv, rtl and gatesim; routing, drc, mutants, exceptions, clocks, constrained, sdc,
+  levels and goals had not reported. It wrote no figures.
+- Top of i6: no whole run yet. Sign-off's checks run alone on it pass: slack (setup +5.4 ps at SS,
+  hold +7.6 ps at FF), electrical, equiv, rtl, structure and crossings, and those listed in the run
+  record. Sign-off's timing sessions of the route's parasitics step read every port register within
+  17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers over).
 
-The figures are the project's own checks on h1 (`make checks`), at SS in `func` unless named, and
-sign-off's where named. Paths at the SRAMs are estimates, since their views are typical only.
+The top's levels check needs the slice's whole run to say PASS on the same GDS, so with the slice's
+mutants open the top can end at best in SIGNOFF OPEN. The figures below are the project's own checks
+(`make checks` on i1; the top's checks on i6), at SS in `func` unless named, and sign-off's where
+named. Paths at the SRAMs are estimates, since their views are typical only.
 
-| target | limit | run g2 | run h1 |
-|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | not run whole (g1: FAIL on mutants alone) | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open; setup +25.3, hold +9.2 ps |
-| Sign-off, top | SIGNOFF PASS | **fails hold** at FF, -3.0 ps; stopped after 3 h 9 min | **SIGNOFF FAIL**, failed: electrical, clocks, levels; slack passes (setup +28.0, hold +9.4 ps) |
-| Hold at sign-off, FF | 0 ps | slice -0.8 ps (`39c4a39`), top -3.0 ps | slice **+9.2 ps**, top **+9.4 ps** |
-| Slice setup / hold, flow final | 0 ps | +22.5 / +10.6 ps | +31.2 / +9.4 ps |
-| Top setup / hold, flow final | 0 ps | +10.6 / +10.0 ps | **-1.7** / +9.6 ps (an ingress input, by the flow's own port budget; sign-off's slack check passes) |
-| Setup / hold across the hierarchy (flat), func | 0 ps | SS +11.8, FF +10.0 ps | SS +14.9, FF +9.4 ps |
-| Setup across the hierarchy (flat), shift | 0 ps | SS +2,462.8 ps | SS +2,475.5 ps |
-| Static IR drop, slice (sign-off) | 1% per rail | not run | VDD 0.93%, **VSS 1.06%** |
-| Slew at the top (sign-off) | 320 ps | met | **412.8 ps** at slice outputs, 175 pins at SS |
-| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | 653.8 ps | **684.2 ps** |
-| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF, within 15 ps (plan, section Clock) | 327.3 to 341.5 ps | **337.3 to 345.2 ps** at SS, **257.3 to 264.4 ps** at FF, spread 7.9 ps |
-| Slice insertion, its own check | 306 ps (plan, section Clock) | 318.2 ps | **344.7 ps** |
-| Skew within a slice | 60 ps | 54.9 ps | **75.8 ps**, 58.9 ps at FF |
-| Skew across the hierarchy | 120 ps | 90.0 ps | 110.0 ps |
-| SRAM clock lead over their registers | 0 to 60 ps | slice 0.5 to 29.6 ps, top 21.4 to 43.2 ps | slice **-11.7** to 38.8 ps (9 of 48 pins under 0), top 21.5 to 43.1 ps |
-| Staging write setup slack at SS, beyond the views' setup time (estimate) | 25 ps (plan, section Timing budgets) | +11.9 ps (flow) | +33.2 ps (sign-off, egress port 1); the flow's figure not read |
-| Hold buffers, at the first tree and at the end | under 7% of cell area | slice 1.02% / 1.86%, top 2.15% / **7.36%** | slice 1.17% / 2.43%, top 2.34% / 5.10% |
-| Scan enable tree, loads on a net | 64 | slice **66**, top 64 or less | 64 or less at both levels |
-| SLVT share | 28% | 6.1% slice, 14.4% top, 9.0% chip | 5.5% slice, 15.3% top, 8.7% chip |
-| Cells, synthesized | about 285,000 | 4 x 56,154 + 88,732 = 313,348 | 4 x 56,801 + 86,806 = 314,010 |
+| target | limit | run h1 | run i1 | run i6 |
+|---|---|---|---|---|
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open | **SIGNOFF OPEN** on the mutants alone; setup +46.8, hold +5.6 ps | the slice of i1 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: electrical, clocks, levels | whole run stopped after 48 min (out of memory); the 20 checks that reported passed | not run whole; slack, electrical, equiv, rtl, structure, crossings pass alone |
+| Slew at the top (sign-off) | 320 ps | **412.8 ps** at slice outputs | 285.0 ps | 287.6 ps |
+| Port skew at the top (sign-off's timing sessions) | 45.5 ps | **65.4 ps** (whole run) | **52.7 ps** at FF, 14 registers over | 17.7 ps |
+| Static IR drop, slice (sign-off) | 1% per rail | **VSS 1.06%** | 0.91% | the slice of i1 |
+| Slice setup / hold, flow final | 0 ps | +31.2 / +9.4 ps | +40.9 / +8.0 ps | the slice of i1 |
+| Top setup / hold, flow final | 0 ps | **-1.7** / +9.6 ps | +18.1 / +9.4 ps | +4.9 / +5.3 ps |
+| Setup / hold across the hierarchy (flat), func | 0 ps | SS +14.9, FF +9.4 ps | SS +18.1, FF +8.0 ps | SS **-7.8**, FF +8.0 ps |
+| Setup across the hierarchy (flat), shift | 0 ps | SS +2,475.5 ps | SS +2,474.0 ps | SS +2,443.2 ps |
+| Insertion delay, pin to every flop and SRAM (flat) | 650 ps | **684.2 ps** | **660.2 ps** | **692.5 ps** |
+| Slice clock taps at the top | 315 to 330 ps at SS, 235 to 250 ps at FF (plan, section Clock) | **337.3 to 345.2 ps** | 317.7 to 321.6 ps, 240.3 to 243.0 ps | **344.3 to 353.7 ps**, **262.5 to 272.7 ps** |
+| Slice insertion, its own check | 306 ps (plan, section Clock) | **344.7 ps** | **344.7 ps** | the slice of i1 |
+| Skew within a slice | 60 ps | **75.8 ps** | 52.1 ps | the slice of i1 |
+| Skew across the hierarchy | 120 ps | 110.0 ps | 100.5 ps | 116.0 ps |
+| SRAM clock lead over their registers | 0 to 60 ps | slice **-11.7** to 38.8 ps | slice **-0.5** to 23.0 ps (**-5.7** at FF), top 18.7 to 39.5 ps | top 25.9 to 49.8 ps |
+| Hold buffers, at the first tree and at the end | under 7% of cell area | slice 1.17% / 2.43%, top 2.34% / 5.10% | slice 1.35% / 2.89%, top 2.20% / 3.90% | top 1.73% / 4.34% |
+| SLVT share | 28% | 5.5% slice, 15.3% top, 8.7% chip | 9.2% slice, 16.0% top, 11.4% chip | 16.2% top, 11.5% chip |
 
-The slice's clock figures are worse than g2's although the hold step moved no clock cell: the tree
-of h1 is that of `39c4a39`. A probe build without `39c4a39`'s limit of 64 loads on every net, which
-also binds the tree's nets, read the slice's insertion at 322.7 ps (22 ps less), its skew at 74.1 ps
-and its SRAM lead down to -7.6 ps, so the limit costs insertion and the rest came with the layout of
-`2982740`'s RTL. The top's slews come from the slice's view: these outputs are driven inside the
-slice by a small buffer about 167 um from the pin edge, and the view gives such a pin 340 ps of
-transition at SS at its least load, with 38 fF of wire on the pin (`flit_data[406]`; g2's view gave
-135 ps), while the slice's own sign-off reads every port within the limit. The output buffers should stand at their pins. Both, and the drop, are listed in
-`signoff/pending` with their next steps. The routed top of h1 is drawn in
-`doc/images/wragby_amc_h1_routed.png` and its slice in `doc/images/amc_slice_h1_routed.png`, by
-`flow/common/picture.tcl` with the settings of `make doc-images`; g2's are kept beside them.
+The taps of i6 miss the window that i1 met: the trunk's split and branch legs, 172 um with one
+buffer each, read 12 to 23 ps later there, and their routes move the taps by 10 to 25 ps between
+layouts. The flat setup miss of i6 is the project's own count of the port budgets, from the top's
+registers, on an egress input that carries 156 ps of hold cells for its FF budget; sign-off's slack
+check of i6 passes at +5.4 ps. Both are listed in `signoff/pending` with the other misses. The
+routed layouts are drawn in `doc/images/amc_slice_i1_routed.png`, `doc/images/wragby_amc_i1_routed.png`
+and `doc/images/wragby_amc_i6_routed.png`, by `flow/common/picture.tcl` with the settings of
+`make doc-images`; those of g2 and h1 are kept beside them.
 
 ## What is closed and what is open
 
@@ -178,38 +186,44 @@ On run h1: hold at sign-off at both levels (slice +9.2 ps at FF; the top's slack
 modes), by the route's last step on sign-off's own parasitics; the top's hold buffers at 5.10% of its
 cell area at the end; the slice's scan enable tree at 64 loads a net or fewer.
 
+On run i1: the slice's static drop (0.91% against 1%, sign-off's whole run), the top's slews at the
+slice outputs (285.0 ps against 320 ps, sign-off's electrical check in the top's whole run before it
+stopped), and the skew within a slice (52.1 ps against 60 ps). On run i6: the top's port skew as
+sign-off's timing sessions read it (17.7 ps against 45.5 ps), still to be confirmed by a whole run.
+
 Open, each with its figure above; the misses of the layouts since f5 also stand in `signoff/pending`:
 
-- Sign-off of the mended design: neither level has a whole run that passes on one layout of the
-  commits since f5. On h1 the slice fails the static drop on VSS (1.06% against 1%) at the root
-  buffer of its register tree, which stands at a row end beside a state macro whose rails are fed
-  from one strap 4.3 um away (`amc_slice:ir`); the next slice layout should put a strap pair over
-  each row end beside a macro. The slice's mutants stand at 25 of 30 against 26 (`amc_slice:mutants`).
-  On h1 the top's slack check passes, and its electrical check fails on 175 slews at slice outputs
-  (412.8 ps against 320 ps, `wragby_amc:electrical`): each is driven by a small buffer 167 um inside
-  the slice, which the slice's view gives 340 ps of transition; its output buffers should stand at
-  their pins.
-- The top's whole run of h1 also fails port skew (65.4 ps against 45.5 ps at ingress port 3's
-  registers, `wragby_amc:clocks`) and levels (the slice's run judged another copy of its GDS,
-  `wragby_amc:levels`).
-- Clock on h1, worse than on g2: the slice's insertion is 344.7 ps against 306 ps, its skew 75.8 ps
-  against 60 ps, and 9 of 48 SRAM clock pins at the descriptor queues lag their registers by up to
-  11.7 ps; the taps at the top come 337.3 to 345.2 ps against the window of 315 to 330 ps, and the
-  flat insertion 684.2 ps against 650 ps. The tree of h1 is that of `39c4a39`. A probe build of the
-  slice without `39c4a39`'s limit of 64 loads on every net, which also binds the tree's nets, read
-  322.7 ps, 74.1 ps and -7.6 ps: the limit costs about 22 ps of insertion, and the skew and SRAM lead
-  came with the layout of `2982740`'s RTL. The next layout should hold only the scan enable tree to
-  64 loads. With the difference of sign-off's extraction measured on i5 (about 18 ps) the
-  flat insertion would read about 700 ps.
+- Sign-off of the mended design: no whole run of the top has reached its verdict on a layout since
+  f5. The slice's whole run of i1 is open on the mutants bar alone (25 of 30 against 26,
+  `amc_slice:mutants`; the five survivors change no output of the block), so the top's levels check
+  can give it no more than SIGNOFF OPEN (`wragby_amc:levels`). The top's whole run of i1 was stopped
+  by the out-of-memory killer after 48 min, with 20 checks passed and none failed; i6 has had only
+  checks run alone. The next session should run the slice whole again on the GDS that the top
+  reads, then the top whole on i6 (about 4 h 10 min), with no layout built beside it.
+- Port skew at the top (`wragby_amc:clocks`): i1 read 52.7 ps at FF at ingress port 3; i6 reads
+  17.7 ps in sign-off's timing sessions, which only a whole run turns into a verdict.
+- Clock: on i6 the taps at the top come 344.3 to 353.7 ps against the window of 315 to 330 ps, which
+  i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25 ps
+  between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
+  insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to -0.5 ps at SS
+  (-5.7 ps at FF) against 0 to 60 ps. A probe build of h1's slice without `39c4a39`'s limit of 64
+  loads on every net read 22 ps less insertion; the next slice layout should hold only the scan
+  enable tree to 64 loads.
+- Flat timing on i6: setup -7.8 ps at SS in `func` at egress port 1's staging enable, in the
+  project's own count of the port budgets (from the top's registers); sign-off's slack check of i6
+  passes at +5.4 ps (`check-flat-timing`).
 - The egress staging writes: sign-off reads +33.2 ps at SS at egress port 1 on h1, but the flow's
-  own figure, which read +11.9 ps on g2 against the plan's 25 ps, was not read on h1 (an estimate
-  either way). A register for the write data beside each staging macro was built, verified and
+  own figure, which read +11.9 ps on g2 against the plan's 25 ps, was not read on h1 or i6, and the
+  project's flat check reads -7.8 ps at port 1's staging enable on i6 (an estimate either way). A register for the write data beside each staging macro was built, verified and
   reviewed, and taken back: the 10 um channels between the staging macros hold no rows, so its flops
   stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
-- The top's flow reads its final setup at -1.7 ps, and -5.5 ps after the tree in CI's four-thread
-  build, on ingress inputs: the flow's session, with both corners loaded, counts the port budgets from
-  another register than sign-off's one-corner sessions. The flow gate takes these from the project's
-  own rows `flow:wragby_amc:cts` and `flow:wragby_amc:final`.
+- The top's flow, with both corners loaded in one session, counts the port budgets from another
+  register than sign-off's one-corner sessions, and reads ingress and egress inputs up to 20 ps
+  tighter (i6: +4.9 ps final; h1: -1.7 ps final and -5.5 ps after the tree in CI's four-thread
+  build). The route's last step takes sign-off's FF port hold budgets in place of its own. Both are
+  a mend at the wrong depth: the constraints should give the flow the reference that sign-off picks
+  at each corner. The flow gate reads the flow's own misses from the rows `flow:wragby_amc:cts` and
+  `flow:wragby_amc:final`.
 - Port timing: the project's timer reads an output's hold at FF 27 ps tighter than OpenROAD's timer,
   which sign-off runs, on the same files, so the own flat check is the stricter one on outputs; sign-off
   also reads the ingress inputs' hold about 8 ps tighter than either (record 12). The flow's input-port
@@ -238,9 +252,9 @@ both levels. `doc/release.rst` lists what 1.0 holds and every open item, the run
 gives the runs, and `doc/integration.rst` describes the views. The commits from `50d6973` to
 `e0545fc` change documents, run records, the pending list and the simulator's bench targets, and no
 layout input; from `7e8f566` on the commits build new layouts (runs f1 to f5 in run record Clock
-targets, g1 and g2 in run record Seal slot and crossbar turns, h1 in section Layout h1), and the
+targets, g1 and g2 in run record Seal slot and crossbar turns, h1 in run record Sign-off parasitics, i1 and i6 in section Layouts i1 and i6), and the
 release's layout is built from a checkout of `50d6973`. The release notes list the changes after 1.0
-(section After release 1.0: layouts g2 and h1).
+(section After release 1.0: layouts g2, h1, i1 and i6).
 
 ## Layout of the repository
 
