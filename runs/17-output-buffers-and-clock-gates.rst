@@ -243,7 +243,11 @@ Not checked, and weaknesses found
 * i6's slice is that of i1, and the slice's whole run judged the GDS of i1's build. A slice built
   again must be judged again before the top's levels check can find its run.
 * The clock gates' copies: the equivalence check and sign-off's equiv and rtl checks passed on i5
-  (five copies); on i6 (eight copies) the continuous checks' equivalence step proves the routed top.
+  (five copies). On i6 (eight copies) sign-off's size, placement, structure, crossings, equiv and
+  rtl checks passed, run alone; the same run's lvs, routing, grid and macros checks had not
+  reported when the out-of-memory killer stopped it, with a run of mutants and drc and the continuous
+  checks beside it, and the mutants and drc run was then stopped to leave the continuous checks room.
+  No lvs, routing, drc, mutants, ir or power check has been run on i6.
 * The bound on the latest group (``CLOCK_GROUP_SPAN``) was exercised on i2 only; on i6 it binds
   nothing.
 * The taps at the top depend on the routes of the trunk's 172 um legs, which move them by 10 to 25 ps

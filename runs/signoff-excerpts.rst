@@ -740,3 +740,28 @@ no figures. The lines it had printed, notes left out:
    PASS  lvs          7 of 7 items passed, 1753 s
    PASS  gatesim      24 of 24 items passed, 1783 s
    PASS  ir           2 of 2 items passed, 2653 s
+
+Checks of the top of run i6, run alone
+--------------------------------------
+
+Two runs with ``--only`` on the top of ``baf379b`` (layout i6), in a worktree with its own build
+folder (run record Output buffers and clock gates). No sign-off, since ``--only`` leaves the other
+checks out. The first, ``--only slack,electrical -j 4``, notes left out::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in /var/cache/wragby/so_i6_q
+   PASS  electrical   19 of 19 items passed, 997 s
+   PASS  slack        36 of 36 items passed, 1000 s
+   figures: period_ns=0.909 setup_slack_ns=0.005408 hold_slack_ns=0.00757
+   SIGNOFF PARTIAL wragby_amc (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The second, ``--only equiv,rtl,structure,crossings,lvs,routing,placement,grid,macros,size -j 4``,
+was stopped by the out-of-memory killer before lvs, routing, grid and macros reported; the lines it
+had printed, notes left out::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in /var/cache/wragby/so_i6_q2
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  structure    6 of 6 items passed, 61 s
+   PASS  placement    4 of 4 items passed, 108 s
+   PASS  crossings    2 of 2 items passed, 165 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  rtl          6 of 6 items passed, 266 s
