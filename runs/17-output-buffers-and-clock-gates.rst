@@ -241,7 +241,11 @@ Not checked, and weaknesses found
 * The top's whole run of i1 died because two probe builds ran beside it on a machine of 47 GB; a
   whole run of the top needs about 15 GB and should run with at most the continuous checks beside it.
 * i6's slice is that of i1, and the slice's whole run judged the GDS of i1's build. A slice built
-  again must be judged again before the top's levels check can find its run.
+  again must be judged again before the top's levels check can find its run: the slice that ``make
+  integration-table`` built again in i6's worktree has the same DEF as i1's (MD5 ``c04dfba3``) and a
+  GDS of the same size that differs in 1,242 bytes, the build times that the GDS writer stamps into
+  the library and each cell. A GDS written without time stamps would let a rebuilt slice keep its
+  run; the flow does not do that yet.
 * The clock gates' copies: the equivalence check and sign-off's equiv and rtl checks passed on i5
   (five copies). On i6 (eight copies) sign-off's size, placement, structure, crossings, equiv and
   rtl checks passed, run alone; the same run's lvs, routing, grid and macros checks had not
