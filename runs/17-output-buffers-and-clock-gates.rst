@@ -231,6 +231,17 @@ top's registers (its reference at 626.7 ps), the staging macro's clock arrives a
 input path carries four hold cells (156 ps) for its FF budget. Sign-off counts the same budget from
 the port registers' mean and reads +5.4 ps as the top's worst setup.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty home folder, on a clean clone of ``baf379b``, passed 13 of 13 steps in
+76 min at four threads. Its final DEFs equal those of i6 built at eight threads (MD5 ``c04dfba3``
+for the slice, ``36ade05d`` for the top), its equivalence step proved the routed top with its eight
+gate copies equal to the RTL, and its flow gate read the top's setup at +17.0 ps after the tree and
++4.9 ps at the final step, so the rows ``flow:wragby_amc:cts`` and ``flow:wragby_amc:final`` are
+removed; the gate passes on the same reports without them. Its sign-off timing sessions read the
+same port skew as i6's (17.7 ps at FF at the latest).
+
 Not checked, and weaknesses found
 ---------------------------------
 

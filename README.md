@@ -120,6 +120,10 @@ lock check compared the limits:
   routing, drc, mutants, ir and power have not been run on it. Sign-off's timing sessions of the route's parasitics step read every port register within
   17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers over).
 
+CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 13 of 13 steps in
+76 min at four threads; its final DEFs equal those of i6 built at eight threads, and its flow gate
+read setup +17.0 ps after the tree and +4.9 ps at the top's final step.
+
 The top's levels check needs the slice's whole run to say PASS on the same GDS, so with the slice's
 mutants open the top can end at best in SIGNOFF OPEN. The figures below are the project's own checks
 (`make checks` on i1; the top's checks on i6), at SS in `func` unless named, and sign-off's where
@@ -219,11 +223,11 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
 - The top's flow, with both corners loaded in one session, counts the port budgets from another
   register than sign-off's one-corner sessions, and reads ingress and egress inputs up to 20 ps
-  tighter (i6: +4.9 ps final; h1: -1.7 ps final and -5.5 ps after the tree in CI's four-thread
-  build). The route's last step takes sign-off's FF port hold budgets in place of its own. Both are
-  a mend at the wrong depth: the constraints should give the flow the reference that sign-off picks
-  at each corner. The flow gate reads the flow's own misses from the rows `flow:wragby_amc:cts` and
-  `flow:wragby_amc:final`.
+  tighter (i6: +4.9 ps final; h1 had -1.7 ps final and -5.5 ps after the tree in CI). The route's
+  last step takes sign-off's FF port hold budgets in place of its own. Both are a mend at the wrong
+  depth: the constraints should give the flow the reference that sign-off picks at each corner. On
+  i6 the flow meets setup at every stage in CI, so the rows `flow:wragby_amc:cts` and
+  `flow:wragby_amc:final` are removed.
 - Port timing: the project's timer reads an output's hold at FF 27 ps tighter than OpenROAD's timer,
   which sign-off runs, on the same files, so the own flat check is the stricter one on outputs; sign-off
   also reads the ingress inputs' hold about 8 ps tighter than either (record 12). The flow's input-port
