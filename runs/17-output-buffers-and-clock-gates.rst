@@ -3,8 +3,9 @@ Output buffers and clock gates
 
 Layout h1 (record 16) failed three sign-off items that came from the layout alone: the slice's
 static drop at one row end, 175 slews at the slice's outputs as the top reads them, and the port
-skew at ingress port 3. Layout i1 mends the first two in the slice and the cause of the third in the
-top's placement; the RTL and the constraints are those of h1. Timing figures are at SS in ``func``
+skew at ingress port 3. Layout i1 mends the first two in the slice and moves the top's clock gates to
+their registers against the third; i6 (section Layout i6) completes that mend in the top's clock
+tree. The RTL and the constraints are those of h1. Timing figures are at SS in ``func``
 unless named.
 
 Changes
@@ -33,8 +34,8 @@ Changes
 Run i1
 ------
 
-Both levels were built from synthesis at eight threads in the main checkout: the slice at
-``b3c9545`` and the top at ``16c66d8``, whose slice inputs are the same. ``9cffefa`` changes the
+Both levels were built from the floorplan on (synthesis unchanged) at eight threads in the main
+checkout: the slice at ``b3c9545`` and the top at ``16c66d8``, whose slice inputs are the same. ``9cffefa`` changes the
 pending list only.
 
 .. list-table::
@@ -62,8 +63,8 @@ pending list only.
 The port skew figures of i1 and of the probes below are read from the clock arrivals that
 sign-off's own timing sessions of the route's parasitics step write (each register's arrival at its
 clock pin, against the register that sign-off picks nearest the mean of the port registers), over
-every register of the ingress and egress ports; they are not sign-off's verdict, which only its
-whole run gives.
+the 8,228 registers of the ingress and egress port blocks; sign-off's own list of port registers
+(4,560 on h1) was not read, and these figures are not its verdict, which only a whole run gives.
 
 The project's checks of i1
 --------------------------
