@@ -222,7 +222,7 @@ and the tap table of ``doc/integration.rst`` (generated on i6) are new.
    * - ``wragby_amc`` (i6)
      - no whole run
      - Sign-off's slack (setup +5.4 ps at SS, hold +7.6 ps at FF) and electrical checks, run alone,
-       pass; its timing sessions read every port register within 17.7 ps of the mean (45.5 ps).
+       pass; its timing sessions read every register of the ingress and egress port blocks within 17.7 ps of the mean (45.5 ps).
    * - Flat, both netlists (i6)
      - own check fails setup
      - Setup -7.8 ps at SS in ``func`` at egress port 1's staging enable, by the project's count of the

@@ -117,7 +117,7 @@ lock check compared the limits:
   levels and goals had not reported. It wrote no figures.
 - Top of i6: no whole run yet. Sign-off's checks run alone on it pass: slack (setup +5.4 ps at SS,
   hold +7.6 ps at FF), electrical, size, placement, structure, crossings, equiv and rtl; lvs,
-  routing, drc, mutants, ir and power have not been run on it. Sign-off's timing sessions of the route's parasitics step read every port register within
+  routing, drc, mutants, ir and power have not been run on it. Sign-off's timing sessions of the route's parasitics step read every register of the ingress and egress port blocks within
   17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers over).
 
 CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 13 of 13 steps in
