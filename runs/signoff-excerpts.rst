@@ -744,7 +744,7 @@ no figures. The lines it had printed, notes left out:
 Checks of the top of run i6, run alone
 --------------------------------------
 
-Two runs with ``--only`` on the top of ``baf379b`` (layout i6), in a worktree with its own build
+Three runs with ``--only`` on the top of ``baf379b`` (layout i6), in a worktree with its own build
 folder (run record Output buffers and clock gates). No sign-off, since ``--only`` leaves the other
 checks out. The first, ``--only slack,electrical -j 4``, notes left out::
 
@@ -765,3 +765,11 @@ had printed, notes left out::
    PASS  crossings    2 of 2 items passed, 165 s
    PASS  equiv        6 of 6 items passed, 200 s
    PASS  rtl          6 of 6 items passed, 266 s
+
+A third, ``--only lvs,grid,macros -j 2``, notes left out::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in /var/cache/wragby/so_i6_q4
+   PASS  grid         7 of 7 items passed, 543 s
+   PASS  macros       15 of 15 items passed, 578 s
+   PASS  lvs          7 of 7 items passed, 856 s
+   SIGNOFF PARTIAL wragby_amc (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, routing, antenna, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
