@@ -263,8 +263,9 @@ Not checked, and weaknesses found
   rtl checks passed, run alone; the same run's lvs, routing, grid and macros checks had not
   reported when the out-of-memory killer stopped it, with a run of mutants and drc and the continuous
   checks beside it, and the mutants and drc run was then stopped to leave the continuous checks room.
-  A third run, of lvs, grid and macros alone, passed all three. No routing, drc, mutants, ir or
-  power check has been run on i6.
+  A third run, of lvs, grid and macros alone, passed all three. A fourth, of routing and power,
+  passed power and was stopped before routing reported, to leave the continuous checks the machine.
+  No routing, drc, mutants or ir check has reported on i6.
 * The bound on the latest group (``CLOCK_GROUP_SPAN``) was exercised on i2 only; on i6 it binds
   nothing.
 * The taps at the top depend on the routes of the trunk's 172 um legs, which move them by 10 to 25 ps

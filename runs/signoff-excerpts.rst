@@ -744,7 +744,7 @@ no figures. The lines it had printed, notes left out:
 Checks of the top of run i6, run alone
 --------------------------------------
 
-Three runs with ``--only`` on the top of ``baf379b`` (layout i6), in a worktree with its own build
+Four runs with ``--only`` on the top of ``baf379b`` (layout i6), in a worktree with its own build
 folder (run record Output buffers and clock gates). No sign-off, since ``--only`` leaves the other
 checks out. The first, ``--only slack,electrical -j 4``, notes left out::
 
@@ -773,3 +773,9 @@ A third, ``--only lvs,grid,macros -j 2``, notes left out::
    PASS  macros       15 of 15 items passed, 578 s
    PASS  lvs          7 of 7 items passed, 856 s
    SIGNOFF PARTIAL wragby_amc (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, routing, antenna, power, ir, drc, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+A fourth, ``--only routing,power -j 2``, stopped after 29 min to leave the continuous checks the
+machine, before routing reported; notes left out::
+
+   signoff 1.6d: wragby_amc (block, asap7); logs in /var/cache/wragby/so_i6_q5
+   PASS  power        3 of 3 items passed, 1711 s

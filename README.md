@@ -116,8 +116,8 @@ lock check compared the limits:
   lvs, ir, equiv, rtl and gatesim; routing, drc, mutants, exceptions, clocks, constrained, sdc,
   levels and goals had not reported. It wrote no figures.
 - Top of i6: no whole run yet. Sign-off's checks run alone on it pass: slack (setup +5.4 ps at SS,
-  hold +7.6 ps at FF), electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid and
-  macros; routing, drc, mutants, ir and power have not been run on it. Sign-off's timing sessions of the route's parasitics step read every register of the ingress and egress port blocks within
+  hold +7.6 ps at FF), electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid,
+  macros and power; routing, drc, mutants and ir have not reported on it. Sign-off's timing sessions of the route's parasitics step read every register of the ingress and egress port blocks within
   17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers over).
 
 CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 13 of 13 steps in
@@ -132,7 +132,7 @@ named. Paths at the SRAMs are estimates, since their views are typical only.
 | target | limit | run h1 | run i1 | run i6 |
 |---|---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open | **SIGNOFF OPEN** on the mutants alone; setup +46.8, hold +5.6 ps | the slice of i1 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: electrical, clocks, levels | whole run stopped after 48 min (out of memory); the 20 checks that reported passed | not run whole; slack, electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid and macros pass alone |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: electrical, clocks, levels | whole run stopped after 48 min (out of memory); the 20 checks that reported passed | not run whole; slack, electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid, macros and power pass alone |
 | Slew at the top (sign-off) | 320 ps | **412.8 ps** at slice outputs | 285.0 ps | 287.6 ps |
 | Port skew at the top (sign-off's timing sessions) | 45.5 ps | **65.4 ps** (whole run) | **52.7 ps** at FF, 14 registers over | 17.7 ps |
 | Static IR drop, slice (sign-off) | 1% per rail | **VSS 1.06%** | 0.91% | the slice of i1 |
