@@ -243,6 +243,13 @@ gate copies equal to the RTL, and its flow gate read the top's setup at +17.0 ps
 removed; the gate passes on the same reports without them. Its sign-off timing sessions read the
 same port skew as i6's (17.7 ps at FF at the latest).
 
+A second run, on a clean clone of ``bdcfebe`` (the pending list without those rows), passed its
+first six steps (``signoff-quick`` to ``check-floorplan-selftest-amc_slice``) and failed in
+``flow-top``: the parasitics step stopped with no space left on the device, since the machine's disk
+had filled with the builds of this record. ``scripts/flow_gate.py``, run by hand on the first run's
+reports with that pending list, passes. The disk was then cleared; CI was not run again in the
+session.
+
 Not checked, and weaknesses found
 ---------------------------------
 

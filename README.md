@@ -122,7 +122,10 @@ lock check compared the limits:
 
 CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 13 of 13 steps in
 76 min at four threads; its final DEFs equal those of i6 built at eight threads, and its flow gate
-read setup +17.0 ps after the tree and +4.9 ps at the top's final step.
+read setup +17.0 ps after the tree and +4.9 ps at the top's final step. A second run, on `bdcfebe`
+(the pending list without the top's flow rows), passed its first six steps and stopped in the top's
+flow when the machine's disk filled (the parasitics step reported no space left on the device); the
+flow gate, run by hand with that pending list on the first run's reports, passes.
 
 The top's levels check needs the slice's whole run to say PASS on the same GDS, so with the slice's
 mutants open the top can end at best in SIGNOFF OPEN. The figures below are the project's own checks
