@@ -117,8 +117,10 @@ lock check compared the limits:
   levels and goals had not reported. It wrote no figures.
 - Top of i6: no whole run yet. Sign-off's checks run alone on it pass: slack (setup +5.4 ps at SS,
   hold +7.6 ps at FF), electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid,
-  macros and power; routing, drc, mutants and ir have not reported on it. Sign-off's timing sessions of the route's parasitics step read every register of the ingress and egress port blocks within
-  17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers over).
+  macros and power; routing, drc, mutants and ir have not reported on it. Sign-off's timing
+  sessions of the route's parasitics step read every register of the ingress and egress port blocks
+  within 17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers
+  over).
 
 CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 13 of 13 steps in
 76 min at four threads; its final DEFs equal those of i6 built at eight threads, and its flow gate
@@ -212,8 +214,8 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
 - Clock: on i6 the taps at the top come 344.3 to 353.7 ps against the window of 315 to 330 ps, which
   i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25 ps
   between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
-  insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to -0.5 ps at SS
-  (-5.7 ps at FF) against 0 to 60 ps. A probe build of h1's slice without `39c4a39`'s limit of 64
+  insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to
+  -0.5 ps at SS (-5.7 ps at FF) against 0 to 60 ps. A probe build of h1's slice without `39c4a39`'s limit of 64
   loads on every net read 22 ps less insertion; the next slice layout should hold only the scan
   enable tree to 64 loads.
 - Flat timing on i6: setup -7.8 ps at SS in `func` at egress port 1's staging enable, in the
