@@ -212,20 +212,21 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
 - Port skew at the top (`wragby_amc:clocks`): i1 read 52.7 ps at FF at ingress port 3; i6 reads
   17.7 ps in sign-off's timing sessions, which only a whole run turns into a verdict.
 - Clock: on i6 the taps at the top come 344.3 to 353.7 ps against the window of 315 to 330 ps, which
-  i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25 ps
-  between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
-  insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to
-  -0.5 ps at SS (-5.7 ps at FF) against 0 to 60 ps. A probe build of h1's slice without `39c4a39`'s limit of 64
-  loads on every net read 22 ps less insertion; the next slice layout should hold only the scan
-  enable tree to 64 loads.
+  i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25
+  ps between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
+  insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to -0.5
+  ps at SS (-5.7 ps at FF) against 0 to 60 ps. A probe build of h1's slice without `39c4a39`'s limit
+  of 64 loads on every net read 22 ps less insertion; the next slice layout should hold only the
+  scan enable tree to 64 loads.
 - Flat timing on i6: setup -7.8 ps at SS in `func` at egress port 1's staging enable, in the
   project's own count of the port budgets (from the top's registers); sign-off's slack check of i6
   passes at +5.4 ps (`check-flat-timing`).
 - The egress staging writes: sign-off reads +33.2 ps at SS at egress port 1 on h1, but the flow's
   own figure, which read +11.9 ps on g2 against the plan's 25 ps, was not read on h1 or i6, and the
-  project's flat check reads -7.8 ps at port 1's staging enable on i6 (an estimate either way). A register for the write data beside each staging macro was built, verified and
-  reviewed, and taken back: the 10 um channels between the staging macros hold no rows, so its flops
-  stood 50 to 90 um away and the routed top missed setup by 347 ps. It needs wider channels.
+  project's flat check reads -7.8 ps at port 1's staging enable on i6 (an estimate either way). A
+  register for the write data beside each staging macro was built, verified and reviewed, and taken
+  back: the 10 um channels between the staging macros hold no rows, so its flops stood 50 to 90 um
+  away and the routed top missed setup by 347 ps. It needs wider channels.
 - The top's flow, with both corners loaded in one session, counts the port budgets from another
   register than sign-off's one-corner sessions, and reads ingress and egress inputs up to 20 ps
   tighter (i6: +4.9 ps final; h1 had -1.7 ps final and -5.5 ps after the tree in CI). The route's
