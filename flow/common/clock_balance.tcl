@@ -116,14 +116,6 @@ foreach pass {first second} master {HB4xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} ste
   set slice_means [dict values [dict filter $means key clock_slice_tap*]]
   if {[llength $slice_means]} {
     set target [tcl::mathfunc::max {*}$slice_means]
-    # The latest group may still come no more than CLOCK_GROUP_SPAN ps after the target, which then
-    # moves later. Ingress port 3's registers stand far up the west column and came 43 ps after the
-    # slices' target on i1 (49 ps after the mean of the port registers at SS, 53 ps at FF, where the
-    # delay cells of the other groups are faster and the wire is not).
-    if {[info exists ::env(CLOCK_GROUP_SPAN)]} {
-      set latest [tcl::mathfunc::max {*}[dict values $means]]
-      set target [tcl::mathfunc::max $target [expr {$latest - $::env(CLOCK_GROUP_SPAN)}]]
-    }
   }
   set early 0
   dict for {name group} $groups {

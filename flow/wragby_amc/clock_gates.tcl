@@ -10,7 +10,6 @@
 # registers at SS. Registers within 60 um of such a gate keep it where it stands, and a copy of the
 # gate, on the same clock, enable and test enable, moves to the others.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc centre {iterms} {
   set xs {}

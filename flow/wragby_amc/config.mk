@@ -73,9 +73,6 @@ export SKIP_LAST_GASP = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts_balanced.tcl
 # Mean insertion of the slice's registers at the slow corner, to which the top's registers are balanced
 export CLOCK_SLICE_INSERTION = 285
-# The latest group of the top's may come at most this many ps after the slices' target, which the other
-# groups then follow (sign-off's port skew, at ingress port 3)
-export CLOCK_GROUP_SPAN = 18
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTING
