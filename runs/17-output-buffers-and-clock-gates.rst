@@ -176,8 +176,9 @@ register after the mean at SS / TT / FF, and the registers over 45.5 ps.
 
 The copies change the netlist: the equivalence check proved i5's routed top equal to the RTL
 (``make equiv-wragby_amc``, 30 s), and sign-off's equiv, rtl, structure and crossings checks, run
-alone on i5, passed. The bound on the latest group stays in the flow: on i6 no group of the top's
-comes later than the slices' target, so it binds nothing.
+alone on i5, passed. The bound on the latest group came out of the flow again (``ad03e2f``): on i6 no group of the
+top's comes later than the slices' target, so it bound nothing, and the copies and the column taps
+mend the cause that it only hid.
 
 Layout i6
 ---------
@@ -273,8 +274,9 @@ Not checked, and weaknesses found
   A third run, of lvs, grid and macros alone, passed all three. A fourth, of routing and power,
   passed power and was stopped before routing reported, to leave the continuous checks the machine.
   No routing, drc, mutants or ir check has reported on i6.
-* The bound on the latest group (``CLOCK_GROUP_SPAN``) was exercised on i2 only; on i6 it binds
-  nothing.
+* ``ad03e2f`` takes the bound on the latest group and an unused variable out of the top's clock
+  scripts; the tree step's log of i6 shows the bound unused, and the final DEFs of CI's build of the
+  closing commit are to be compared with i6's.
 * The taps at the top depend on the routes of the trunk's 172 um legs, which move them by 10 to 25 ps
   between layouts, so the tap window can be met on one layout (i1) and missed on the next (i6).
 * The project's flat check and the flow count the top's port budgets from other registers than

@@ -66,7 +66,7 @@ count the SRAMs by those views too.
 ## Layouts i1 and i6
 
 Commit `baf379b` builds layout i6; the commits after it change the pending list, run records and
-documents. Its slice is that of i1 (commit `b3c9545`); its top is i1's (commit `16c66d8`) with a
+documents, and `ad03e2f` takes out of the top's clock balance a bound that binds nothing on i6. Its slice is that of i1 (commit `b3c9545`); its top is i1's (commit `16c66d8`) with a
 new clock tree below the trunk. Both are described, with the probes between them, in the run record
 Output buffers and clock gates. Against h1 (commit `289dacc`, run record Sign-off parasitics), the
 RTL and the constraints are unchanged; the layouts change in four ways:
@@ -209,8 +209,8 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   by the out-of-memory killer after 48 min, with 20 checks passed and none failed; i6 has had only
   checks run alone. The next session should run the slice whole again on the GDS that the top
   reads, then the top whole on i6 (about 4 h 10 min), with no layout built beside it.
-- Port skew at the top (`wragby_amc:clocks`): i1 read 52.7 ps at FF at ingress port 3; i6 reads
-  17.7 ps in sign-off's timing sessions, which only a whole run turns into a verdict.
+- Port skew at the top: i1 read 52.7 ps at FF at ingress port 3; i6 reads 17.7 ps in sign-off's
+  timing sessions, within the limit, so it has no pending row; only a whole run gives the verdict.
 - Clock: on i6 the taps at the top come 344.3 to 353.7 ps against the window of 315 to 330 ps, which
   i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25
   ps between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
