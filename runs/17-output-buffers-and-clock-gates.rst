@@ -248,8 +248,9 @@ A second run, on a clean clone of ``bdcfebe`` (the pending list without those ro
 first six steps (``signoff-quick`` to ``check-floorplan-selftest-amc_slice``) and failed in
 ``flow-top``: the parasitics step stopped with no space left on the device, since the machine's disk
 had filled with the builds of this record. ``scripts/flow_gate.py``, run by hand on the first run's
-reports with that pending list, passes. The disk was then cleared; CI was not run again in the
-session.
+reports with that pending list, passes. The disk was then cleared, and a third run, on a clean clone
+of ``88c07f1`` (after ``ad03e2f``), passed 13 of 13 steps in 91 min with the same final DEFs as i6
+(top ``36ade05d``, slice ``c04dfba3``).
 
 Not checked, and weaknesses found
 ---------------------------------
@@ -276,7 +277,7 @@ Not checked, and weaknesses found
   No routing, drc, mutants or ir check has reported on i6.
 * ``ad03e2f`` takes the bound on the latest group and an unused variable out of the top's clock
   scripts; the tree step's log of i6 shows the bound unused, and the final DEFs of CI's build of the
-  closing commit are to be compared with i6's.
+  closing commit equal i6's (section Continuous integration).
 * The taps at the top depend on the routes of the trunk's 172 um legs, which move them by 10 to 25 ps
   between layouts, so the tap window can be met on one layout (i1) and missed on the next (i6).
 * The project's flat check and the flow count the top's port budgets from other registers than

@@ -127,7 +127,9 @@ CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 1
 read setup +17.0 ps after the tree and +4.9 ps at the top's final step. A second run, on `bdcfebe`
 (the pending list without the top's flow rows), passed its first six steps and stopped in the top's
 flow when the machine's disk filled (the parasitics step reported no space left on the device); the
-flow gate, run by hand with that pending list on the first run's reports, passes.
+flow gate, run by hand with that pending list on the first run's reports, passes. A third run, on
+`88c07f1` (after the balance bound came out), passed 13 of 13 in 91 min, with the same final DEFs as
+i6.
 
 The top's levels check needs the slice's whole run to say PASS on the same GDS, so with the slice's
 mutants open the top can end at best in SIGNOFF OPEN. The figures below are the project's own checks
