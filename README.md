@@ -246,10 +246,13 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   stop grants for about six cycles, and the specification's figure counts the idle cycle alone, so
   either the figure or the hold loop needs a decision (run record Release 1.0). The same probe found
   that the forced idle comes in the 18th cycle after a sweep read, one later than the plan says.
-- Streams that take turns over two or more destinations of one state macro are held after a sweep
+- Streams that take turns over two to five destinations of one state macro are held after a sweep
   seal in that macro, since a deferred write stays pending in every cycle in which they write and the
   seal then waits for forced idle cycles (plan, section Verification); no figure of the interface
-  specification covers such streams.
+  specification covers such streams. A stream over six or more destinations of one macro, each not
+  used in the previous five cycles, is a stream into one state macro in the sense of the interface
+  specification (section Throughput and latency) and has its figure of one held cycle in 17, against
+  which the item above lists about one in 5.
 - The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
   section Verification).
 
