@@ -609,3 +609,39 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - port skew 17.3 / 14.4 / 17.7 ps; taps 344.3 to 353.7 ps, flat insertion 692.5 ps
+   * - whole sign-off of the slice of i6, the GDS file that the top reads, ``--record`` (record 18)
+     - slice
+     - sign-off
+     - +46.8 at SS
+     - 0
+     - +5.6 at FF
+     -
+     - 0
+     - SIGNOFF OPEN, mutants alone (25 of 30); the same figures as i1's run
+   * - probe k1, slice of i6 with copies of spread clock gates (record 18)
+     - slice
+     - clock tree
+     - +39.8 after the tree
+     - 0
+     - +5.7 after the tree
+     -
+     -
+     - insertion 278.4 ps, skew 45.2 ps (placement estimates)
+   * - probe k2, k1 with four SRAM taps and 10 ps of SRAM lead (record 18)
+     - slice
+     - GDS
+     - +53.2 final
+     - 0
+     - +10.6 final
+     -
+     - 0
+     - insertion 304.7 ps, skew 53.5 ps, SRAM lead 2.0 / -3.3 ps at SS / FF
+   * - probe k3, k2 with 18 ps of SRAM lead (record 18)
+     - slice
+     - GDS
+     - +52.7 final
+     - 0
+     - +10.6 final
+     -
+     - 0
+     - insertion 341.7 ps, SRAM lead -10.3 ps at FF

@@ -1,0 +1,243 @@
+Whole runs of i6 and the slice's clock by place
+===============================================
+
+Layout i6 (record 17) is built by commit ``baf379b``; the commits after it up to ``f13d27e`` change
+documents and the pending list only, and CI rebuilt the same final DEFs from ``88c07f1``. The top's
+``levels`` check needs a whole run of the slice that judged the very GDS file that the top reads, so
+the slice's whole run of this record was made in one checkout of ``f13d27e`` whose build held one
+copy of i6 (slice GDS MD5 ``28237dbf``, slice DEF ``c04dfba3``, top DEF ``36ade05d``), and the top's
+whole run followed on the same build. Beside the top's run only the slice probes of section Slice
+clock by place ran, at four threads and with the out-of-memory killer pointed at them first.
+
+Whole sign-off of the slice
+---------------------------
+
+``signoff run signoff/amc_slice.toml --record -j 8``, 36 min: ``SIGNOFF OPEN``, open on the mutants bar
+alone; 27 checks passed (setup +46.8 ps at SS, hold +5.6 ps at FF, static drop within 1% on both
+rails, 107.2 mW). The record step wrote the same 16 figures as the run of i1, so
+``runs/signoff.csv`` did not change. The lines are in the sign-off excerpts (section Slice of i6,
+whole run).
+
+Mutants
+~~~~~~~
+
+The draw is that of record 15; the five survivors, with sign-off's own description of each:
+
+* 2, ``syndrome[5]`` stuck at 0 in the decoder's compare for data bit 13 of one reader word: it adds
+  a correction only for syndrome 0x69, a double error, whose 64 payload bits the interface
+  specification (section Errors and error injection) leaves undefined. A bench check on those bits
+  would hold the design to more than its specification.
+* 5, bit 0 of ``prefetch_held + refill_pending`` stuck at 0 in the allocator: the sum is compared
+  with 2 only, and 1 becomes 0 or 3 becomes 2, so the compare never changes (record 10).
+* 19, the reset of the append unit's ``a1_valid`` lost: lanes are idle while ``init_active`` is high,
+  so the one stale operation of the first reset cycle reaches only units that are still in reset.
+* 20, ``init_active`` stuck at 0 in one macro's sweep request: the sweep's forced idle then rises
+  during initialisation and holds A0 idle in the first cycle after it. ``append_hold`` is
+  ``init_active`` registered, so it falls one cycle after initialisation, and the slice's port
+  contract (a row only four cycles after a low hold) brings the first row in the fifth cycle at the
+  earliest; the idle cycle has passed by then.
+* 28, the seal's state write kept when a lane of the same cycle writes the same destination: the
+  lane's state then waits one cycle in the deferred write, which forwarding covers, and the macro
+  takes no new seal in that cycle. The sweep raises the next request of that macro no earlier than
+  four cycles after a dispatch (read, capture, judge, request), and the second half of a word waits
+  one more cycle for its dispatch, within the patience of 4 cycles before a seal forces idle cycles.
+  The data never change; a ready or a valid changes only where lane reads, a full descriptor queue or
+  lanes on two destinations hold that second seal for two more cycles in the same few cycles, which
+  no bench run produced.
+
+No bench run catches any of the five, and no test was written for them in this round: 2 would test
+undefined bits, and 5, 19, 20 and 28 change no output under the block's and the slice's port
+contracts, by the reasoning above (not a proof; sign-off's own equivalence analysis left them
+undecided after its time limit). The catch stays 25 of 30 against 26, one fewer than release 1.0's
+26 on the draw over the RTL before the seal slot; the pending row says so.
+
+Slice clock by place
+--------------------
+
+The slice's insertion (344.7 ps at SS against its budget of 306 ps), its SRAM lead (down to -0.5 ps
+at SS and -5.7 ps at FF against 0 to 60 ps) and the flat insertion above it are open since h1. These
+probes looked for the cause on i6's slice and tried mends for the next layout; none of them is part of
+the build, and no figure of this section is a sign-off figure.
+
+Cause
+~~~~~
+
+On i6's routed slice the latest register (344.7 ps at SS) is one of bank 0's write entry 1; its gate
+drives 296 registers that placement spread over 66 x 186 um, and the tree below the gate takes three
+levels of long wires (about 100 ps at SS). The twelve gates of the input buffer's rows drive 535
+registers each over about 135 x 175 um, the two codeword gates 288 each over up to 104 x 162 um, and
+the gates stand up to 107 um from the centre of their registers (measured on the placed slice, before
+the tree). The tree builder balances every other branch to the latest of these, adding delay cells
+ahead of the gates that stand near the pin.
+
+Probes on the placed slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A script ran the slice's trunk hook and the tree builder on i6's placed database and read the latest
+register arrival at SS with the placement's wire estimates (19 s a run, no repair after the tree; the
+flow's own tree step read 321.4 ps on the same layout with the project's clock check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Latest arrival, SS (ps)
+   * - i6's trunk and tree settings
+     - 319.9
+   * - leaves at 65 or 75 ps of slew, where they aim at 55
+     - 322.0, 320.9
+   * - a non-default rule on every level of the tree
+     - 319.9
+   * - BUFx16f and BUFx24 among the tree's cells
+     - 317.2
+   * - the tree builder's own copies of clock gates (53 copies)
+     - 322.7
+   * - one copy of each widely spread gate for every 80 of its registers, split by place
+       (192 copies of 50 gates)
+     - 288.1
+   * - the same, and the ungated registers on taps of 400 or 150 registers by place
+     - 297.2, 294.2
+
+The settings of the tree builder move the latest register by 3 ps at most; copies of the gates move
+it by 32 ps. Taps by place for the ungated registers gain nothing.
+
+With the copies, the SRAM clock pins came within -7.1 to 7.4 ps of their registers at SS (the
+project's clock check on the probe's database, placement estimates), since the tree builder balances
+them to the registers and their one tap drives a branch across the slice. Asking the tree builder for
+a lead on those pins (a latency of -10 or -20 ps set on them, which it builds as skew and then
+removes) and giving the SRAMs taps by place read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM taps, lead asked
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - SRAM lead SS / FF (ps)
+   * - one tap, none
+     - 281.2
+     - 29.6
+     - -7.1 to 7.4 / -9.3 to 2.8
+   * - one tap, 20 ps
+     - 315.7
+     - 52.8
+     - 16.7 to 37.8 / 1.0 to 20.0
+   * - four taps, none
+     - 282.0
+     - 41.6
+     - 3.1 to 26.6 / -1.2 to 10.8
+   * - four taps, 10 ps
+     - 290.4
+     - 47.0
+     - 9.2 to 30.3 / 4.6 to 17.6
+   * - four taps, 20 ps
+     - 319.5
+     - 52.1
+     - 20.0 to 37.4 / 6.7 to 20.6
+   * - six taps, 10 ps
+     - 315.1
+     - 43.3
+     - 6.9 to 26.5 / 6.1 to 14.7
+   * - eight taps, none
+     - 277.1
+     - 40.4
+     - -5.5 to 25.6 / -3.6 to 11.3
+   * - eight taps, 20 ps
+     - 290.5
+     - 64.4
+     - 18.8 to 42.3 / 8.5 to 26.0
+
+A lead asked of the tree builder can take the whole tree 30 ps later, and its answer moves by 20 ps
+or more between neighbouring settings; four taps with 10 ps asked was the one setting that read both
+leads above 0 and the insertion under 300 ps.
+
+Flow probes
+~~~~~~~~~~~
+
+The slice's flow from the floorplan on, from i6's synthesis, at four threads, with the gate copies in
+a hook before the placement repair (so that the repair buffers the longer enable nets) and the SRAM
+taps in the trunk hook. The figures after the tree are the flow's timing and the project's clock check
+with placement estimates; the final ones are the flow's final timing and the project's clock check on
+the flow's final parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - i6
+     - k1: copies
+     - k2: copies, four SRAM taps, 10 ps lead
+     - k3: as k2, 18 ps lead
+   * - After the tree: setup / hold (ps)
+     - +22.1 / +4.5
+     - +39.8 / +5.7
+     - not read
+     - not read
+   * - After the tree: insertion SS, skew SS (ps)
+     - 321.4, 53.8
+     - 278.4, 45.2
+     - 282.2, 48.0
+     - not read
+   * - After the tree: SRAM lead SS / FF (ps)
+     - 6.8 to 30.6 / 0.7 to 15.9
+     - -1.9 to 32.0 / 2.7 to 22.1
+     - 9.8 to 33.3 / 2.8 to 14.9
+     - not read
+   * - Final setup / hold (ps)
+     - +40.9 / +8.0
+     - not run
+     - +53.2 / +10.6
+     - +52.7 / +10.6
+   * - Final hold buffers
+     - 2.9%
+     - not run
+     - 1.8%
+     - 2.1%
+   * - Final insertion SS (306) / FF (ps)
+     - 344.7 / 239.8
+     - not run
+     - 304.7 / 211.0
+     - 341.7 / 238.4
+   * - Final skew SS / FF (60)
+     - 52.1 / 47.5
+     - not run
+     - 53.5 / 41.6
+     - 39.8 / 39.1
+   * - Final SRAM lead SS / FF (0 to 60)
+     - -0.5 to 23.0 / -5.7 to 11.4
+     - not run
+     - 2.0 to 35.1 / -3.3 to 21.2
+     - 6.2 to 25.9 / -10.3 to 21.2
+
+k2 meets the slice's insertion budget (304.7 ps, the figure before h1 was 313.9 ps) and its skew
+limit, gains 12 ps of setup and needs fewer hold cells, and misses the SRAM lead at FF by 3.3 ps at
+three pins (bank 1's check macro, allocator descriptor macros 2 and 3), where the routed slice reads
+6 to 8 ps less lead than the tree step. k3 asked 18 ps of lead to cover that, and the tree builder
+answered with a tree 37 ps later and a worse lead at FF, as in the probes above.
+
+``runs/probes/slice-clock-by-place.patch`` is k2's change to the flow (``git diff`` of the probe's
+checkout, written by it and committed unchanged; its comments were reworded after the run): the hook
+``flow/amc_slice/clock_gate_copies.tcl`` and ``flow/amc_slice/pre_resize.tcl``, the SRAM taps and
+lead in ``flow/amc_slice/clock_trunk.tcl``, and ``flow/amc_slice/config.mk``. It applies with
+``git apply`` to ``f13d27e``; k2's final DEF has MD5 ``848499af`` at four threads.
+It is not part of the build or of CI: the slice's views change with it, so it lands only with a new
+layout of both levels, a CI run and whole runs of both levels.
+
+Not checked, and weaknesses found
+---------------------------------
+
+* The probes judge the slice alone. The top was not built on k2's slice, so its taps, the flat
+  insertion and the flat timing with k2 are not known; sign-off ran on no probe.
+* Gate copies change the netlist's clock gates (192 more). The top's 8 copies of i6 passed the
+  equivalence check, sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings``; k2's copies
+  were not put to any of them.
+* k2 still misses the SRAM lead at FF (-3.3 ps); the lead that the tree builder builds is not stable
+  against its setting, so the next mend should move the three late pins by a scripted step after
+  routing rather than ask the tree builder for more.
+* The slice's and the top's flow settings pass the tree builder's own options for skew and slew (and
+  k2's for a pin's latency) in their configuration, not only OpenROAD's; they belong with the tool's
+  other options (tools/).
+* The slice's share of SLVT cells (9.2% of cells on i6, 5.5% on h1) was examined by stage on i6: 5,271
+  cells after placement, 3,213 after the tree step's repair (1,342 of them the tree's own buffers,
+  which the flow takes from SLVT), and 6,523 after the global route's repair, which adds 3,310; the
+  rise from h1 was not traced further.
