@@ -217,9 +217,12 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25
   ps between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
   insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to -0.5
-  ps at SS (-5.7 ps at FF) against 0 to 60 ps. A probe build of h1's slice without `39c4a39`'s limit
-  of 64 loads on every net read 22 ps less insertion; the next slice layout should hold only the
-  scan enable tree to 64 loads.
+  ps at SS (-5.7 ps at FF) against 0 to 60 ps. The cause is the slice's clock gates, each driving up
+  to 535 registers spread over most of the slice. Probe k2 (a copy of each spread gate for every 80
+  of its registers, four SRAM taps, 10 ps of SRAM lead) read 304.7 ps of insertion, 53.5 ps of skew
+  and an SRAM lead of 2.0 ps at SS but -3.3 ps at FF (run record Whole runs of i6 and the slice's
+  clock by place); its change, `runs/probes/slice-clock-by-place.patch`, is not built, and lands
+  only with a new layout of both levels.
 - Flat timing on i6: setup -7.8 ps at SS in `func` at egress port 1's staging enable, in the
   project's own count of the port budgets (from the top's registers); sign-off's slack check of i6
   passes at +5.4 ps (`check-flat-timing`).
