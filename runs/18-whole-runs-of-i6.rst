@@ -219,7 +219,8 @@ answered with a tree 37 ps later and a worse lead at FF, as in the probes above.
 checkout, written by it and committed unchanged; its comments were reworded after the run): the hook
 ``flow/amc_slice/clock_gate_copies.tcl`` and ``flow/amc_slice/pre_resize.tcl``, the SRAM taps and
 lead in ``flow/amc_slice/clock_trunk.tcl``, and ``flow/amc_slice/config.mk``. It applies with
-``git apply`` to ``f13d27e``; k2's final DEF has MD5 ``848499af`` at four threads.
+``git apply`` to ``f13d27e``, and a second build of the slice from it as committed, at four threads,
+gave k2's final DEF again (MD5 ``848499af``).
 It is not part of the build or of CI: the slice's views change with it, so it lands only with a new
 layout of both levels, a CI run and whole runs of both levels.
 
