@@ -224,10 +224,24 @@ gave k2's final DEF again (MD5 ``848499af``).
 It is not part of the build or of CI: the slice's views change with it, so it lands only with a new
 layout of both levels, a CI run and whole runs of both levels.
 
+The top on k2's slice
+~~~~~~~~~~~~~~~~~~~~~
+
+Probe j1: the top's flow of ``f13d27e`` on k2's slice and its views, from synthesis to the tree step,
+at four threads (k2's slice view gives a clock path of 282 to 307 ps at SS, against 320 to 344 ps for
+i6's). The tree step read setup -59.9 ps at SS (TNS -2,957 ps; i6: +17.0 ps), worst from
+``egress1_ready`` into the enable of a copy of egress port 1's skid gate, and hold +9.6 ps. The
+balance step kept its target (542.1 ps; i6 542.2 ps), but its latest group was now strip 0's flit
+gate at 596.7 ps, where i6's was slice 0's tap at the target. The project's clock check with placement
+estimates read the slice taps at 226.8 to 227.9 ps at SS (the plan's window is 315 to 330 ps) and the
+top's own registers at up to 554.5 ps. So k2's slice cannot land on the top's present trunk and
+balance: the taps' target, the strip's flit gate and the egress port inputs have to be settled in the
+same layout. The probe was not routed.
+
 Not checked, and weaknesses found
 ---------------------------------
 
-* The probes judge the slice alone. The top was not built on k2's slice, so its taps, the flat
+* The top was built on k2's slice only to the tree step (probe j1), so the routed top, the flat
   insertion and the flat timing with k2 are not known; sign-off ran on no probe.
 * Gate copies change the netlist's clock gates (192 more). The top's 8 copies of i6 passed the
   equivalence check, sign-off's ``equiv``, ``rtl``, ``structure`` and ``crossings``; k2's copies

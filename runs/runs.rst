@@ -645,3 +645,12 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - insertion 341.7 ps, SRAM lead -10.3 ps at FF
+   * - probe j1, the top of ``f13d27e`` on k2's slice (record 18)
+     - top
+     - clock tree
+     - -59.9 after the tree (egress1_ready into a skid gate copy)
+     - -2,957
+     - +9.6 after the tree
+     -
+     -
+     - slice taps 226.8 to 227.9 ps at SS (placement estimates), latest balance group 596.7 ps against 542.1 ps
