@@ -51,6 +51,18 @@ contracts, by the reasoning above (not a proof; sign-off's own equivalence analy
 undecided after its time limit). The catch stays 25 of 30 against 26, one fewer than release 1.0's
 26 on the draw over the RTL before the seal slot; the pending row says so.
 
+Staging write margin on i6
+--------------------------
+
+The plan (section Timing budgets) asks 25 ps of setup slack at SS at the egress staging writes. A
+session of the top's flow on i6's final database and parasitics (both corners loaded, as in the
+flow's final report) read the worst setup slack over the input pins of each staging macro: +9.9 ps at
+egress port 1 (``u_staging_low`` chip enable ``ce_in``) and +52.8 ps at port 0 (``u_staging_low``
+write data). Port 1's figure is the path that the project's flat check reads at -7.8 ps
+(``check-flat-timing``) and sign-off at +5.4 ps as the block's worst; all three count the port
+budget of ``egress1_ready`` from a different reference. An estimate, since the SRAM views are
+typical only.
+
 Slice clock by place
 --------------------
 
