@@ -59,8 +59,8 @@ session of the top's flow on i6's final database and parasitics (both corners lo
 flow's final report) read the worst setup slack over the input pins of each staging macro: +9.9 ps at
 egress port 1 (``u_staging_low`` chip enable ``ce_in``) and +52.8 ps at port 0 (``u_staging_low``
 write data). Port 1's figure is the path that the project's flat check reads at -7.8 ps
-(``check-flat-timing``) and sign-off at +5.4 ps as the block's worst; all three count the port
-budget of ``egress1_ready`` from a different reference. An estimate, since the SRAM views are
+(``check-flat-timing``), which counts the port budget of ``egress1_ready`` from another reference;
+sign-off's slack check reads the block's worst setup at +5.4 ps. An estimate, since the SRAM views are
 typical only.
 
 Slice clock by place
