@@ -245,10 +245,13 @@ i6's). The tree step read setup -59.9 ps at SS (TNS -2,957 ps; i6: +17.0 ps), wo
 ``egress1_ready`` into the enable of a copy of egress port 1's skid gate, and hold +9.6 ps. The
 balance step kept its target (542.1 ps; i6 542.2 ps), but its latest group was now strip 0's flit
 gate at 596.7 ps, where i6's was slice 0's tap at the target. The project's clock check with placement
-estimates read the slice taps at 226.8 to 227.9 ps at SS (the plan's window is 315 to 330 ps) and the
-top's own registers at up to 554.5 ps. So k2's slice cannot land on the top's present trunk and
-balance: the taps' target, the strip's flit gate and the egress port inputs have to be settled in the
-same layout. The probe was not routed.
+estimates read the slice taps at 226.8 to 227.9 ps at SS, as on i6 at the same step (225.6 to 227.8
+ps, where i6's routed taps read 344.3 to 353.7 ps: the trunk's placement estimate is about 120 ps
+short of its routes), and the top's own registers at up to 554.5 ps (i6: 509.4 ps). The top was
+synthesized again for the new slice view, so the late flit gate group and the egress miss may come
+from the new netlist's placement as much as from the view; that was not separated. k2's slice cannot
+land on the top as it stands: the strip's flit gate and the egress port inputs have to be settled in
+the same layout. The probe was not routed.
 
 Not checked, and weaknesses found
 ---------------------------------

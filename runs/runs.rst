@@ -653,4 +653,4 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      - +9.6 after the tree
      -
      -
-     - slice taps 226.8 to 227.9 ps at SS (placement estimates), latest balance group 596.7 ps against 542.1 ps
+     - slice taps 226.8 to 227.9 ps at SS (placement estimates; i6 225.6 to 227.8 at the same step), latest balance group 596.7 ps against 542.1 ps
