@@ -63,6 +63,46 @@ write data). Port 1's figure is the path that the project's flat check reads at 
 sign-off's slack check reads the block's worst setup at +5.4 ps. An estimate, since the SRAM views are
 typical only.
 
+Top trunk: estimate and routes
+------------------------------
+
+i6's slice taps read 344.3 to 353.7 ps at SS routed, against the plan's window of 315 to 330 ps, where
+the balance step had set them on placement estimates (M5's resistance for clock wires). A session of
+the top's flow on i6's final database read the arrival at each trunk cell's output at SS, once on the
+final parasitics and once on the placement estimates of the tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk cell output
+     - Routed (ps)
+     - Estimate (ps)
+     - Routed wire of the net it drives
+   * - ``clock_trunk_buffer_0`` to ``_3`` (about 120 um apart)
+     - 23.3, 61.1, 109.7, 153.5
+     - 26.3, 60.0, 95.4, 131.1
+     - 117 to 143 um, on M6 and M7
+   * - ``clock_split_buffer_0`` / ``_1``
+     - 219.0 / 219.5
+     - 170.4 / 170.4
+     - 206 / 180 um, mostly M6
+   * - ``clock_branch_buffer_0`` / ``_1``
+     - 310.1 / 304.1
+     - 224.1 / 223.2
+     - 188 / 179 um, mostly M6
+   * - ``clock_slice_tap_0`` to ``_3``
+     - 353.2, 349.3, 347.1, 343.7
+     - 256.5, 254.6, 253.5, 253.3
+     - 5 um
+
+The estimate is 97 ps short at the taps, and 86 ps of that lies in the three long stages from the
+last trunk buffer to the branch buffers (routed 65 and 91 ps a stage, estimated 39 and 54 ps): the
+trunk's wires route on M6 and M7 under the tree's double-width rule, not on M5, and the delay of a
+wire of 170 to 210 um grows with the square of its length. The repeater spacing that the trunk's
+comment records (every 118 um best on the estimates) was chosen on those estimates. The next top
+layout should estimate the trunk with the resistance of the layers it routes on and place its
+repeaters for that; the taps' window then rests on a figure that routing keeps.
+
 Slice clock by place
 --------------------
 
