@@ -96,10 +96,11 @@ final parasitics and once on the placement estimates of the tree step:
      - 5 um
 
 The estimate is 97 ps short at the taps, and 86 ps of that lies in the three long stages from the
-last trunk buffer to the branch buffers (routed 65 and 91 ps a stage, estimated 39 and 54 ps): the
-trunk's wires route on M6 and M7 under the tree's double-width rule, not on M5, and the delay of a
-wire of 170 to 210 um grows with the square of its length. The repeater spacing that the trunk's
-comment records (every 118 um best on the estimates) was chosen on those estimates. The next top
+last trunk buffer to the branch buffers (routed 65 and 91 ps a stage, estimated 39 and 54 ps). The
+estimate takes M5's resistance for every clock wire, while these wires route on M6 and M7; which of
+resistance, coupling or the vias makes the difference was not separated. A wire's own delay grows
+with the square of its length, so the long stages lose most. The repeater spacing that the trunk's
+comment records (every 118 um best) was chosen on the estimates. The next top
 layout should estimate the trunk with the resistance of the layers it routes on and place its
 repeaters for that; the taps' window then rests on a figure that routing keeps.
 
