@@ -97,10 +97,14 @@ final parasitics and once on the placement estimates of the tree step:
 
 The estimate is 97 ps short at the taps, and 86 ps of that lies in the three long stages from the
 last trunk buffer to the branch buffers (routed 65 and 91 ps a stage, estimated 39 and 54 ps). The
-estimate takes M5's resistance for every clock wire, while these wires route on M6 and M7; which of
-resistance, coupling or the vias makes the difference was not separated. A wire's own delay grows
-with the square of its length, so the long stages lose most. The repeater spacing that the trunk's
-comment records (every 118 um best) was chosen on the estimates. The next top
+same session with the extraction rules loaded into the estimator read the taps 10 ps earlier still
+(239.4 to 243.2 ps), so the estimate's resistance per micron is not the cause. The final parasitics
+of ``clock_split_0``, the leg from the split buffer to branch 0 (172 um apart), give 205.6 um of
+wire, 2.9 kOhm and 38.3 fF, of which 15.4 fF is coupling: half of that RC alone is 56 ps, and a
+wire's own delay grows with the square of its length, so the detours and the coupling that the
+placement estimate does not see weigh most on the long stages. The repeater spacing that the
+trunk's comment records (every 118 um best) was chosen on the estimates; shorter stages on the
+routed figures should bring the taps earlier, which was not tried. The next top
 layout should estimate the trunk with the resistance of the layers it routes on and place its
 repeaters for that; the taps' window then rests on a figure that routing keeps.
 
