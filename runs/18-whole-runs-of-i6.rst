@@ -108,6 +108,36 @@ routed figures should bring the taps earlier, which was not tried. The next top
 layout should estimate the trunk with the resistance of the layers it routes on and place its
 repeaters for that; the taps' window then rests on a figure that routing keeps.
 
+Probe t1 built i6's top again from the floorplan at four threads with a trunk repeater every 90 um
+(120 before) and a repeater in the middle of each leg (``runs/probes/top-trunk-t1.patch``), on i6's
+slice, to the GDS. Each leg then routes as two wires of 86 to 91 um, but the taps gain little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed arrival at SS (ps)
+     - i6
+     - t1
+   * - split buffers
+     - 219.0 / 219.5
+     - 220.8 / 220.6
+   * - branch buffers
+     - 310.1 / 304.1
+     - 297.8 / 302.4
+   * - slice taps
+     - 343.7 to 353.2
+     - 337.7 to 344.2
+   * - the top's latest register (650 ps)
+     - 654.5
+     - 650.5
+
+The shorter trunk stages are no quicker from the pin to the split (about 33 ps for every 80 um), and
+the branch stage, one BUFx16f driving some 180 um of wire to two slice taps and their tee buffers,
+still takes 43 to 46 ps. The balance step's target rose from 542.2 to 574.0 ps, since its estimate
+counts the added repeaters' delay and not the wires' gain. Final setup +6.8 ps and hold +10.0 ps in the
+flow. The taps stay about 10 ps over the window, so t1 is not taken; a mend needs a quicker
+distribution from the pin (fewer, stronger stages on the upper layers), which was not tried.
+
 Slice clock by place
 --------------------
 

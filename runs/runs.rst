@@ -654,3 +654,12 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      -
      - slice taps 226.8 to 227.9 ps at SS (placement estimates; i6 225.6 to 227.8 at the same step), latest balance group 596.7 ps against 542.1 ps
+   * - probe t1, i6's top with trunk repeaters every 90 um and one in each leg (record 18)
+     - top
+     - GDS
+     - +6.8 final
+     - 0
+     - +10.0 final
+     -
+     - 0
+     - slice taps 337.7 to 344.7 ps at SS routed (i6 344.3 to 353.7), the top's latest register 650.5 ps
