@@ -51,6 +51,26 @@ contracts, by the reasoning above (not a proof; sign-off's own equivalence analy
 undecided after its time limit). The catch stays 25 of 30 against 26, one fewer than release 1.0's
 26 on the draw over the RTL before the seal slot; the pending row says so.
 
+Whole sign-off of the top
+-------------------------
+
+``signoff run signoff/wragby_amc.toml --record -j 8`` on the same build, 3 h 52 min:
+``SIGNOFF OPEN``, open on ``levels`` alone (the slice's run says OPEN on the same GDS file); 28 checks
+passed. It is the first whole run of the top to reach a verdict since f5, and no layout was built
+beside it; the probes below ran at four threads with the out-of-memory killer pointed at them.
+
+* Timing: setup +5.4 ps at SS, hold +7.6 ps at FF, both modes, by the slice's views (not flat).
+* Port skew (``clocks``): 19.2 / 17.4 / 16.7 ps at SS / TT / FF against 45.5 ps, none of the 4,560
+  port registers over (h1 failed at 65.4 / 68.6 / 70.9 ps).
+* Slew (``electrical``): worst 287.6 ps at SS against 320 ps, no pin over (h1: 175 pins, 412.8 ps).
+* Static drop: 1.18% on VDD and 1.08% on VSS against 2%; drc, lvs, routing and equivalence pass.
+* Mutants at the top: 29 of 30, control logic 18 of 20.
+* Power: 524.1 mW, in which each slice counts with the 107.2 mW of its own run, since the slice's run
+  now judged the same GDS (h1's record, 96.4 mW, was the top's own cells alone).
+
+``runs/signoff.csv`` holds these figures; the lines are in the sign-off excerpts (section Whole run of
+the top of run i6).
+
 Staging write margin on i6
 --------------------------
 

@@ -618,6 +618,15 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - SIGNOFF OPEN, mutants alone (25 of 30); the same figures as i1's run
+   * - whole sign-off of the top of i6, ``--record`` (record 18)
+     - top
+     - sign-off
+     - +5.4 at SS
+     - 0
+     - +7.6 at FF
+     -
+     - 0
+     - SIGNOFF OPEN, levels alone (the slice's run is OPEN); port skew 19.2 ps, slew 287.6 ps, drop 1.18%; figures committed
    * - probe k1, slice of i6 with copies of spread clock gates (record 18)
      - slice
      - clock tree

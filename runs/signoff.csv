@@ -19,15 +19,15 @@ wragby_amc,bench_egress_flits_per_kcycle,2000
 wragby_amc,bench_ingress_messages_per_kcycle,4000
 wragby_amc,bench_workload_window_end_ns,4043
 wragby_amc,bench_workload_window_start_ns,407
-wragby_amc,cell_area_um2,23963.3
+wragby_amc,cell_area_um2,23738
 wragby_amc,core_area_um2,296003
 wragby_amc,die_area_um2,296834
 wragby_amc,excepted_endpoints,0
 wragby_amc,exceptions,2
-wragby_amc,hold_slack_ns,0.009422
+wragby_amc,hold_slack_ns,0.00757
 wragby_amc,period_ns,0.909
-wragby_amc,power_mw,96.4135
-wragby_amc,setup_slack_ns,0.028006
-wragby_amc,synth_cells,86796
-wragby_amc,timed_endpoints,169194
-wragby_amc,wire_length_um,2.75799e+06
+wragby_amc,power_mw,524.059
+wragby_amc,setup_slack_ns,0.005408
+wragby_amc,synth_cells,88720
+wragby_amc,timed_endpoints,169210
+wragby_amc,wire_length_um,2.80047e+06
