@@ -56,8 +56,9 @@ Whole sign-off of the top
 
 ``signoff run signoff/wragby_amc.toml --record -j 8`` on the same build, 3 h 52 min:
 ``SIGNOFF OPEN``, open on ``levels`` alone (the slice's run says OPEN on the same GDS file); 28 checks
-passed. It is the first whole run of the top to reach a verdict since f5, and no layout was built
-beside it; the probes below ran at four threads with the out-of-memory killer pointed at them.
+passed. On the mended design, h1's whole run of the top ended in FAIL and i1's was stopped; this is
+the first that fails no check. No layout of the top was built beside it before its drc passed; the
+probes below ran at four threads with the out-of-memory killer pointed at them.
 
 * Timing: setup +5.4 ps at SS, hold +7.6 ps at FF, both modes, by the slice's views (not flat).
 * Port skew (``clocks``): 19.2 / 17.4 / 16.7 ps at SS / TT / FF against 45.5 ps, none of the 4,560
