@@ -6,8 +6,7 @@ documents and the pending list only, and CI rebuilt the same final DEFs from ``8
 ``levels`` check needs a whole run of the slice that judged the very GDS file that the top reads, so
 the slice's whole run of this record was made in one checkout of ``f13d27e`` whose build held one
 copy of i6 (slice GDS MD5 ``28237dbf``, slice DEF ``c04dfba3``, top DEF ``36ade05d``), and the top's
-whole run followed on the same build. Beside the top's run only the slice probes of section Slice
-clock by place ran, at four threads and with the out-of-memory killer pointed at them first.
+whole run followed on the same build, with the probes of this record beside it.
 
 Whole sign-off of the slice
 ---------------------------
@@ -57,8 +56,8 @@ Whole sign-off of the top
 ``signoff run signoff/wragby_amc.toml --record -j 8`` on the same build, 3 h 52 min:
 ``SIGNOFF OPEN``, open on ``levels`` alone (the slice's run says OPEN on the same GDS file); 28 checks
 passed. On the mended design, h1's whole run of the top ended in FAIL and i1's was stopped; this is
-the first that fails no check. No layout of the top was built beside it before its drc passed; the
-probes below ran at four threads with the out-of-memory killer pointed at them.
+the first that fails no check. The slice probes and two top probes (j1 and t1) of the sections below
+were built beside it, at four threads, with the out-of-memory killer pointed at them first.
 
 * Timing: setup +5.4 ps at SS, hold +7.6 ps at FF, both modes, by the slice's views (not flat).
 * Port skew (``clocks``): 19.2 / 17.4 / 16.7 ps at SS / TT / FF against 45.5 ps, none of the 4,560
