@@ -23,7 +23,8 @@ commit `13f296c` and the top of commit `2ef00cf`, which the commits from `2ef00c
 with 15 pads on 13 of the top's outputs for the flat view's hold at FF. Every figure in this table is
 of the release run on i5 unless named; the layouts that the later commits build, and their figures,
 are in section Layouts i1 and i6 below and in the run records Clock targets, Seal slot and crossbar
-turns, Sign-off parasitics and Output buffers and clock gates.
+turns, Sign-off parasitics, Output buffers and clock gates, and Whole runs of i6 and the slice's clock
+by place.
 
 Paths that start or end at an SRAM are estimates, since every SRAM view of the kit is characterized
 at the typical corner only (sign-off notes them so): at the top the address tables and the egress
@@ -65,8 +66,10 @@ count the SRAMs by those views too.
 
 ## Layouts i1 and i6
 
-Commit `baf379b` builds layout i6; the commits after it change the pending list, run records and
-documents, and `ad03e2f` takes out of the top's clock balance a bound that binds nothing on i6. Its slice is that of i1 (commit `b3c9545`); its top is i1's (commit `16c66d8`) with a
+Commit `baf379b` builds layout i6; the commits after it change the pending list, run records,
+documents and the probe patches in `runs/probes/` (which are not built), and `ad03e2f` takes out of
+the top's clock balance a bound that binds nothing on i6. The whole sign-off runs of i6 were made at
+`f13d27e`, which builds the same layout. Its slice is that of i1 (commit `b3c9545`); its top is i1's (commit `16c66d8`) with a
 new clock tree below the trunk. Both are described, with the probes between them, in the run record
 Output buffers and clock gates. Against h1 (commit `289dacc`, run record Sign-off parasitics), the
 RTL and the constraints are unchanged; the layouts change in four ways:
@@ -115,12 +118,16 @@ lock check compared the limits:
   (setup and hold in both modes), electrical (every slew within 320 ps, where h1 failed 175),
   lvs, ir, equiv, rtl and gatesim; routing, drc, mutants, exceptions, clocks, constrained, sdc,
   levels and goals had not reported. It wrote no figures.
-- Top of i6: no whole run yet. Sign-off's checks run alone on it pass: slack (setup +5.4 ps at SS,
-  hold +7.6 ps at FF), electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid,
-  macros and power; routing, drc, mutants and ir have not reported on it. Sign-off's timing
-  sessions of the route's parasitics step read every register of the ingress and egress port blocks
-  within 17.7 ps of the mean at SS, TT and FF, against 45.5 ps (i1: up to 52.7 ps, 14 registers
-  over).
+- Slice of i6 (the slice of i1), judged whole again on the very GDS file that i6's top reads (36 min,
+  run record Whole runs of i6 and the slice's clock by place): **SIGNOFF OPEN** on the mutants bar
+  alone, with the same figures.
+- Top of i6 (3 h 52 min, the same run record): **SIGNOFF OPEN**, open on `levels` alone, because the
+  slice's run is open; its other 28 checks pass. Setup +5.4 ps at SS and hold +7.6 ps at FF in both
+  modes; port skew 19.2 / 17.4 / 16.7 ps at SS / TT / FF against 45.5 ps (h1: 65.4 ps at SS); worst
+  slew 287.6 ps against 320 ps (h1: 412.8 ps); static drop 1.18% on VDD and 1.08% on VSS against 2%;
+  drc, lvs, routing, equivalence and crossings pass; mutants 29 of 30. Its figures are in
+  `runs/signoff.csv`; power there is 524.1 mW, since each slice now counts with the 107.2 mW of
+  its own run.
 
 CI (`.ci/run` with an empty home folder, on a clean clone of `baf379b`) passed 13 of 13 steps in
 76 min at four threads; its final DEFs equal those of i6 built at eight threads, and its flow gate
@@ -138,10 +145,10 @@ named. Paths at the SRAMs are estimates, since their views are typical only.
 
 | target | limit | run h1 | run i1 | run i6 |
 |---|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open | **SIGNOFF OPEN** on the mutants alone; setup +46.8, hold +5.6 ps | the slice of i1 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: electrical, clocks, levels | whole run stopped after 48 min (out of memory); the 20 checks that reported passed | not run whole; slack, electrical, size, placement, structure, crossings, equiv, rtl, lvs, grid, macros and power pass alone |
+| Sign-off, slice | SIGNOFF PASS | **SIGNOFF FAIL** on the drop (VSS 1.06%); mutants open | **SIGNOFF OPEN** on the mutants alone; setup +46.8, hold +5.6 ps | the slice of i1, judged again on i6's GDS file: **SIGNOFF OPEN** on the mutants alone |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: electrical, clocks, levels | whole run stopped after 48 min (out of memory); the 20 checks that reported passed | **SIGNOFF OPEN** on levels alone; 28 checks pass; setup +5.4, hold +7.6 ps; drop 1.18% (2%) |
 | Slew at the top (sign-off) | 320 ps | **412.8 ps** at slice outputs | 285.0 ps | 287.6 ps |
-| Port skew at the top (sign-off's timing sessions) | 45.5 ps | **65.4 ps** (whole run) | **52.7 ps** at FF, 14 registers over | 17.7 ps |
+| Port skew at the top (sign-off) | 45.5 ps | **65.4 ps** (whole run) | **52.7 ps** at FF, 14 registers over (the route's sessions) | 19.2 ps (whole run) |
 | Static IR drop, slice (sign-off) | 1% per rail | **VSS 1.06%** | 0.91% | the slice of i1 |
 | Slice setup / hold, flow final | 0 ps | +31.2 / +9.4 ps | +40.9 / +8.0 ps | the slice of i1 |
 | Top setup / hold, flow final | 0 ps | **-1.7** / +9.6 ps | +18.1 / +9.4 ps | +4.9 / +5.3 ps |
@@ -199,23 +206,25 @@ cell area at the end; the slice's scan enable tree at 64 loads a net or fewer.
 
 On run i1: the slice's static drop (0.91% against 1%, sign-off's whole run), the top's slews at the
 slice outputs (285.0 ps against 320 ps, sign-off's electrical check in the top's whole run before it
-stopped), and the skew within a slice (52.1 ps against 60 ps). On run i6: the top's port skew as
-sign-off's timing sessions read it (17.7 ps against 45.5 ps), still to be confirmed by a whole run.
+stopped), and the skew within a slice (52.1 ps against 60 ps). On run i6: the top's whole sign-off
+fails no check (SIGNOFF OPEN on `levels` alone, which waits for the slice's mutants), with port skew
+19.2 ps against 45.5 ps and every slew within 320 ps.
 
 Open, each with its figure above; the misses of the layouts since f5 also stand in `signoff/pending`:
 
-- Sign-off of the mended design: no whole run of the top has reached its verdict on a layout since
-  f5. The slice's whole run of i1 is open on the mutants bar alone (25 of 30 against 26,
-  `amc_slice:mutants`; the five survivors change no output of the block), so the top's levels check
-  can give it no more than SIGNOFF OPEN (`wragby_amc:levels`). The top's whole run of i1 was stopped
-  by the out-of-memory killer after 48 min, with 20 checks passed and none failed; i6 has had only
-  checks run alone. The next session should run the slice whole again on the GDS that the top
-  reads, then the top whole on i6 (about 4 h 10 min), with no layout built beside it.
-- Port skew at the top: i1 read 52.7 ps at FF at ingress port 3; i6 reads 17.7 ps in sign-off's
-  timing sessions, within the limit, so it has no pending row; only a whole run gives the verdict.
+- Sign-off of the mended design: both levels of i6 end in SIGNOFF OPEN, not PASS. The slice is
+  open on the mutants bar alone (25 of 30 against 26, `amc_slice:mutants`, one fewer than release
+  1.0's 26 on an older draw): survivor 2 touches payload bits that the interface specification
+  leaves undefined after a double error, and 5, 19, 20 and 28 change no output under the block's and
+  the slice's port contracts, by reasoning, not proof; no new test catches one of them. The top is
+  open on `levels` alone, since the slice's run is open (`wragby_amc:levels`).
 - Clock: on i6 the taps at the top come 344.3 to 353.7 ps against the window of 315 to 330 ps, which
   i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25
-  ps between layouts. The flat insertion is 692.5 ps against 650 ps (660.2 ps on i1). The slice's
+  ps between layouts. On i6 the balance step's estimate of the trunk is 97 ps short of its routes,
+  86 ps of it in the three stages of 170 to 210 um from the last trunk buffer to the branch buffers;
+  probe t1, with shorter stages, brought the routed taps to 337.7 to 344.2 ps, still over the window
+  (`runs/probes/top-trunk-t1.patch`, not built). The flat insertion is 692.5 ps against 650 ps
+  (660.2 ps on i1). The slice's
   insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to -0.5
   ps at SS (-5.7 ps at FF) against 0 to 60 ps. The cause is the slice's clock gates, each driving up
   to 535 registers spread over most of the slice. Probe k2 (a copy of each spread gate for every 80
@@ -227,8 +236,8 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   project's own count of the port budgets (from the top's registers); sign-off's slack check of i6
   passes at +5.4 ps (`check-flat-timing`).
 - The egress staging writes: sign-off reads +33.2 ps at SS at egress port 1 on h1, but the flow's
-  own figure, which read +11.9 ps on g2 against the plan's 25 ps, was not read on h1 or i6, and the
-  project's flat check reads -7.8 ps at port 1's staging enable on i6 (an estimate either way). A
+  own figure reads +9.9 ps on i6 at port 1's staging enable (port 0 +52.8 ps) against the plan's 25
+  ps, and the project's flat check reads -7.8 ps there (an estimate either way). A
   register for the write data beside each staging macro was built, verified and reviewed, and taken
   back: the 10 um channels between the staging macros hold no rows, so its flops stood 50 to 90 um
   away and the routed top missed setup by 347 ps. It needs wider channels.
