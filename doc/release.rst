@@ -181,8 +181,10 @@ them all with their figures):
        limit.
    * - Slice mutants
      - 25 of 30 (26 needed)
-     - Survivors 2, 5, 19, 20 and 28 change no output of the block; each is argued in the run
-       records Closure round and Seal slot and crossbar turns.
+     - Survivor 2 touches payload bits that the interface specification leaves undefined after a
+       double error; 5, 19, 20 and 28 change no output under the port contracts, by reasoning
+       (run records Closure round, Seal slot and crossbar turns, Whole runs of i6 and the slice's
+       clock by place). No new test catches one of them.
    * - Clock
      - slice insertion 344.7 ps (306), skew 75.8 ps (60), SRAM lead down to -11.7 ps (0); taps
        337.3 to 345.2 ps (315 to 330); flat insertion 684.2 ps (650)
@@ -214,15 +216,17 @@ and the tap table of ``doc/integration.rst`` (generated on i6) are new.
    * - ``amc_slice`` (i1, kept by i6)
      - not signed off: SIGNOFF OPEN
      - The whole run (``--record``) is open on the mutants bar alone (25 of 30, 26 needed); the drop
-       passes at 0.91%. Setup +46.8 ps at SS, hold +5.6 ps at FF.
+       passes at 0.91%. Setup +46.8 ps at SS, hold +5.6 ps at FF. A second whole run on the very GDS
+       file that i6's top reads gave the same verdict and figures.
    * - ``wragby_amc`` (i1)
      - no verdict
      - The whole run (``--record``) was stopped by the out-of-memory killer after 48 min; the 20
        checks that had reported passed, electrical (the slice outputs' slews) and slack among them.
    * - ``wragby_amc`` (i6)
-     - no whole run
-     - Sign-off's slack (setup +5.4 ps at SS, hold +7.6 ps at FF) and electrical checks, run alone,
-       pass; its timing sessions read every register of the ingress and egress port blocks within 17.7 ps of the mean (45.5 ps).
+     - not signed off: SIGNOFF OPEN
+     - The whole run (``--record``, 3 h 52 min) is open on ``levels`` alone, which waits for the
+       slice's run to pass; its other 28 checks pass. Setup +5.4 ps at SS, hold +7.6 ps at FF; port
+       skew 19.2 ps (45.5 ps); worst slew 287.6 ps (320 ps); drop 1.18% (2%).
    * - Flat, both netlists (i6)
      - own check fails setup
      - Setup -7.8 ps at SS in ``func`` at egress port 1's staging enable, by the project's count of the
@@ -239,23 +243,26 @@ them all with their figures):
      - Figure (limit)
      - Reason
    * - Sign-off of the top
-     - no whole run has reached a verdict since f5
-     - i1's run was stopped by the machine; i6's runs so far are of single checks. The levels check
-       can give no more than SIGNOFF OPEN while the slice's mutants are open.
+     - SIGNOFF OPEN on ``levels`` alone
+     - The levels check gives no more than OPEN while the slice's run is open on its mutants.
    * - Slice mutants
      - 25 of 30 (26 needed)
-     - Survivors 2, 5, 19, 20 and 28 change no output of the block; each is argued in the run
-       records Closure round and Seal slot and crossbar turns.
+     - Survivor 2 touches payload bits that the interface specification leaves undefined after a
+       double error; 5, 19, 20 and 28 change no output under the port contracts, by reasoning
+       (run records Closure round, Seal slot and crossbar turns, Whole runs of i6 and the slice's
+       clock by place). No new test catches one of them.
    * - Clock
      - taps 344.3 to 353.7 ps (315 to 330); flat insertion 692.5 ps (650); slice insertion 344.7 ps
        (306); slice SRAM lead down to -0.5 ps (0)
-     - The trunk's 172 um legs, one buffer each, move the taps by 10 to 25 ps between layouts: i1
-       met the window at 317.7 to 321.6 ps. The limit of 64 loads on every net of the slice costs
-       about 22 ps of its insertion.
+     - The trunk's routes are 97 ps slower than the balance step's estimate, most of it in its three
+       longest stages; shorter stages (probe t1) gave 337.7 to 344.2 ps. The slice's insertion comes
+       from clock gates that drive registers spread over most of the slice; copies of them (probe
+       k2) gave 304.7 ps, but the top on that slice misses setup after the tree. Neither probe is
+       built.
    * - Flat setup
      - -7.8 ps at SS (0)
      - The project's flat check counts the port budgets from the top's registers, and the egress
        input carries 156 ps of hold cells for its FF budget; sign-off's slack check reads +5.4 ps.
    * - Staging write margin
-     - +33.2 ps at SS in sign-off on h1; the flow's own figure not read (25 ps); an estimate
+     - +9.9 ps at SS in the flow's timing of i6 at egress port 1 (25 ps); an estimate
      - The write register beside each staging SRAM needs wider channels between them.
