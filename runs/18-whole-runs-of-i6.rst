@@ -14,8 +14,8 @@ Whole sign-off of the slice
 ``signoff run signoff/amc_slice.toml --record -j 8``, 36 min: ``SIGNOFF OPEN``, open on the mutants bar
 alone; 27 checks passed (setup +46.8 ps at SS, hold +5.6 ps at FF, static drop within 1% on both
 rails, 107.2 mW). The record step wrote the same 16 figures as the run of i1, so
-``runs/signoff.csv`` did not change. The lines are in the sign-off excerpts (section Slice of i6,
-whole run).
+``runs/signoff.csv`` did not change. The lines are in the sign-off excerpts (section Whole run of
+the slice of run i6).
 
 Mutants
 ~~~~~~~
@@ -31,8 +31,9 @@ The draw is that of record 15; the five survivors, with sign-off's own descripti
 * 19, the reset of the append unit's ``a1_valid`` lost: lanes are idle while ``init_active`` is high,
   so the one stale operation of the first reset cycle reaches only units that are still in reset.
 * 20, ``init_active`` stuck at 0 in one macro's sweep request: the sweep's forced idle then rises
-  during initialisation and holds A0 idle in the first cycle after it. ``append_hold`` is
-  ``init_active`` registered, so it falls one cycle after initialisation, and the slice's port
+  during initialisation and holds A0 idle in the first cycle after it. ``append_hold`` is registered
+  from ``init_active`` or the input buffer's level, so it falls one cycle after initialisation at the
+  earliest, and the slice's port
   contract (a row only four cycles after a low hold) brings the first row in the fifth cycle at the
   earliest; the idle cycle has passed by then.
 * 28, the seal's state write kept when a lane of the same cycle writes the same destination: the
@@ -115,18 +116,17 @@ final parasitics and once on the placement estimates of the tree step:
      - 256.5, 254.6, 253.5, 253.3
      - 5 um
 
-The estimate is 97 ps short at the taps, and 86 ps of that lies in the three long stages from the
-last trunk buffer to the branch buffers (routed 65 and 91 ps a stage, estimated 39 and 54 ps). The
+The estimate is 97 ps short at the taps, and 74 ps of that lies in the three stages from the last
+trunk buffer to the taps, whose wires run 143 to 206 um (routed 65, 91 and 43 ps a stage, estimated
+39, 54 and 32 ps). The
 same session with the extraction rules loaded into the estimator read the taps 10 ps earlier still
 (239.4 to 243.2 ps), so the estimate's resistance per micron is not the cause. The final parasitics
 of ``clock_split_0``, the leg from the split buffer to branch 0 (172 um apart), give 205.6 um of
 wire, 2.9 kOhm and 38.3 fF, of which 15.4 fF is coupling: half of that RC alone is 56 ps, and a
 wire's own delay grows with the square of its length, so the detours and the coupling that the
 placement estimate does not see weigh most on the long stages. The repeater spacing that the
-trunk's comment records (every 118 um best) was chosen on the estimates; shorter stages on the
-routed figures should bring the taps earlier, which was not tried. The next top
-layout should estimate the trunk with the resistance of the layers it routes on and place its
-repeaters for that; the taps' window then rests on a figure that routing keeps.
+trunk's comment records (every 118 um best) was chosen on the estimates, so probe t1 tried
+shorter stages.
 
 Probe t1 built i6's top again from the floorplan at four threads with a trunk repeater every 90 um
 (120 before) and a repeater in the middle of each leg (``runs/probes/top-trunk-t1.patch``), on i6's

@@ -221,7 +221,7 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
 - Clock: on i6 the taps at the top come 344.3 to 353.7 ps against the window of 315 to 330 ps, which
   i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25
   ps between layouts. On i6 the balance step's estimate of the trunk is 97 ps short of its routes,
-  86 ps of it in the three stages of 170 to 210 um from the last trunk buffer to the branch buffers;
+  74 ps of it in the three stages of 143 to 206 um from the last trunk buffer to the taps;
   probe t1, with shorter stages, brought the routed taps to 337.7 to 344.2 ps, still over the window
   (`runs/probes/top-trunk-t1.patch`, not built). The flat insertion is 692.5 ps against 650 ps
   (660.2 ps on i1). The slice's
