@@ -255,7 +255,7 @@ them all with their figures):
      - taps 344.3 to 353.7 ps (315 to 330); flat insertion 692.5 ps (650); slice insertion 344.7 ps
        (306); slice SRAM lead down to -0.5 ps (0)
      - The trunk's routes are 97 ps slower than the balance step's estimate, most of it in its three
-       longest stages; shorter stages (probe t1) gave 337.7 to 344.2 ps. The slice's insertion comes
+       longest stages; shorter stages (probe t1) gave 338.3 to 344.7 ps. The slice's insertion comes
        from clock gates that drive registers spread over most of the slice; copies of them (probe
        k2) gave 304.7 ps, but the top on that slice misses setup after the tree. Neither probe is
        built.

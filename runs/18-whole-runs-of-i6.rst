@@ -155,7 +155,8 @@ The shorter trunk stages are no quicker from the pin to the split (about 33 ps f
 the branch stage, one BUFx16f driving some 180 um of wire to two slice taps and their tee buffers,
 still takes 43 to 46 ps. The balance step's target rose from 542.2 to 574.0 ps, since its estimate
 counts the added repeaters' delay and not the wires' gain. Final setup +6.8 ps and hold +10.0 ps in the
-flow. The taps stay about 10 ps over the window, so t1 is not taken; a mend needs a quicker
+flow. The project's clock check reads t1's taps at the slice clock pins at 338.3 to 344.7 ps (i6:
+344.3 to 353.7 ps), still 8 to 15 ps over the window, so t1 is not taken; a mend needs a quicker
 distribution from the pin (fewer, stronger stages on the upper layers), which was not tried.
 
 Slice clock by place

@@ -671,4 +671,4 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      - +10.0 final
      -
      - 0
-     - slice taps 337.7 to 344.7 ps at SS routed (i6 344.3 to 353.7), the top's latest register 650.5 ps
+     - slice taps 338.3 to 344.7 ps at SS routed (i6 344.3 to 353.7), the top's latest register 650.5 ps

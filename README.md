@@ -222,7 +222,7 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   i1 met at 317.7 to 321.6 ps: the trunk's 172 um legs, one buffer each, move the taps by 10 to 25
   ps between layouts. On i6 the balance step's estimate of the trunk is 97 ps short of its routes,
   74 ps of it in the three stages of 143 to 206 um from the last trunk buffer to the taps;
-  probe t1, with shorter stages, brought the routed taps to 337.7 to 344.2 ps, still over the window
+  probe t1, with shorter stages, brought the routed taps to 338.3 to 344.7 ps, still over the window
   (`runs/probes/top-trunk-t1.patch`, not built). The flat insertion is 692.5 ps against 650 ps
   (660.2 ps on i1). The slice's
   insertion is 344.7 ps against 306 ps, and its SRAM clock pins lead their registers by down to -0.5
