@@ -265,6 +265,11 @@ Open, each with its figure above; the misses of the layouts since f5 also stand 
   used in the previous five cycles, is a stream into one state macro in the sense of the interface
   specification (section Throughput and latency) and has its figure of one held cycle in 17, against
   which the item above lists about one in 5.
+- At `LANES` = 1 (the design is built at 2; the parameter is accepted from 1 to 3) a stream to one
+  destination is still held for every sweep seal due in its own state macro: A0 dispatches a seal
+  only while the lanes of the cycle carry fewer destinations than there are lanes, and the one lane
+  carries the stream's destination in every cycle. The interface specification's promise for such a
+  stream has no condition on `LANES`. Not mended; no bench run builds the design at `LANES` = 1.
 - The bench relies on the banks' codeword layout for its single-bit upsets (`doc/plan.rst`,
   section Verification).
 
