@@ -194,7 +194,8 @@ registers, as the integration notes and sign-off's session of the top count them
 derived again with a margin for sign-off's extraction; the cause of sign-off's later clock (its
 extraction keeps each trunk wire as one resistor with its coupling at the far end, 16 to 18 ps at the
 taps); the route ECO steps that rerouted an unchanged layout; one copy of the flat derates; the layer
-check of the top. On run g2: the streams held for sweep seals of their own state macro and the ports
+check of the top. On run g2: the streams held for sweep seals of their own state macro (at `LANES` = 2;
+the open list gives `LANES` = 1) and the ports
 starved at the crossbar, each mended in the RTL with a bench section that failed before its mend; the
 top's derate of the slices' register files; CI through the top's detailed routing; flat timing
 (+11.8 ps at SS, +10.0 ps at FF); the ten points of the interface specification and the plan that a
