@@ -627,6 +627,15 @@ All runs at the slow corner with 5% OCV and 27 ps setup uncertainty, at four or 
      -
      - 0
      - SIGNOFF OPEN, levels alone (the slice's run is OPEN); port skew 19.2 ps, slew 287.6 ps, drop 1.18%; figures committed
+   * - probes on i6's placed slice: the trunk hook and the tree builder alone, placement estimates, 19 s each (record 18)
+     - slice
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - latest register 317.2 to 322.7 ps for the tree builder's settings and its own gate copies, 288.1 ps with a copy of each spread gate for every 80 registers (i6 319.9)
    * - probe k1, slice of i6 with copies of spread clock gates (record 18)
      - slice
      - clock tree
