@@ -360,6 +360,15 @@ Not checked, and weaknesses found
 * k2 still misses the SRAM lead at FF (-3.3 ps); the lead that the tree builder builds is not stable
   against its setting, so the next mend should move the three late pins by a scripted step after
   routing rather than ask the tree builder for more.
+* k2's patch writes again what the flow has: its k-means proc repeats ``clusters`` of the slice's
+  trunk hook, and its gate copies repeat the copy block of the top's ``clock_gates.tcl``. It also
+  keeps two override variables (``GATE_GROUP``, ``GATE_SPREAD``) that nothing sets and a loop over
+  one kind (``foreach kind {register}``). The patch is kept as run, since it rebuilds k2 exactly; the
+  layout that takes it should share one cluster proc and one gate-copy proc in ``flow/common`` for
+  both levels.
+* The SRAM lead in k2 is asked of the tree builder by a latency set inside the trunk hook, a
+  constraint in a layout script whose answer moves with its setting (k3); the lead belongs in the
+  trunk's structure, with the SRAM taps fed from an earlier point than the registers' taps.
 * The slice's and the top's flow settings pass the tree builder's own options for skew and slew (and
   k2's for a pin's latency) in their configuration, not only OpenROAD's; they belong with the tool's
   other options (tools/).
