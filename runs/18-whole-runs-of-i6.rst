@@ -349,6 +349,12 @@ from the new netlist's placement as much as from the view; that was not separate
 land on the top as it stands: the strip's flit gate and the egress port inputs have to be settled in
 the same layout. The probe was not routed.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``03d24c0`` with an empty home folder passed 13 of 13 steps in 71 min
+at four threads; its final DEFs equal i6's (slice ``c04dfba3``, top ``36ade05d``).
+
 Not checked, and weaknesses found
 ---------------------------------
 

@@ -136,7 +136,8 @@ read setup +17.0 ps after the tree and +4.9 ps at the top's final step. A second
 flow when the machine's disk filled (the parasitics step reported no space left on the device); the
 flow gate, run by hand with that pending list on the first run's reports, passes. A third run, on
 `88c07f1` (after the balance bound came out), passed 13 of 13 in 91 min, with the same final DEFs as
-i6.
+i6, and a fourth, on `03d24c0` (after the whole runs of i6), passed 13 of 13 in 71 min with those
+DEFs again; the commits after it change documents and the pending rows' text.
 
 The top's levels check needs the slice's whole run to say PASS on the same GDS, so with the slice's
 mutants open the top can end at best in SIGNOFF OPEN. The figures below are the project's own checks
